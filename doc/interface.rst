@@ -189,11 +189,19 @@ early start         one of beats 1 to 11 has ``start`` set
 
 A beat with ``start`` set that ends a window early as an early start also
 begins a new window, which is judged on its own. A beat with ``valid`` set and
-``start`` clear outside a window is ignored. A complete window is accepted if
-the lane is configured and enabled and a detector is free, and is otherwise
-dropped and counted as unconfigured (lane not configured or not enabled) or as
-no free detector. The decision to accept is taken at beat 0, so a dropped
-window takes no detector.
+``start`` clear outside a window is ignored.
+
+Every window start is counted in exactly one counter. Beat 0 is judged first,
+in this order: a parity error on beat 0 counts as parity; a lane that is not
+configured or not enabled counts the window as unconfigured; a window that
+finds no free detector counts as no free detector. Such a window takes no
+detector. It still runs for 12 beats unless a missing beat or a new start ends
+it first, and nothing more is counted for it. A window dropped for a parity
+error, a missing beat or an early start ends at that beat.
+Otherwise a detector is taken at beat 0. A later parity error, missing beat or
+early start drops the window, counts it, and frees its detector in the same
+cycle without a compare. A window that completes beat 11 without a fault is
+counted as accepted and is compared.
 
 The lane has DETECTORS reference detectors (4 in this design). A window
 is given to the lowest-numbered free detector. A detector is busy for 48
