@@ -330,7 +330,7 @@ table is cleared.
 ----------------------------------
 
 A table serves one slot of two core cycles at a time. A slot holds one record
-update, one firmware read or one clear step. Requests take effect in slot
+update, one firmware read or write, or one clear step. Requests take effect in slot
 order, and a read returns the entry as left by every earlier slot. When a
 record and a firmware request are waiting together, they alternate, beginning
 with the firmware request. A clear writes 0 to entries 0 to 255 of the chosen
@@ -387,6 +387,8 @@ Address    Name       Type  Content
 0x03       REQUEST    WO    issues an indirect request (section 7.3)
 0x04       RESULT_LO  RO    result bits 31:0
 0x05       RESULT_HI  RO    result bits 63:32
+0x08       WDATA_LO   RW    table write data bits 31:0 (reset 0)
+0x09       WDATA_HI   RW    table write data bits 63:32 (reset 0)
 0x06       ALARM_ERR  RW    shadow: interval error threshold, 0 disables
 0x07       ALARM_LEN  RW    shadow: bits 5:0 burst length threshold, 0 disables
 0x10+8N+W  LEVELS     RW    shadow: lane N level word W, W = 0 to 3 (section 4.2)
@@ -416,7 +418,7 @@ A write to REQUEST starts a request when none is open. Its fields are:
 =========== ======================================================================
 Bits        Field
 =========== ======================================================================
-1:0         operation: 0 table read, 1 table clear, 2 counter read
+1:0         operation: 0 table read, 1 table clear, 2 counter read, 3 table write
 3:2         lane
 5:4         table: 0 burst length, 1 spacing, 2 pattern (3 for a clear: all three)
 15:8        entry (table read) or counter index (counter read)
@@ -424,8 +426,11 @@ Bits        Field
 
 Counter index 0 to 15 reads lane status word ``index`` of the chosen lane.
 Index 0x80 to 0x86 reads summary holding register ``index - 0x80`` (section 8)
-and ignores the lane field. Other indexes and operation 3 complete at once with
-result 0.
+and ignores the lane field. Other counter indexes complete at once with result
+0. A table write stores WDATA_LO (and WDATA_HI in the pattern table's high
+word) in the entry, in one slot, and completes with result 0. It serves tests
+and repair of single entries, for example to preset a counter close to
+saturation. A table write with table 3 writes nothing and completes at once.
 
 On a write to REQUEST, busy is set and ready, abort and the result are cleared.
 A request completes by clearing busy and setting either ready, with the result
