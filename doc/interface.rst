@@ -387,10 +387,10 @@ Address    Name       Type  Content
 0x03       REQUEST    WO    issues an indirect request (section 7.3)
 0x04       RESULT_LO  RO    result bits 31:0
 0x05       RESULT_HI  RO    result bits 63:32
-0x08       WDATA_LO   RW    table write data bits 31:0 (reset 0)
-0x09       WDATA_HI   RW    table write data bits 63:32 (reset 0)
 0x06       ALARM_ERR  RW    shadow: interval error threshold, 0 disables
 0x07       ALARM_LEN  RW    shadow: bits 5:0 burst length threshold, 0 disables
+0x08       WDATA_LO   RW    table write data bits 31:0 (reset 0)
+0x09       WDATA_HI   RW    table write data bits 63:32 (reset 0)
 0x10+8N+W  LEVELS     RW    shadow: lane N level word W, W = 0 to 3 (section 4.2)
 0x14+8N    CONTROL    RW    shadow: lane N bit 0 enable (reset 1), bits 6:4 G
                             (reset 2)
