@@ -6,6 +6,7 @@ import random
 import unittest
 
 from model.channel import directed_beats
+from model.vectors import with_beat
 from model.epm_model import (ACCEPTED, DROP_EARLY_START, DROP_MISSING,
                              DROP_NO_DETECTOR, DROP_PARITY, DROP_UNCONFIGURED,
                              SYMBOLS_CHECKED, Beat, Lane, pack_beat,
@@ -17,15 +18,6 @@ LEVELS = reset_levels()
 def windows(count, seed=1):
     rng = random.Random(seed)
     return [directed_beats(rng, LEVELS) for _ in range(count)]
-
-
-def reframed(words, index, **fields):
-    beat = Beat(words[index])
-    bits = dict(valid=beat.valid, start=beat.start, bad_parity=0)
-    bits.update(fields)
-    words = list(words)
-    words[index] = pack_beat(beat.samples, beat.decisions, **bits)
-    return words
 
 
 class BeatTest(unittest.TestCase):
@@ -64,7 +56,7 @@ class FramingTest(unittest.TestCase):
 
     def test_parity_on_beat_zero_and_later(self):
         first, second, third = windows(3)
-        words = (reframed(first, 0, bad_parity=1) + reframed(second, 6,
+        words = (with_beat(first, 0, bad_parity=1) + with_beat(second, 6,
                  bad_parity=2) + third)
         lane = self.run_lane(words)
         self.assertEqual(lane.counters[DROP_PARITY], 2)
@@ -72,7 +64,7 @@ class FramingTest(unittest.TestCase):
 
     def test_missing_beat(self):
         first, second = windows(2)
-        lane = self.run_lane(reframed(first, 11, valid=0) + second)
+        lane = self.run_lane(with_beat(first, 11, valid=0) + second)
         self.assertEqual(lane.counters[DROP_MISSING], 1)
         self.assertEqual(lane.counters[ACCEPTED], 1)
 
@@ -92,7 +84,7 @@ class FramingTest(unittest.TestCase):
 
     def test_disabled_lane(self):
         first, second = windows(2)
-        lane = self.run_lane(reframed(first, 0, bad_parity=1) + second,
+        lane = self.run_lane(with_beat(first, 0, bad_parity=1) + second,
                              enabled=False)
         self.assertEqual(lane.counters[DROP_PARITY], 1)
         self.assertEqual(lane.counters[DROP_UNCONFIGURED], 1)
