@@ -187,26 +187,31 @@ missing beat        one of beats 1 to 11 has ``valid`` clear
 early start         one of beats 1 to 11 has ``start`` set
 =================== ========================================================
 
-A beat with ``start`` set that ends a window early as an early start also
-begins a new window, which is judged on its own. A beat with ``valid`` set and
+A beat with ``valid`` and ``start`` set always begins a new window and belongs
+to it. If a window is in progress, that window is dropped as an early start,
+and the new window is judged from its own beat 0. A beat with ``valid`` set and
 ``start`` clear outside a window is ignored.
 
 Every window start is counted in exactly one counter. Beat 0 is judged first,
 in this order: a parity error on beat 0 counts as parity; a lane that is not
 configured or not enabled counts the window as unconfigured; a window that
-finds no free detector counts as no free detector. Such a window takes no
-detector. It still runs for 12 beats unless a missing beat or a new start ends
-it first, and nothing more is counted for it. A window dropped for a parity
-error, a missing beat or an early start ends at that beat.
+finds no free detector counts as no free detector. A window dropped for a parity error ends at that beat. A window dropped as
+unconfigured or for want of a detector takes no detector. It still runs for
+12 beats unless a missing beat or a new start ends it first, and nothing more
+is counted for it.
 Otherwise a detector is taken at beat 0. A later parity error, missing beat or
 early start drops the window, counts it, and frees its detector in the same
-cycle without a compare. A window that completes beat 11 without a fault is
+cycle without a compare. A window that starts in that cycle can take the
+freed detector. A window that completes beat 11 without a fault is
 counted as accepted and is compared.
 
 The lane has DETECTORS reference detectors (4 in this design). A window
 is given to the lowest-numbered free detector. A detector is busy for 48
 cycles and counts as free again in the cycle of its 48th read, so windows sent
-back to back (a start every 12 cycles) are all accepted.
+back to back (a start every 12 cycles) are all accepted. Because kept windows
+start at least 12 cycles apart, at most three detectors are busy when a window
+starts, so with four or more detectors no window is ever dropped for want of a
+detector. The counter and its logic serve a lane built with three.
 
 4. Reference detector
 =====================
@@ -277,7 +282,9 @@ the number of set mask bits to the decision-error counter.
 
 Error events are formed within one window. A burst is a run of mask bits that
 starts with an error and in which consecutive errors are separated by at most
-G correct symbols, with G from control bits 6:4 (reset value 2). A burst still
+G correct symbols, with G from control bits 6:4 (reset value 2). G is taken
+with the levels when the detector takes the window, so one window is handled
+wholly with one G. A burst still
 open at ``k`` = 39 is closed there. For each burst the lane forms one record:
 
 =========== ======= ============================================================
@@ -460,7 +467,7 @@ Index  Counter
 0 to 3 records of lane 0 to 3
 4      decision errors in records, all lanes (sum of ``errors``)
 5      decision errors in records since the last snapshot
-6      longest burst length since the last snapshot
+6      longest burst (record ``length`` field) since the last snapshot
 ====== ==================================================================
 
 ``alarm`` is 1 while counter 5 is above the active error threshold (when that
