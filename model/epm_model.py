@@ -364,10 +364,10 @@ class Lane:
         if window is not None:
             if not beat.valid:
                 fault = DROP_MISSING
-            elif beat.parity_error:
-                fault = DROP_PARITY
             elif beat.start:
                 fault = DROP_EARLY_START
+            elif beat.parity_error:
+                fault = DROP_PARITY
             else:
                 fault = None
 
@@ -408,6 +408,8 @@ class Lane:
                 window.live = list(beat.decisions)
         if window.outcome is not None:
             self.add(window.outcome)
+        if window.outcome == DROP_PARITY:
+            self.open = None
 
     def complete(self, window):
         window.outcome = ACCEPTED
