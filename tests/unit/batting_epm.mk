@@ -25,7 +25,7 @@ all: $(BENCHES)
 # A bench passes when it prints its own PASS line and no FAIL line.
 $(BENCHES):
 	mkdir -p $(BUILD_DIR)
-	iverilog -g2012 -Wall -o $(BUILD_DIR)/$@.vvp tests/unit/$@_tb.sv $($@_files)
+	iverilog -g2012 -Wall -o $(BUILD_DIR)/$@.vvp $($@_files) tests/unit/$@_tb.sv
 	vvp -n $(BUILD_DIR)/$@.vvp | tee $(BUILD_DIR)/$@.log
 	grep -q '^PASS $@_tb' $(BUILD_DIR)/$@.log
 	! grep -q '^FAIL' $(BUILD_DIR)/$@.log
