@@ -1,0 +1,770 @@
+.. ============================================================================
+.. spec.rst   Batting-EPM specification, floorplan and clocking
+.. ============================================================================
+
+=========================
+Batting-EPM specification
+=========================
+
+Batting-EPM watches the four receive lanes of one PAM4 SerDes quad. Each
+lane's DSP forwards its lane clock and four symbols a cycle, in 48-symbol
+windows that it selects. The block decodes each accepted window again with a
+4-state reference detector, compares the middle 32 reference decisions with
+the DSP's live decisions, and turns the mismatches into error events (burst
+length, spacing and a symbol-pattern index). The events cross to the core
+clock and update twelve SRAM tables, three for each lane. Firmware reads and
+clears the tables over the register ring and predicts the RS(544,514)
+post-FEC rate from them. The switch ASIC carries 128 quads, each with one
+monitor.
+
+The block is built in ASAP7 as two levels. The lane partition ``epm_lane`` is
+hardened once and placed four times. The top ``batting_epm`` holds the
+tables, the lane merge and the ring. Everything seen at the ports and
+registers is specified in the Batting-EPM interface document, which this
+document does not repeat.
+
+1. Units
+========
+
+The units, their clocks and their sizes are listed below. Cell counts are the
+first estimates and are replaced by the first synthesis.
+
+================= ===== ========== ============================================== =====
+Module            Level Clock      Function                                       Cells
+================= ===== ========== ============================================== =====
+``lane_capture``  lane  LCLK       40 capture flops, parity, window framing       400
+``window_buffer`` lane  LCLK       one 48-symbol slot per detector, allocation    3,600
+``ref_detector``  lane  LCLK       branch metrics, 4-state ACS, 8-deep register   4,300
+                                   exchange, middle-32 compare (one of DETECTORS)
+``error_event``   lane  LCLK       bursts, spacing, pattern index, records        1,500
+``event_fifo``    lane  LCLK, CCLK 16-entry asynchronous record FIFO              1,300
+``lane_ctrl``     lane  LCLK, CCLK configuration and status crossings, counters   1,900
+``ring_node``     top   RCLK       ring forward, packet decode, register file     2,500
+``ring_bridge``   top   RCLK, CCLK handshake for each indirect request            600
+``table_engine``  top   CCLK       read-modify-write of one lane's three tables   1,800
+                                   (one per lane)
+``lane_merge``    top   CCLK       summary counters, snapshot, alarm              3,000
+================= ===== ========== ============================================== =====
+
+The wrappers ``sync_2ff``, ``reset_sync``, ``flush_handshake``,
+``clock_gate``, ``sram_256x32`` and ``sram_256x64`` hold all synchronizers,
+clock gate and SRAM macro, at both levels.
+
+With four detectors a lane is about 26,000 cells, and the top about 15,000
+cells of its own. DETECTORS is the only parameter that moves the lane's size.
+It is set once, after the first synthesis, to the value from 4 to 6 whose
+lane cell count comes nearest 26,000. Three are not used, because four is the
+least number that keeps up with windows sent back to back (section 14).
+If the count stays far from 26,000, the planned size is corrected here, and
+the design is neither padded nor cut.
+
+The twelve tables map onto the kit's SRAM macros as follows.
+
+================ ======== =================== =============
+Table (per lane) Entries  Macro               LEF size (um)
+================ ======== =================== =============
+burst length     256 x 32 ``fakeram7_256x32`` 8.36 x 42.0
+spacing          256 x 32 ``fakeram7_256x32`` 8.36 x 42.0
+pattern          256 x 64 ``fakeram_256x64``  16.72 x 42.0
+================ ======== =================== =============
+
+The kit's SRAM simulation models OR each write into the old word. The
+wrappers therefore carry a model of the project, in which a write replaces
+the word. The SRAMs have typical-only timing views, so each figure in this
+document that rests on them is marked as an estimate, and sign-off derates
+those instances by 10%.
+
+2. Clocks
+=========
+
+The block has six clocks and no generated clock. The SDC names below are
+used in both modes and at both levels.
+
+============== ================ ============ ======== ============ =============
+SDC clock      Top port         Lane port    Period   Setup / hold Source
+                                                      uncertainty
+============== ================ ============ ======== ============ =============
+LCLK0 to LCLK3 ``lane0_clk`` to ``lane_clk`` 903.3 ps 25 / 8 ps    lane's DSP
+               ``lane3_clk``    (LCLK)
+CCLK           ``core_clk``     ``core_clk`` 1000 ps  30 / 8 ps    chip PLL
+RCLK           ``ring_clk``     none         10 ns    200 / 10 ps  register ring
+============== ================ ============ ======== ============ =============
+
+The lane clock is 53.125 GBd divided by 48 (1.107 GHz), recovered separately
+in each lane. All six clocks are asynchronous to each other. The uncertainty
+figures cover jitter and margin only. After clock tree synthesis the skew
+comes from the propagated tree.
+
+3. Modes
+========
+
+The two modes are listed below. Both are signed off at both levels.
+
+===== ======= ===================================== =====================
+Mode  scan_en Clocks                                Purpose
+===== ======= ===================================== =====================
+func  0       as in section 2                       operation
+shift 1       every clock pin at 10 ns, uncertainty scan shift at 100 MHz
+              200 / 10 ps
+===== ======= ===================================== =====================
+
+Each scan chain holds the flops of one clock domain, so no lockup latch is
+needed and the clocks stay asynchronous in shift. Scan capture is timed as
+the functional mode. The chains are described in the integration notes,
+section 8.
+
+4. Resets
+=========
+
+Each clock domain has an active-low reset pin (``laneN_rst_n``,
+``core_rst_n``, ``ring_rst_n``). The pin is asserted asynchronously and
+enters each domain at each level through a ``reset_sync``, whose two
+asynchronously cleared flops are followed by two plain flops on the
+destination clock. Assertion and release are then both synchronous, so no
+register of a domain sees its reset one cycle before another. The plain
+flops must not be merged or retimed. All other flops use synchronous reset,
+because the kit's scan flops have no asynchronous reset.
+
+A reset of one domain alone returns only that domain to its reset state. At
+every crossing the far side takes a synchronized copy of the reset, and a
+``flush_handshake`` joins the two sides in four phases: flush request raised,
+acknowledged, dropped, and the acknowledge dropped. A side's crossing logic
+is frozen from its own reset until the other side acknowledges, and only then
+cleared. A toggle or pointer cleared before the other side is held would read
+there as a new transfer, which is how a short core reset could make
+``ring_bridge`` replay an old request. Neither side issues or accepts a
+transfer until both have left the flush.
+
+After a ring reset, a table read, write or clear that is still running in the
+core domain keeps ``ring_bridge`` busy on its core side. Its result is
+discarded, and a new request is held until it ends, so a request is answered
+only by its result. SRAM contents are not cleared by any reset. The
+effects of each reset at the ports and registers are given in the interface
+document, section 9.
+
+5. Pipelines
+============
+
+5.1 Lane pipeline
+-----------------
+
+The lane runs on LCLK, one beat of four symbols a cycle. The stages are
+listed below.
+
+================= ===================================================================
+Stage             Operation
+================= ===================================================================
+``lane_capture``  Registers the 40 pins in a row of flops just inside the south edge,
+                  checks parity and tracks the 12 beats of a window.
+``window_buffer`` At ``start`` picks the lowest-numbered free detector and writes the
+                  window into its slot at four symbols a cycle.
+``ref_detector``  Reads one symbol a cycle from its slot, starting one cycle after
+                  beat 0. Branch metrics are formed one stage ahead of the ACS. The
+                  ACS closes in one cycle, with modulo path metrics.
+``ref_detector``  Register exchange gives the decision for symbol k after step k + 8,
+                  so decisions 8 to 39 are complete at step 47 and are compared with
+                  the live decisions held in the slot.
+``error_event``   Forms bursts and spacing per window from the 32-bit error mask and
+                  writes one record per burst into ``event_fifo``.
+``event_fifo``    Carries records to CCLK. Its CCLK side pushes them to the top with
+                  credits.
+================= ===================================================================
+
+A detector counts as free in the cycle of its 48th read. With back-to-back
+windows, window k + 4 goes to the detector of window k, and its beat 0
+overwrites slot symbols 0 to 3, which were read 44 cycles earlier.
+
+Each of the six pairwise ACS compares takes the sign of
+(PM_a + BM_a) - (PM_b + BM_b) from a 4:2 compressor and one 9-bit carry
+chain, in parallel with the four candidate adds. A one-hot select then picks
+the winning sum, about 15 gate levels in all (section 11.2).
+
+The levels and enables arrive from the core side as one transfer and are
+loaded by each detector at the start of its next window. Until a lane clock
+domain has received its set after a reset, the lane drops windows as
+unconfigured.
+
+5.2 Top pipeline
+----------------
+
+Each ``table_engine`` takes at most one record per two CCLK cycles from a
+receive queue of four records and updates its lane's three SRAMs in parallel.
+The read is issued in the first cycle of the slot, and the new word is
+written from the SRAM's output in the second, so back-to-back records on one
+address need no bypass. A firmware read, write or clear step takes a slot of
+its own. The credit loop (record out and credit back, both registered at
+both ends) takes four cycles, in which the engine takes two records. The
+queue of four therefore keeps credits from throttling the table rate.
+
+``lane_merge`` counts all records taken by the four engines, copies the
+counters to holding registers on ``snapshot``, and drives ``alarm``.
+``ring_node`` forwards the ring with a fixed latency and serves the RCLK
+registers in flight. Table and CCLK counter reads go through ``ring_bridge``
+to CCLK, and the result waits in an RCLK register.
+
+6. Crossings
+============
+
+Each crossing lies inside one level, so the sign-off of a level sees all of
+its crossings. The crossings, their bounds and the reasons for them are listed
+below.
+
+===== ============================== =============================== ====== =================================================
+Level Path                           Scheme                          Bound  Reason for the bound
+===== ============================== =============================== ====== =================================================
+lane  LCLK write pointer to CCLK     Gray pointer, ``sync_2ff``      0.9 ns Below the 903.3 ps in which the pointer can step
+                                                                            again, so at most one bit is ever in flight.
+lane  CCLK read pointer to LCLK      Gray pointer, ``sync_2ff``      0.9 ns Within one destination period (903.3 ps).
+lane  ``event_fifo`` words to CCLK   qualified by the synchronized   1.0 ns A word is settled one destination period after it
+                                     write pointer                          is written, before its pointer is seen.
+lane  CCLK configuration to LCLK     request toggle, data held       903 ps Data settles before the synchronized toggle.
+lane  LCLK status to CCLK            request and acknowledge         1.0 ns Data settles before the synchronized toggle.
+                                     toggles, data held
+lane  LCLK and CCLK resets, each way ``reset_sync`` of the far side  one    Reset reaches the far side's first stage within a
+                                                                     period cycle of its clock.
+both  flush request and acknowledge  ``flush_handshake``,            one    Level signals, each read through two flops.
+                                     ``sync_2ff``                    period
+top   RCLK request to CCLK           ``ring_bridge`` request toggle, 1.0 ns Data settles before the synchronized toggle.
+                                     data held
+top   CCLK result to RCLK            ``ring_bridge`` acknowledge     10 ns  Data settles before the synchronized toggle.
+                                     toggle, data held
+both  reset pins to their domain     ``reset_sync``                  one    The pin reaches its synchronizer within a cycle.
+                                                                     period
+===== ============================== =============================== ====== =================================================
+
+Each bound is a ``set_max_delay -ignore_clock_latency`` with a
+``set_false_path -hold`` on the same paths, and its reason stands beside it
+in the SDC. No crossing uses a full false path or a clock group.
+``snapshot``, ``alarm`` and the ring pins are synchronous to their clocks and
+carry port budgets.
+
+7. Ports
+========
+
+The top's ports are summarized by interface below. Widths, functions and
+formats are in the interface document, sections 1 and 2.
+
+========= =========================================== ============= ===== =============================
+Interface Ports                                       Edge          Clock Budget
+========= =========================================== ============= ===== =============================
+lane n    ``laneN_clk``, ``laneN_rst_n``,             south, under  LCLKn input 250 to 450 ps after the
+          ``laneN_data``, ``laneN_scan_in``,          partition n         LCLKn edge at the pin
+          ``laneN_scan_out``
+core      ``core_clk``, ``core_rst_n``, ``snapshot``, north, centre CCLK  input 450 ps, output 500 ps
+          ``alarm``
+ring in   ``ring_clk``, ``ring_rst_n``,               west          RCLK  input 4.5 ns
+          ``ring_in_data``, ``ring_in_frame``
+ring out  ``ring_out_data``, ``ring_out_frame``       east          RCLK  output 4.5 ns
+test      ``scan_en``, ``scan_in``, ``scan_out``      north         shift set in the shift SDC
+========= =========================================== ============= ===== =============================
+
+The lane partition has its lane clock, reset, data and lane scan pins on its
+south side, and ``core_clk``, ``core_rst_n``, ``scan_en``, the ``evt_``,
+``cfg_`` and ``stat_`` ports and the CCLK scan pins on its north side. All
+``evt_``, ``cfg_`` and ``stat_`` signals are registered at both ends on
+CCLK. Scan outputs are tied low in the RTL of both levels until the flow
+stitches the chains.
+
+8. Floorplan
+============
+
+8.1 Outline and regions
+-----------------------
+
+The outline is a rectangle of about 3:1. The four lane partitions sit in a
+row along the south edge, and the SRAMs and top logic fill a band along the
+north edge. The regions of the first estimate are listed below.
+
+================ ======================= ============================================ ===========
+Region           Size (um, estimate)     Contents                                     Utilization
+================ ======================= ============================================ ===========
+die              340 x 114
+lane partition n 77.5 x 71 at x = 87.5 n one lane, pins on the south side in the lane 58%
+                                         pin order
+channels         3 x (10 x 71)           routing and top buffers only
+north band       340 x 43                12 SRAMs flush with the north edge, table    52%
+                                         engines, merge, ring
+================ ======================= ============================================ ===========
+
+All four partitions are placed R0, because a mirrored copy would reverse its
+lane's pin order. The band's utilization counts the SRAMs with the top's
+cells and taps, over the band's area.
+
+8.2 Sizes from the cell areas
+-----------------------------
+
+The first estimate takes 0.12 um2 a cell and the SRAM sizes from the kit's
+LEF. The band height is set by the SRAMs, which stand upright at 42.0 um,
+plus their 1 um grid halo. The partition width w then follows from the 3:1
+ratio with 10 um channels.
+
+.. code-block:: text
+
+   lane cells       26,000 x 0.12                    = 3,120 um2
+   lane area        3,120 / 0.58                     = 5,379 um2
+   band height      42.0 + 1.0                       = 43 um
+   3:1 outline      4w + 3 x 10 = 3 (5,379 / w + 43)  ->  w = 77.1 um, h = 69.8 um
+   rounded up       77.5 x 71 um, 56.7% in cells before taps
+   die              4 x 77.5 + 3 x 10 = 340 um  by  71 + 43 = 114 um   (2.98:1)
+
+   SRAMs            4 x 16.72 x 42.0 + 8 x 8.36 x 42.0  = 2,809 + 2,809 = 5,618 um2
+   top cells        15,000 x 0.12                    = 1,800 um2
+   band             (1,800 + 5,618) / (340 x 43)     = 50.7% before taps and buffers
+
+The band is sized by the SRAM height, not by the top's logic, so its
+utilization starts near 51% and reaches the planned 52% only with taps and
+hold buffers. The outline is fixed at RTL freeze from the synthesized areas,
+scan flops included, by the same arithmetic. The die width is then also
+chosen so that its M7 track count is a multiple of 231 (section 12.2). The
+measured figures go in the table below.
+
+============================= ============== ================
+Figure                        First estimate At RTL freeze
+============================= ============== ================
+lane cell area, scan included 3,120 um2      not yet measured
+top cell area, scan included  1,800 um2      not yet measured
+DETECTORS                     4              not yet chosen
+lane partition                77.5 x 71 um   not yet fixed
+die                           340 x 114 um   not yet fixed
+============================= ============== ================
+
+8.3 North band
+--------------
+
+Each lane's three SRAMs and its ``table_engine`` sit directly above that
+lane, so the event, configuration and status buses run straight north. The
+SRAMs keep R0 or MY, so their M4 pins face west or east. The order within
+each column, from the partition's west edge, is given below.
+
+============ ================ ========== =========== ==============================
+Item         x in column (um) Width (um) Orientation Faces
+============ ================ ========== =========== ==============================
+pattern SRAM 0 to 16.72       16.72      MY          engine gap (pins east)
+engine gap   16.72 to 55.78   39.06                  ``table_engine``, hold buffers
+burst SRAM   55.78 to 64.14   8.36       R0          engine gap (pins west)
+pin channel  64.14 to 69.14   5.0                    spacing SRAM's hold buffers
+spacing SRAM 69.14 to 77.5    8.36       R0          pin channel (pins west)
+============ ================ ========== =========== ==============================
+
+An SRAM input driven from a flop needs about five hold buffers to meet
+the SRAM's 50 ps hold at all corners (section 11.3). The engine gap and the
+pin channel hold them. The engine gap lies
+over the centre of its partition, where the lane's north pins are.
+``ring_node`` and ``ring_bridge`` sit in lane 0's engine gap, at the west end
+of the band. The ring output is driven from there over a buffered route to
+the east pins. ``lane_merge`` and the CCLK root sit at the centre of the north
+edge, over the middle channel.
+
+8.4 Pins
+--------
+
+The pin sides and layers are listed below. The SRAMs at both ends of the band
+obstruct M1 to M4 up to the die edge, so the west and east pins use M6.
+
+=============== ===== ===== =============================================
+Pins            Edge  Layer Placement
+=============== ===== ===== =============================================
+top lane n pins south M5    at the x of partition n's pins
+core pins       north M5    over the middle channel
+test pins       north M5    beside the core pins, clear of the SRAMs
+ring in pins    west  M6    within the band height
+ring out pins   east  M6    within the band height
+lane south row  south M5    1.2 um pitch, centred on the partition
+lane north row  north M5    0.48 um pitch, ``core_clk`` between the event
+                            group (west) and the configuration and status
+                            group (east)
+=============== ===== ===== =============================================
+
+The lane's south row runs west to east as ``lane_rst_n``, ``lane_scan_in``
+(bit 0 first), ``lane_data[0]`` to ``lane_data[19]``, ``lane_clk``,
+``lane_data[20]`` to ``lane_data[39]`` and ``lane_scan_out``. The lane clock
+pin thus stands at the centre of the 40 data pins. This sequence is published
+as the lane pin order.
+
+8.5 Placement blockages
+-----------------------
+
+The blockages are listed below.
+
+=========================== ==== =========================================
+Area                        Kind Reason
+=========================== ==== =========================================
+strip under the SRAMs       hard Narrower than 14 um, too short for taps.
+channels between partitions soft Kept for routing and the top's buffers.
+pin channel of each column  soft Kept for the spacing SRAM's hold buffers.
+SRAM halo, 1 um             hard Grid halo of the macros.
+=========================== ==== =========================================
+
+9. Power grid
+=============
+
+9.1 Grid
+--------
+
+The grid of each level is listed below. Widths and pitches are in um, and a
+pitch is that of one VDD and VSS pair.
+
+===== ============== ============================================ ===== ======
+Level Layer          Use                                          Width Pitch
+===== ============== ============================================ ===== ======
+lane  M1, M2         rails along the rows                         0.018 0.54
+lane  M5             straps                                       0.12  5.4
+lane  M6             straps, which are also the supply pins       0.288 5.4
+top   M1, M2, M5, M6 as in the lane, in the band and the channels
+top   M5             straps over the SRAMs, joined to their M4    0.12  5.4
+                     supply bars
+top   M7             one pair in each unreserved region, joined   0.544 14.784
+                     to the lanes' M6 pins
+top   M8             straps                                       1.6   9.6
+top   M9             straps, supply pins and bump landing         1.6   9.6
+===== ============== ============================================ ===== ======
+
+The M7 pairs are centred at x = 14.784 m um (m = 1 to 22), in the unreserved
+regions of section 12.2, so the vias from M8 down to M6 also stay there. No M7 shape, cut or fill of the top
+lies on a reserved track.
+
+9.2 Power estimate
+------------------
+
+The power estimate below sets the bump array. It is taken at the typical
+corner (0.70 V, 25 C), where static IR drop is judged. A flop costs 1.0 fJ a
+cycle at its clock pin (``DFFHQNx1`` internal energy of about 0.75 fJ plus
+0.49 fF at 0.70 V), and its share of the tree as much again. A logic cell
+costs about 0.8 fJ a toggle (0.3 fJ internal, 2 fF of load), at 0.15 toggles
+a cycle. A fifth of the cells are assumed to be flops.
+
+======================== ====== ===== ========== ========= ==========
+Part                     Cells  Flops Energy     Clock     Power (mW)
+                                      (pJ/cycle)
+======================== ====== ===== ========== ========= ==========
+lane (each)              26,000 5,200 13.5       1.107 GHz 15.0
+four lanes                                                 59.9
+top logic                15,000 3,000 7.8        1.0 GHz   7.8
+SRAMs (4 x 3 + 8 x 2 mW)                                   28.0
+leakage                                                    0.1
+total (rounded up)                                         100
+======================== ====== ===== ========== ========= ==========
+
+The SRAM figures of 3 mW per 256x64 and 2 mW per 256x32 at CCLK are
+estimates, and so is everything that rests on them here. At 0.70 V the
+total is 143 mA on each rail, or 3.69 A/mm2 over the 340 x 114 um die. The
+measured power of the sign-off workload replaces this estimate.
+
+9.3 IR-drop budget
+------------------
+
+The static IR-drop limit is 3% per rail. Because the drops of the two levels
+add, it is split as 2.5% for the top and 0.5% for a partition. The top
+carries the four lanes' current and 28 mW of SRAM power, while a partition is
+fed along its whole M6 grid. The top's share is allotted as follows.
+
+========================================================== ===== =========
+Part of the path                                           Share at 0.70 V
+========================================================== ===== =========
+M9 and M8 spreading from the bumps                         1.0%  7.0 mV
+V8, V7 and V6 stacks, M7 straps, M6 spans to the lane pins 0.5%  3.5 mV
+top grid on M5, M2 and M1 to its cells and SRAM bars       0.5%  3.5 mV
+margin                                                     0.5%  3.5 mV
+lane partition, from its M6 pins to its cells              0.5%  3.5 mV
+========================================================== ===== =========
+
+9.4 Bumps
+---------
+
+The top is fed from an assumed bump array on M9, with VDD and VSS bumps in a
+checkerboard of pitch p, so that each rail has one bump per 2p2 of die. At
+the 0.40 ohm a square that sign-off uses for M8 and M9, their straps form a
+sheet of 0.40 x 9.6 / 1.6 = 2.4 ohm a square for each rail, M8 carrying
+current east and west and M9 north and south. A bump's
+cell of area A is treated as a disc of radius b = sqrt(A / pi), loaded
+evenly with current density J and fed at a contact of radius a.
+
+.. code-block:: text
+
+   drop = (R J / 2) (b2 ln(b / a) - (b2 - a2) / 2)
+
+   R = 2.4 ohm/sq, J = 3.69e-6 A/um2
+   p = 38.4 um:  A = 2,949 um2, b = 30.6 um, a = 7 um   ->  4.2 mV = 0.6%
+   p = 50 um:    A = 5,000 um2, b = 39.9 um, a = 7 um   ->  8.8 mV = 1.3%
+
+The bump pitch is therefore 38.4 um (four M9 strap pitches), which keeps the
+spreading drop within its 1.0% with room for the model's error. Each pad is
+20 um wide and centred between two straps of its rail, so that 20 um of
+both straps lie under it. These two strap lengths, 9.6 um apart, act as a
+contact of about 7 um radius. On the 340 x 114 um estimate, 27 sites (9 x 3)
+give 14 bumps on one rail and 13 on the other, about 11 mA a bump. For the
+IR-drop check each bump is a set of source points on its rail's M9 straps
+under the pad, 4 um apart. The array is an assumption of this design, and
+the chip's feed must be at least as dense (integration notes, section 4).
+
+10. Clock trees
+===============
+
+10.1 Targets
+------------
+
+The limits and design targets of each tree are listed below. Insertion is
+measured from the clock pin of the top, through both levels.
+
+===== =============== ========== ================ ===========
+Clock Insertion limit Skew limit Insertion target Skew target
+===== =============== ========== ================ ===========
+LCLKn 595 ps          100 ps     about 200 ps     40 ps
+CCLK  350 ps          80 ps      280 ps           50 ps
+RCLK  595 ps          100 ps     250 ps           50 ps
+===== =============== ========== ================ ===========
+
+10.2 Lane clock
+---------------
+
+The LCLK tree of each partition has its root at the lane clock pin, in the
+middle of the 40 data pins. Each capture flop is placed directly north of its
+pin, and the 40 flops hang on one or two leaf buffers within 45 ps of the
+tree's mean arrival (5% of the period, the sign-off rule for registers on
+port paths). All data inputs have the same buffer and wire length, so the
+capture spread, the spread of pin-to-D delay less pin-to-CK insertion across
+the 40 bits, is designed to 20 ps. It must stay within 40 ps at SS and FF.
+
+The DSP's data changes 250 ps after the LCLK edge at the pin at the
+earliest, and each bit is captured on the next edge. Hold is checked on the
+launching edge itself, with 5% OCV (late on the clock, early on the data),
+8 ps uncertainty and the scan flop's hold time of 3.4 ps at SS (section
+11.1). For insertion L at a capture flop and pin-to-D delay d:
+
+.. code-block:: text
+
+   250 + 0.95 d  >=  1.05 L + 3.4 + 8
+   L - d  <=  250 - 3.4 - 8 - 0.05 (L + d)
+          <=  227 ps                        (L + d about 220 ps)
+   mean (L - d)  <=  227 - 20 / 2  =  217 ps, about 215 ps
+
+The mean allows for half the designed capture spread. Note that SS binds
+here and not FF, because the DSP's delay is fixed while the insertion scales
+with the corner. Where the tree comes out longer, all data inputs get the
+same delay chain, which keeps the spread. Setup has over 500 ps of slack on
+these inputs (section 11.4).
+
+10.3 Core clock
+---------------
+
+The CCLK tree runs from the north pin along the band to each lane column, at
+equal delay, and serves that column's engine, its SRAMs and the lane's
+``core_clk`` pin. The trunk to the lane pin is balanced against the lane's
+internal CCLK latency, read from the routed lane's timing view (written one
+corner a session). The latency of a view from an earlier stage is too short
+and hides hold misses at the top.
+
+.. code-block:: text
+
+   trunk to lane core_clk pin  =  top register insertion - lane internal latency
+                               =  280 - 120 = 160 ps   (120 ps is a planned figure)
+
+The SRAM clock pins are left off the tree while it is built and are then
+hung on the register tree's leaves. Built as macros on a tree of their own,
+they would be clocked well before the engine's flops.
+
+10.4 Ring clock
+---------------
+
+RCLK exists in the top only. Its tree is rooted at the ``ring_clk`` pin on
+the west edge and serves ``ring_node`` and the RCLK side of ``ring_bridge``
+at the west end of the band. The east ring outputs are reached by a buffered
+data route, not by the tree.
+
+11. Budgets
+===========
+
+11.1 Library figures
+--------------------
+
+The budgets rest on the kit's figures below, read from the LVT Liberty at SS
+(0.63 V, 100 C) at 20 ps input and clock slews, worst of rise, fall and the
+conditions of each arc. The SRAM figures come from their typical-only views
+and are estimates.
+
+=================== ================= ===== ======
+Cell                Clock to output   Setup Hold
+=================== ================= ===== ======
+``SDFHx1`` (D)      63 ps at 1.44 fF, 24 ps 3.4 ps
+                    73 ps at 2.88 fF
+``DFFHQNx1`` (D)    62 ps at 1.44 fF, 12 ps 18 ps
+                    71 ps at 2.88 fF
+``fakeram7_256x32`` 218 ps            50 ps 50 ps
+``fakeram_256x64``  218 ps            50 ps 50 ps
+=================== ================= ===== ======
+
+The flow turns each ``DFFHQN`` flop into its ``SDFH`` twin for scan, so the
+budgets use the ``SDFHx1`` figures. With the 10% derate the SRAM's clock to output is 240 ps.
+
+11.2 ACS recursion
+------------------
+
+The ACS loop closes in one LCLK cycle, from a path-metric flop back to the
+same bank of flops. Launch and capture share the tree down to the last
+levels, about 100 ps of which are not common.
+
+.. code-block:: text
+
+   period                                   903.3 ps
+   less setup uncertainty                  - 25
+   less SDFHx1 setup                       - 24
+   less local skew                         - 20
+   less OCV on 100 ps of uncommon clock    - 10
+                                           = 824.3 ps
+   data path derated 5%                    / 1.05  = 785 ps
+   less SDFHx1 clock to output             - 73
+   left for logic                          = 712 ps, about 715 ps
+
+At about 35 ps a gate level in LVT at SS, the 15 levels of section 5.1 take
+about 520 ps and leave about 190 ps. A loop of 23 levels would take about
+800 ps and miss (design review, row R7).
+
+11.3 Table read-modify-write
+----------------------------
+
+The read word leaves the SRAM and the new word returns to the same SRAM in
+one CCLK cycle. Launch and capture are the same clock pin, so no skew
+enters.
+
+.. code-block:: text
+
+   period less setup uncertainty            1000 - 30  = 970 ps
+   less SRAM clock to output (derated)     - 240
+   less SRAM setup                         - 50
+                                           = 680 ps
+   data path derated 5%                    / 1.05  = 648 ps
+
+The 648 ps hold the wires, the 32-bit increment or add, the saturation and
+stop selects and the write mux, about 14 levels or 490 ps. These figures rest
+on the SRAMs' typical views and are estimates. On this path the SRAM's own
+output delay covers the 50 ps hold. The address, enables and the firmware
+and clear legs of the write data come from flops and need the hold buffers of
+section 8.3.
+
+11.4 Port paths
+---------------
+
+The lane data inputs are timed from the LCLK edge at the pin, with
+L = 200 ps and d = 20 ps as design values.
+
+.. code-block:: text
+
+   setup slack  =  903.3 + 0.95 L - 24 - 25 - (450 + 1.05 d)  =  573 ps
+   hold slack   =  250 + 0.95 d - (1.05 L + 3.4 + 8)          =  48 ps
+
+The partition's CCLK ports are registered at both ends. Of the 970 ps left
+after uncertainty, the top takes 400 ps on each side (clock to output, about
+60 um of buffered route and setup), and the lane keeps 570 ps between its
+north pins and its registers. The lane's SDC carries these 400 ps as the
+input and output delays of its CCLK ports.
+
+12. Layers
+==========
+
+12.1 Layer plan
+---------------
+
+The layers of each level are listed below. In this kit M1, M3, M5, M7 and M9
+run north and south, and M2, M4, M6 and M8 east and west.
+
+===== ================= ==================================================
+Level Layers            Use
+===== ================= ==================================================
+lane  M1 to M6          signals and clock
+lane  M1, M2, M5, M6    supply, with M6 supply pins
+top   M1 to M6          signals and clock
+top   M7                signals on two thirds of the tracks, supply straps
+top   M7 reserved third the switch's host bus, nothing of the top
+top   M8, M9            supply, with M9 supply pins
+===== ================= ==================================================
+
+12.2 Reserved M7 tracks
+-----------------------
+
+The M7 tracks lie at x = 0.016 + 0.064 k um across the die. They are taken
+in periods of 231 tracks counted from the west edge, and the middle 77 tracks
+of each period are reserved for the host bus. Reserved band n therefore spans
+x = 14.784 n + 4.912 to 14.784 n + 9.840 um, 4.928 um wide, for the whole
+height of the die. The 340 um die has 5,313 tracks, which is 23 periods, and
+so 1,771 reserved tracks, one third. M7 runs north and south in this kit, so
+the host bus crosses the quad from north to south.
+
+Three rules keep the reserved tracks free for the host bus:
+
+- While the top is routed, M7 routing blockages cover the reserved bands, so
+  that no wire, via or fill of the top lands on them.
+- The top's M7 supply straps lie only in the unreserved regions, so the via
+  stacks from M8 down to M6 stay off the reserved tracks.
+- In the top's LEF abstract, M7 is obstructed over the unreserved regions
+  only. The reserved bands carry no obstruction and no pin shape.
+
+Note that an abstract writer turns the routing blockages into obstructions,
+which would close the very tracks that the host bus needs. The M7
+obstructions of the top's abstract are therefore written from the band
+pattern, not taken from the database. The abstract check (planned) fails if
+any M7 obstruction, pin, wire or cut of the top overlaps a reserved band, or
+if fewer than a third of the tracks are reserved.
+
+13. Vt mix
+==========
+
+The threshold flavours are used as follows.
+
+==== ====================================== =============== =========
+Vt   Use                                    Limit           Target
+==== ====================================== =============== =========
+LVT  base, flops, clock buffers, ties
+RVT  paths with slack to spare
+SLVT only where a path needs it, mainly the 32% of cells at under 25%
+     ACS loop                               each level
+==== ====================================== =============== =========
+
+The SLVT share is measured at each level after placement and after routing.
+
+14. Throughput
+==============
+
+A detector checks 32 symbols of each 48-symbol window and is busy for 48
+cycles. A DSP sending windows back to back starts one every 12 cycles, so
+four detectors carry it without a drop, and a lane checks 32 symbols per 12
+cycles, 2.667 a cycle. Three detectors would check only 2.0.
+
+The testbench measures the figure on its sustained workload, with
+back-to-back windows on all four lanes. It prints
+``FIGURE lane_checked_per_cycle X``, the least over the four lanes of symbols
+checked per lane cycle, counted from the tenth window's compare to the last.
+A count from the first window would read low over a finite run. The top's
+limits hold the figure (``bench_lane_checked_per_cycle``) to at least 2.665.
+
+15. Sign-off
+============
+
+The installed ``signoff`` command is the project's sign-off, run on both
+levels in both modes. The levels are listed below.
+
+=============== ============================ ========================= ===================================
+Level           Configuration                Design                    Limits
+=============== ============================ ========================= ===================================
+``epm_lane``    ``signoff/epm_lane.toml``    ``designs/epm_lane.json`` ``signoff/epm_lane.limits.toml``
+``batting_epm`` ``signoff/batting_epm.toml`` ``design.json``           ``signoff/batting_epm.limits.toml``
+=============== ============================ ========================= ===================================
+
+The lane is run whole first, and then the top, which uses the lane's
+abstract and timing views and needs the lane's passing run on the same GDS
+and RTL. The corners are listed below. ASAP7 has one parasitic set, and the
+SRAMs' typical views serve all corners with a 10% derate.
+
+====== ============= ===========================================
+Corner Supply, temp. Checks
+====== ============= ===========================================
+SS     0.63 V, 100 C setup, hold, slew, capacitance, with 5% OCV
+FF     0.77 V, 0 C   hold, with 5% OCV
+TT     0.70 V, 25 C  power on the workload, static IR drop
+====== ============= ===========================================
+
+CI runs ``signoff run --only lock,design,bench`` and ``signoff run --early``
+on each level at each landing. ``make signoff`` rebuilds both levels from a
+clean checkout and runs the whole command. Targets that the command does not
+measure (capture spread, scan shift through each chain, four-state reset
+simulation, flat timing across the hierarchy and the floorplan targets) are
+covered by scripts of the project.
