@@ -10,8 +10,9 @@ sync_2ff_files        := rtl/sync_2ff.sv
 reset_sync_files      := rtl/reset_sync.sv
 clock_gate_files      := rtl/clock_gate.sv tests/unit/clock_gate_cell.sv
 flush_handshake_files := rtl/flush_handshake.sv rtl/sync_2ff.sv rtl/reset_sync.sv
+event_fifo_files      := rtl/event_fifo.sv rtl/flush_handshake.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 
-BENCHES := sync_2ff reset_sync clock_gate flush_handshake
+BENCHES := sync_2ff reset_sync clock_gate flush_handshake event_fifo
 
 .PHONY: all $(BENCHES) $(BENCHES:%=%.verilator)
 
