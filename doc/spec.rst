@@ -352,8 +352,10 @@ pin channel hold them. The engine gap lies
 over the centre of its partition, where the lane's north pins are.
 ``ring_node`` and ``ring_bridge`` sit in lane 0's engine gap, at the west end
 of the band. The ring output is driven from there over a buffered route to
-the east pins. ``lane_merge`` and the CCLK root sit at the centre of the north
-edge, over the middle channel.
+the east pins. The band over the middle channel holds the CCLK root and the
+snapshot and alarm registers, beside the core pins. It is only 10 um wide
+between the SRAMs of lanes 1 and 2, so the rest of ``lane_merge`` is placed
+in the engine gaps of those two lanes, about 40 um away.
 
 8.4 Pins
 --------
@@ -366,7 +368,7 @@ Pins            Edge  Layer Placement
 =============== ===== ===== =============================================
 top lane n pins south M5    at the x of partition n's pins
 core pins       north M5    over the middle channel
-test pins       north M5    beside the core pins, clear of the SRAMs
+test pins       north M5    over the engine gaps of lanes 1 and 2
 ring in pins    west  M6    within the band height
 ring out pins   east  M6    within the band height
 lane south row  south M5    1.2 um pitch, centred on the partition
