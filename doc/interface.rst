@@ -22,9 +22,9 @@ number, 0 to 3.
 ========================= ===== ====== ========= ==========================================
 Port                      Dir   Width  Clock     Function
 ========================= ===== ====== ========= ==========================================
-``laneN_clk``             in    1      LCLKN     forwarded lane clock, 903.3 ps
+``laneN_clk``             in    1      LCLK0-3   forwarded lane clock, 903.3 ps
 ``laneN_rst_n``           in    1      async     lane domain reset, active low
-``laneN_data``            in    40     LCLKN     one beat a cycle (section 3)
+``laneN_data``            in    40     LCLK0-3   one beat a cycle (section 3)
 ``laneN_scan_in``         in    4      shift     lane-clock scan chains
 ``laneN_scan_out``        out   4      shift     lane-clock scan chains
 ``core_clk``              in    1      CCLK      core clock, 1.0 ns
@@ -88,7 +88,9 @@ reset, and afterwards one
 credit for each record that it takes from its receive queue. The lane sends a
 record only while it holds a credit and spends one for each ``evt_valid``
 pulse. The receive queue in the top holds four records, so it never
-overflows. Records are taken at up to one per two core cycles.
+overflows. Records are taken at up to one per two core cycles. A lane reset alone
+flushes the event FIFO but leaves the event port and its credits as they are,
+since the top's receive queue is not reset with it.
 
 2.2 Configuration port
 ----------------------
@@ -226,7 +228,7 @@ processes sample ``y[j]``. For each previous state ``p`` and current level
 
 .. code-block:: text
 
-   BM[p][c] = | y[j] - L[p][c] |        (8 bits, 0 to 127)
+   BM[p][c] = | y[j] - L[p][c] |        (0 to 127)
 
 with ``y`` and ``L`` as 7-bit two's-complement numbers. Path metrics ``PM[s]``
 are 9-bit numbers modulo 512. All four are 0 before step 0. At each step
