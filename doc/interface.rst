@@ -451,9 +451,10 @@ is ignored and sets rejected, which is cleared by the next accepted request.
 
 Every request completes. If the core domain is in reset when a request is open
 or issued, the request completes with abort within 64 RCLK cycles. After a
-ring reset a new request is accepted only once any table operation that was
-running in the core domain has ended, and the result of such an operation is
-discarded, so a request is answered only by its own result.
+ring reset, a table operation that was still running in the core domain runs
+to its end and its result is discarded, so a request is answered only by its
+own result. A request written in that time is accepted and shows busy, and it
+is issued to the core domain once the earlier operation has ended.
 
 8. Summary counters, snapshot and alarm
 =======================================
