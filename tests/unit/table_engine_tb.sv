@@ -378,6 +378,12 @@ module table_engine_tb;
             fail($sformatf("saturated burst entry: %h", word));
         compare_tables("after saturation");
 
+        // clear of one table
+        operation(KIND_CLEAR, 2'd1, 0, 64'd0, 600, word);
+        for (int entry = 0; entry < 256; entry++)
+            spacing_ref[entry] = 0;
+        compare_tables("after clearing the spacing table");
+
         // requests without a table
         operation(KIND_WRITE, 2'd3, 9, 64'hffff, 1, word);
         operation(KIND_READ, 2'd3, 9, 64'd0, 1, word);
