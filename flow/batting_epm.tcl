@@ -1,0 +1,73 @@
+# ==============================================================================
+# batting_epm.tcl   Top level flow settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+set synth_vts        {LVT RVT SLVT}
+set synth_blackboxes {epm_lane}
+set synth_delay_ps   800
+set hard_blocks      {epm_lane}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The lanes stand in a row on the south edge with channels of at most 12 um.
+# The band above them is as tall as the SRAMs and their 1 um halo, and the die
+# width is a whole number of 14.784 um M7 periods (231 tracks).
+set lane_instances   {u_lane0 u_lane1 u_lane2 u_lane3}
+set channel_width    10.0
+set sram_halo        1.0
+set tap_halo         1.0
+set m7_period        14.784
+set target_util      0.52
+set die_size         {}
+
+# Column of SRAMs over each lane, from the partition's west edge: offset of
+# the macro's west edge (negative counts from the east edge) and orientation.
+set sram_column {
+    pattern  0.0     MY
+    burst   -21.72   R0
+    spacing -8.36    R0
+}
+set pin_channel_width 5.0
+
+# Pins
+set pin_layer_ns     M5
+set pin_layer_ew     M6
+set core_pin_pitch   0.48
+set ring_pin_pitch   0.64
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set grid_top_layer   M9
+set m7_strap_pitch   14.784
+set m8_strap_pitch   9.6
+set m9_strap_pitch   9.6
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Eight chains: the core clock takes six, the ring clock two. The chains are
+# sized again from the flop counts once the top is synthesized.
+set scan_chains {
+    core_clk {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2]
+              scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5]}
+    ring_clk {scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
+}
+set scan_enable      scan_en
+set scan_max_length  1500
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density    0.60
+set max_routing_layer M7
+set place_repair_timing 0

@@ -1,0 +1,60 @@
+# ==============================================================================
+# epm_lane.tcl   Lane partition flow settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+set synth_vts        {LVT RVT SLVT}
+set synth_blackboxes {}
+set synth_delay_ps   700
+set hard_blocks      {}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline comes from the synthesized area with scan flops included, at the
+# starting utilization. A fixed die_size overrides it.
+set target_util      0.58
+set aspect_ratio     0.92
+set core_margin      1.08
+set tap_halo         2.0
+set die_size         {}
+
+# Pins
+set pin_layer_ns     M5
+set pin_layer_ew     M4
+set data_pin_pitch   1.2
+set core_pin_pitch   0.48
+set south_pins       {lane_rst_n lane_scan_in* lane_data* lane_clk lane_scan_out*}
+set data_bus         lane_data
+set data_clock       lane_clk
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set grid_top_layer   M6
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains by clock port: scan input and output ports, one pair a chain.
+set scan_chains {
+    lane_clk {lane_scan_in[0] lane_scan_out[0] lane_scan_in[1] lane_scan_out[1]
+              lane_scan_in[2] lane_scan_out[2] lane_scan_in[3] lane_scan_out[3]}
+    core_clk {core_scan_in core_scan_out}
+}
+set scan_enable      scan_en
+set scan_max_length  1500
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density    0.65
+set max_routing_layer M6
+set place_repair_timing 0

@@ -1,0 +1,158 @@
+# ==============================================================================
+# floorplan_batting_epm.tcl   Top outline, lanes, SRAMs and pins
+# ==============================================================================
+
+set db [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set lane_master [$db findMaster epm_lane]
+set lane_width  [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set sram_height [ord::dbu_to_microns [[$db findMaster fakeram_256x64] getHeight]]
+
+# Lane origins sit on a 0.432 um grid, common to the sites and the M5 tracks,
+# so the top's pins land on the same tracks as the lane's.
+set lane_pitch [expr {ceil(($lane_width + $channel_width) / 0.432 - 1e-6) * 0.432}]
+set band_height [expr {$sram_height + $sram_halo}]
+if {[llength $die_size]} {
+    lassign $die_size die_width die_height
+} else {
+    set needed [expr {3 * $lane_pitch + $lane_width}]
+    set die_width  [expr {ceil($needed / $m7_period - 1e-6) * $m7_period}]
+    set die_height [expr {ceil(($lane_height + $band_height) / $row_height - 1e-6) * $row_height}]
+}
+puts "Outline $die_width x $die_height um, lanes $lane_width x $lane_height um at a $lane_pitch um pitch"
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------------------
+
+# All four lanes are R0, because a mirrored lane would reverse its pin order.
+set lane_origin {}
+foreach name $lane_instances {
+    regexp {(\d+)$} $name -> lane
+    set x [expr {$lane * $lane_pitch}]
+    place_macro -macro_name $name -location [list $x 0] -orientation R0
+    [$block findInst $name] setPlacementStatus FIRM
+    dict set lane_origin $lane $x
+}
+
+# ------------------------------------------------------------------------------
+# SRAMs
+# ------------------------------------------------------------------------------
+
+# Each SRAM is found by its table's name and the first number in its path,
+# which is its lane.
+set sram_top [expr {$die_height - $sram_height}]
+set placed_srams 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match fakeram* [$master getName]]} continue
+    set name [$inst getName]
+    if {![regexp {(\d+).*u_(pattern|burst|spacing)\.} $name -> lane table]} {
+        stage_fail "SRAM $name has no lane and table in its name"
+    }
+    set offset [lindex [dict get $sram_column $table] 0]
+    set orientation [lindex [dict get $sram_column $table] 1]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    if {$offset < 0} {
+        set offset [expr {$lane_width + $offset}]
+    }
+    set x [expr {[dict get $lane_origin $lane] + $offset}]
+    place_macro -macro_name $name -location [list $x $sram_top] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    incr placed_srams
+}
+if {$placed_srams != 12} {
+    stage_fail "$placed_srams SRAMs placed, 12 expected"
+}
+
+# ------------------------------------------------------------------------------
+# Placement blockages
+# ------------------------------------------------------------------------------
+
+set dbu [$block getDbUnitsPerMicron]
+proc blockage {x0 y0 x1 y1 soft} {
+    global dbu block
+    set box [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    if {$soft} { $box setSoft }
+}
+
+# The strip between the SRAMs and the lanes is too short for taps.
+set strip [expr {$sram_top - $lane_height}]
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $sram_halo}]
+    set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $sram_halo}]
+    if {$strip < 14.0} {
+        blockage $x0 $lane_height $x1 $sram_top 0
+    }
+}
+
+# Channels between lanes keep to routing and buffers, and the pin channel of
+# each column keeps room for the spacing SRAM's hold buffers.
+dict for {lane x} $lane_origin {
+    if {$lane < 3} {
+        blockage [expr {$x + $lane_width}] 0 [expr {$x + $lane_pitch}] $lane_height 1
+    }
+    set channel_x [expr {$x + $lane_width - 8.36 - $pin_channel_width}]
+    blockage $channel_x $sram_top [expr {$channel_x + $pin_channel_width}] $die_height 1
+}
+
+# ------------------------------------------------------------------------------
+# Host bus reservation
+# ------------------------------------------------------------------------------
+
+# The middle 77 tracks of every 231-track M7 period stay free for the host bus.
+set m7 [[ord::get_db_tech] findLayer M7]
+set periods [expr {int(round($die_width / $m7_period))}]
+for {set band 0} {$band < $periods} {incr band} {
+    set x0 [expr {round(($band * $m7_period + 4.912) * $dbu)}]
+    set x1 [expr {round(($band * $m7_period + 9.840) * $dbu)}]
+    odb::dbObstruction_create $block $m7 $x0 0 $x1 [expr {round($die_height * $dbu)}]
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# South: each top port takes the x of the lane pin that it feeds.
+foreach name $lane_instances {
+    set inst [$block findInst $name]
+    set origin [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![llength [$net getBTerms]]} continue
+        set box [[$iterm getMTerm] getBBox]
+        if {[$box yMin] > 0} continue
+        set x [expr {$origin + ([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
+        foreach bterm [$net getBTerms] {
+            place_edge_pin [$bterm getName] south $x $pin_layer_ns
+        }
+    }
+}
+
+# North: core pins over the middle channel, test pins over the engine gaps of
+# lanes 1 and 2.
+place_pin_row {core_rst_n core_clk snapshot alarm} north [expr {$die_width / 2.0}] $core_pin_pitch $pin_layer_ns
+set gap_centre [expr {(16.72 + $lane_width - 21.72) / 2.0}]
+place_pin_row [concat scan_en [ports_by_bit scan_in*]] north \
+    [expr {[dict get $lane_origin 1] + $gap_centre}] $core_pin_pitch $pin_layer_ns
+place_pin_row [ports_by_bit scan_out*] north \
+    [expr {[dict get $lane_origin 2] + $gap_centre}] $core_pin_pitch $pin_layer_ns
+
+# West and east: the ring within the band height.
+set band_centre [expr {($lane_height + $die_height) / 2.0}]
+place_pin_row [concat ring_clk ring_rst_n [ports_by_bit ring_in_data*] ring_in_frame] west \
+    $band_centre $ring_pin_pitch $pin_layer_ew
+place_pin_row [concat [ports_by_bit ring_out_data*] ring_out_frame] east \
+    $band_centre $ring_pin_pitch $pin_layer_ew

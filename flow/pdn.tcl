@@ -1,0 +1,87 @@
+# ==============================================================================
+# pdn.tcl   Power grid
+# ==============================================================================
+
+source flow/common.tcl
+load_stage 3_scan
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Standard cell grid
+# ------------------------------------------------------------------------------
+
+# Rails on M1 and M2, then M5 and M6 straps at the pitch of 20 rows.
+if {$grid_top_layer eq "M6"} {
+    define_pdn_grid -name core -voltage_domains CORE -pins M6
+} else {
+    define_pdn_grid -name core -voltage_domains CORE
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ------------------------------------------------------------------------------
+# Top straps
+# ------------------------------------------------------------------------------
+
+# M7 takes a sparse strap only to reach M8, so that most of its tracks stay for
+# signals and the host bus. The cut pitches keep the V6 and V8 arrays at the
+# deck's spacing.
+if {$grid_top_layer eq "M9"} {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_strap_pitch -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $m8_strap_pitch -offset 4.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_strap_pitch -offset 4.0
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ------------------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------------------
+
+# SRAM supplies are M4 bars, reached from the M5 straps that cross them.
+set srams [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : ""}
+}] {^fakeram}]
+if {[llength $srams]} {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] \
+        -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M6}
+}
+
+# Hardened lanes bring M6 supply pins, joined to the top's M7 straps.
+if {[llength $hard_blocks]} {
+    define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $hard_blocks \
+        -halo {0 0 0 0}
+    add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+global_connect
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        stage_fail "supply $net: $message"
+    }
+}
+
+save_stage 4_pdn

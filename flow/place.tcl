@@ -1,0 +1,36 @@
+# ==============================================================================
+# place.tcl   Electrical repair and detailed placement
+# ==============================================================================
+
+source flow/common.tcl
+source flow/report.tcl
+load_stage 5_gplace
+set_dont_use_cells
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */$tie_low/L] 0]
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */$tie_high/H] 0]
+
+# ------------------------------------------------------------------------------
+# Detailed placement
+# ------------------------------------------------------------------------------
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+if {$place_repair_timing} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0 -skip_last_gasp
+    detailed_placement
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 6_place
+save_stage 6_place
