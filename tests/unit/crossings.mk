@@ -12,8 +12,9 @@ clock_gate_files      := rtl/clock_gate.sv tests/unit/clock_gate_cell.sv
 flush_handshake_files := rtl/flush_handshake.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 event_fifo_files      := rtl/event_fifo.sv rtl/flush_handshake.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 lane_ctrl_files       := $(PKG) rtl/lane_ctrl.sv rtl/flush_handshake.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv tests/unit/clock_gate_cell.sv
+ring_bridge_files     := rtl/ring_bridge.sv rtl/flush_handshake.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 
-BENCHES := sync_2ff reset_sync clock_gate flush_handshake event_fifo lane_ctrl
+BENCHES := sync_2ff reset_sync clock_gate flush_handshake event_fifo lane_ctrl ring_bridge
 
 .PHONY: all $(BENCHES) $(BENCHES:%=%.verilator)
 
