@@ -11,8 +11,11 @@ sram_256x32_files  := $(SRAMS)
 table_engine_files := $(PKG) rtl/table_engine.sv $(SRAMS)
 lane_merge_files   := $(PKG) rtl/lane_merge.sv
 ring_node_files    := $(PKG) rtl/ring_node.sv
+batting_epm_files  := $(PKG) rtl/reset_sync.sv rtl/sync_2ff.sv rtl/flush_handshake.sv $(SRAMS) \
+                      rtl/table_engine.sv rtl/lane_merge.sv rtl/ring_node.sv rtl/ring_bridge.sv \
+                      tests/unit/batting_epm_lane_model.sv rtl/batting_epm.sv
 
-BENCHES := sram_256x32 table_engine lane_merge ring_node
+BENCHES := sram_256x32 table_engine lane_merge ring_node batting_epm
 
 .PHONY: all $(BENCHES)
 
