@@ -40,7 +40,7 @@ module epm_lane #(
     int          sent;
     logic [31:0] shadow [5];
     logic [31:0] active [5];
-    int          applies;
+    int          applies = 0;
     int          stat_timer;
     logic [3:0]  stat_word;
 
@@ -51,7 +51,6 @@ module epm_lane #(
             evt_valid   <= 1'b0;
             stat_valid  <= 1'b0;
             stat_timer  = 0;
-            applies     = 0;
         end else begin
             credit_seen <= evt_credit;
             if (credit_seen)

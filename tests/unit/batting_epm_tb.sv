@@ -257,6 +257,46 @@ module batting_epm_tb;
         if (alarm !== 1'b0)
             fail("alarm still raised after a snapshot");
 
+        // core reset alone in mid-traffic keeps the tables
+        for (int index = 0; index < 200; index++)
+            u_dut.u_lane3.backlog.push_back({6'd1, 8'd2, 6'd3, 6'd4});
+        repeat (150) @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b0;
+        repeat (5) @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b1;
+        repeat (30) @(posedge ring_clk);
+        if (u_dut.u_lane0.applies != 2 || u_dut.u_lane2.applies != 3)
+            fail("active sets not sent again after a core reset");
+        for (int entry = 1; entry < 9; entry++) begin
+            table_read(1, 0, entry, result);
+            if (result !== 64'(burst_count[entry]))
+                fail($sformatf("burst entry %0d changed by a core reset", entry));
+        end
+        if (u_dut.u_lane3.backlog.size() != 0)
+            fail("records not taken after a core reset");
+
+        // ring reset during a clear, then a read that waits for it
+        ring_write(8'h03, 32'h0000_0035);
+        repeat (5) @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b0;
+        repeat (5) @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b1;
+
+        // The node drops packets until its internal reset ends.
+        while (u_dut.ring_reset_n !== 1'b1)
+            @(posedge ring_clk);
+        #1;
+        table_read(1, 0, 3, result);
+        if (result !== 64'd0)
+            fail($sformatf("read after a ring reset during a clear gave %h", result));
+        repeat (30) @(posedge ring_clk);
+        if (u_dut.u_lane2.applies != 4 || u_dut.u_lane2.active[0] !== 32'h2404_6444)
+            fail("reset active set not sent after a ring reset");
+
         if (failures == 0)
             $display("PASS batting_epm_tb");
         else
