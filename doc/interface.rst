@@ -485,8 +485,10 @@ Each domain has its own reset pin. The reset is asserted asynchronously and
 reaches the logic through a ``reset_sync`` and two more flops on the
 destination clock, so that both its assertion and its release are synchronous
 to that clock. A reset must be held low for at least two cycles of its domain's
-clock while that clock runs. The domain's logic is in reset for at least four
-of its clock cycles after the pin goes low. A reset of one domain alone has
+clock while that clock runs. The domain's logic is then in reset for at least
+three of its clock cycles. At power-up every reset pin must be low together
+for at least four RCLK cycles (40 ns) with every clock running, so that the
+flush logic at each crossing starts from a known state. A reset of one domain alone has
 the effects listed below.
 
 ============ ===================================================================
