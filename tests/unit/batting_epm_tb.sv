@@ -104,7 +104,7 @@ module batting_epm_tb;
         ring_access(1'b0, address, 32'd0, value);
     endtask
 
-    // Issues a request and polls STATUS until it completes.
+    // Writes REQUEST and polls STATUS until the request completes.
     task automatic request(input int operation, input int lane, input int table_index, input int index,
                            output logic [63:0] result, output logic [31:0] status);
         logic [31:0] low;
