@@ -475,8 +475,10 @@ Index  Counter
 
 ``alarm`` is 1 while counter 5 is above the active error threshold (when that
 is not 0) or counter 6 is at least the active length threshold (when that is
-not 0). Both counters restart at a snapshot, so the alarm falls in the cycle
-after a snapshot at the latest.
+not 0). Both counters restart at a snapshot, so the alarm falls within two cycles
+after the ``snapshot`` pulse, because ``snapshot`` and ``alarm`` are both
+registered at the pins. A record taken in or before the cycle of the
+``snapshot`` pulse belongs to the interval that the snapshot closes.
 
 9. Resets
 =========
@@ -506,6 +508,9 @@ Reset        Effect
              resends the active sets and thresholds.
 ``ring``     The register file, the shadow and active sets and any open request
              return to reset. The reset active sets are sent again to the lanes.
+             Bytes in flight through the quad are dropped, and packets are
+             dropped until the ring logic leaves reset, 4 RCLK cycles after
+             the pin rises.
 ============ ===================================================================
 
 At every crossing the two sides flush together. When either side is reset,
