@@ -17,5 +17,5 @@ if {$::env(VIEW) eq "lef"} {
     read_sdc sdc/$level.sdc
     estimate_parasitics -placement
     set corner [lindex $corners 0]
-    write_timing_model -corner $corner -library_name ${level}_$corner $build_dir/${level}_$corner.lib
+    write_timing_model -scene $corner -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 }

@@ -18,6 +18,7 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # ------------------------------------------------------------------------------
 
 source flow/stitch.tcl
+global_connect
 estimate_parasitics -placement
 report_design_area
 save_stage 5_gplace

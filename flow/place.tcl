@@ -29,6 +29,7 @@ if {$place_repair_timing} {
     repair_timing -setup -setup_margin 0 -skip_last_gasp
     detailed_placement
 }
+global_connect
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -23,9 +23,6 @@ foreach module $synth_blackboxes {
     lappend slang_args --blackboxed-module $module
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
-foreach module $synth_blackboxes {
-    blackbox $module
-}
 hierarchy -check -top $level
 
 # ------------------------------------------------------------------------------

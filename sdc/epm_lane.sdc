@@ -83,13 +83,20 @@ set_output_delay {*}$core_side -min 0   $core_outputs
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Every crossing is a bound on the data path alone, with no hold check, because
-# the two clocks have no phase relation. Gray pointers are held to 900 ps, below
-# the 903.3 ps in which the write pointer can step again.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks LCLK] -to [get_clocks CCLK]
+# Every crossing is a synchronizer, a Gray pointer or data held behind a
+# synchronized toggle. Each is bounded on its data path alone, with no hold
+# check, because the two clocks have no phase relation.
+
+# Held data, toggles, flushes and resets settle within one destination period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks LCLK] -to [get_clocks CCLK]
 set_false_path -hold -from [get_clocks LCLK] -to [get_clocks CCLK]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks CCLK] -to [get_clocks LCLK]
+set_max_delay 903 -ignore_clock_latency -from [get_clocks CCLK] -to [get_clocks LCLK]
 set_false_path -hold -from [get_clocks CCLK] -to [get_clocks LCLK]
+
+# Gray pointers are held to 900 ps, below the 903.3 ps in which the write
+# pointer can step again, so at most one bit is ever in flight.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks LCLK] -to [get_cells {*u_wr_pointer_sync.stage1*}]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks CCLK] -to [get_cells {*u_rd_pointer_sync.stage1*}]
 
 # Reset pins reach only their reset_sync, within one period of their own clock.
 set_max_delay 903 -ignore_clock_latency -from [get_ports lane_rst_n]

@@ -1,0 +1,102 @@
+# ==============================================================================
+# batting_epm_shift.sdc   Top level constraints, scan shift mode
+# ==============================================================================
+
+# Times in ps, loads in fF.
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Every clock pin shifts at 100 MHz with the ring clock's uncertainty.
+foreach lane {0 1 2 3} {
+    create_clock -name LCLK$lane -period 10000 [get_ports lane${lane}_clk]
+}
+create_clock -name CCLK -period 10000 [get_ports core_clk]
+create_clock -name RCLK -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 200 [all_clocks]
+set_clock_uncertainty -hold  10  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift mode holds scan_en at 1.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# The tester drives every input from 1 ns to 4 ns after the edge and samples
+# every output 4 ns before the next one.
+foreach lane {0 1 2 3} {
+    set lane_side [at_mean_arrival LCLK$lane]
+    set_input_delay  {*}$lane_side -max 4000 [get_ports "lane${lane}_data* lane${lane}_scan_in*"]
+    set_input_delay  {*}$lane_side -min 1000 [get_ports "lane${lane}_data* lane${lane}_scan_in*"]
+    set_output_delay {*}$lane_side -max 4000 [get_ports lane${lane}_scan_out*]
+    set_output_delay {*}$lane_side -min 0    [get_ports lane${lane}_scan_out*]
+}
+
+set core_side [at_mean_arrival CCLK]
+set core_inputs  [get_ports {snapshot scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_outputs [get_ports {alarm scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay  {*}$core_side -max 4000 $core_inputs
+set_input_delay  {*}$core_side -min 1000 $core_inputs
+set_output_delay {*}$core_side -max 4000 $core_outputs
+set_output_delay {*}$core_side -min 0    $core_outputs
+
+set ring_side [at_mean_arrival RCLK]
+set ring_inputs  [get_ports {ring_in_data* ring_in_frame scan_in[6] scan_in[7]}]
+set ring_outputs [get_ports {ring_out_data* ring_out_frame scan_out[6] scan_out[7]}]
+set_input_delay  {*}$ring_side -max 4000 $ring_inputs
+set_input_delay  {*}$ring_side -min 1000 $ring_inputs
+set_output_delay {*}$ring_side -max 4000 $ring_outputs
+set_output_delay {*}$ring_side -min 0    $ring_outputs
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# The functional bounds stand in shift too, since the crossing logic is the
+# same and the clocks stay unrelated.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks RCLK] -to [get_clocks CCLK]
+set_false_path -hold -from [get_clocks RCLK] -to [get_clocks CCLK]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks CCLK] -to [get_clocks RCLK]
+set_false_path -hold -from [get_clocks CCLK] -to [get_clocks RCLK]
+
+# Reset pins are free in shift and keep their functional bound.
+foreach lane {0 1 2 3} {
+    set_max_delay 903 -ignore_clock_latency -from [get_ports lane${lane}_rst_n]
+    set_false_path -hold -from [get_ports lane${lane}_rst_n]
+}
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]

@@ -1,0 +1,84 @@
+# ==============================================================================
+# epm_lane_shift.sdc   Lane partition constraints, scan shift mode
+# ==============================================================================
+
+# Times in ps, loads in fF.
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Every clock pin shifts at 100 MHz with the ring clock's uncertainty.
+create_clock -name LCLK -period 10000 [get_ports lane_clk]
+create_clock -name CCLK -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 200 [all_clocks]
+set_clock_uncertainty -hold  10  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift mode holds scan_en at 1.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# The tester drives every input from 1 ns to 4 ns after the edge and samples
+# every output 4 ns before the next one.
+set lane_side [at_mean_arrival LCLK]
+set lane_inputs [get_ports {lane_data* lane_scan_in*}]
+set_input_delay  {*}$lane_side -max 4000 $lane_inputs
+set_input_delay  {*}$lane_side -min 1000 $lane_inputs
+set_output_delay {*}$lane_side -max 4000 [get_ports lane_scan_out*]
+set_output_delay {*}$lane_side -min 0    [get_ports lane_scan_out*]
+
+set core_side [at_mean_arrival CCLK]
+set core_inputs [get_ports {evt_credit cfg_* stat_req stat_addr* core_scan_in}]
+set core_outputs [get_ports {evt_valid evt_data* stat_valid stat_abort stat_data* core_scan_out}]
+set_input_delay  {*}$core_side -max 4000 $core_inputs
+set_input_delay  {*}$core_side -min 1000 $core_inputs
+set_output_delay {*}$core_side -max 4000 $core_outputs
+set_output_delay {*}$core_side -min 0    $core_outputs
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# The functional bounds stand in shift too, since the crossing logic is the
+# same and the clocks stay unrelated.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks LCLK] -to [get_clocks CCLK]
+set_false_path -hold -from [get_clocks LCLK] -to [get_clocks CCLK]
+set_max_delay 903 -ignore_clock_latency -from [get_clocks CCLK] -to [get_clocks LCLK]
+set_false_path -hold -from [get_clocks CCLK] -to [get_clocks LCLK]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks LCLK] -to [get_cells {*u_wr_pointer_sync.stage1*}]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks CCLK] -to [get_cells {*u_rd_pointer_sync.stage1*}]
+
+# Reset pins are free in shift and keep their functional bound.
+set_max_delay 903 -ignore_clock_latency -from [get_ports lane_rst_n]
+set_false_path -hold -from [get_ports lane_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
