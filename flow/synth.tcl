@@ -68,3 +68,17 @@ tee -o $build_dir/1_synth_check.rpt check
 tee -o $build_dir/1_synth_stat.rpt stat {*}$liberty_args
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
+
+# A hardened block is a plain cell of its Liberty view, so the parameters that
+# the RTL instance carries are dropped from the netlist.
+if {[llength $synth_blackboxes]} {
+    set stream [open $build_dir/1_synth.v]
+    set netlist [read $stream]
+    close $stream
+    foreach module $synth_blackboxes {
+        regsub -all "\n(\\s*)$module #\\(\[^;\]*?\\n\\s*\\) " $netlist "\n\\1$module " netlist
+    }
+    set stream [open $build_dir/1_synth.v w]
+    puts -nonewline $stream $netlist
+    close $stream
+}
