@@ -1,0 +1,130 @@
+# ==============================================================================
+# flat_design.tcl   Flat sta session of one corner
+# ==============================================================================
+
+source flow/kit.tcl
+suppress_msg 1212 1111
+
+# Prints the verdict line and leaves with a non-zero status.
+proc check_fail {name message} {
+    puts "$name FAIL: $message"
+    exit 1
+}
+
+# Environment value, or a failure when it is missing.
+proc setting {check name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default ne ""} {
+        return $default
+    }
+    check_fail $check "$name is not set"
+}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+# NETLISTS lists every level's netlist, SPEF holds INSTANCE=FILE pairs (top=FILE
+# for the top's own parasitics) and CLOCKS is propagated once a tree exists.
+proc load_flat_design {check} {
+    set corner   [setting $check CORNER]
+    set top      [setting $check TOP]
+    set netlists [setting $check NETLISTS]
+    set clocks   [setting $check CLOCKS]
+    if {$clocks ni {ideal propagated}} {
+        check_fail $check "CLOCKS is $clocks, not ideal or propagated"
+    }
+
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
+    }
+    foreach netlist $netlists {
+        if {![file readable $netlist]} {
+            check_fail $check "netlist $netlist is missing"
+        }
+        read_verilog $netlist
+    }
+    if {[catch {link_design -no_black_boxes $top} message] || [get_cells -quiet *] eq ""} {
+        check_fail $check "$top does not link: $message"
+    }
+
+    set spef_pairs [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+    foreach pair $spef_pairs {
+        lassign [split $pair =] instance file
+        if {![file readable $file]} {
+            check_fail $check "parasitics $file are missing"
+        }
+        if {$instance eq "top"} {
+            read_spef $file
+        } else {
+            read_spef -path $instance $file
+        }
+    }
+
+    puts [format "%-12s %s" corner $corner]
+    puts [format "%-12s %s" netlists $netlists]
+    if {[llength $spef_pairs]} {
+        puts [format "%-12s %s" parasitics $spef_pairs]
+    } else {
+        puts [format "%-12s %s" parasitics "none, pin loads only (no routed views yet)"]
+    }
+    puts [format "%-12s %s" clocks $clocks]
+    return [dict create corner $corner top $top netlists $netlists spef $spef_pairs clocks $clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The SDC reads the tree's arrivals once clock_tree_built is set.
+proc read_constraints {check files} {
+    set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
+    foreach file $files {
+        if {![file readable $file]} {
+            check_fail $check "constraints $file are missing"
+        }
+        read_sdc $file
+    }
+    puts [format "%-12s %s" constraints $files]
+}
+
+# The lane's crossing bounds live in its own SDC, on LCLK and its inner cells.
+# Flat, each bound is applied again to every lane instance, with LCLK renamed
+# to that lane's clock. Bounds from the lane's ports are left out, because the
+# top's SDC bounds the same paths from its own reset pins.
+proc lift_lane_bounds {check lane_sdc lane_module} {
+    set stream [open $lane_sdc]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set bounds [lsearch -all -inline -regexp $lines {^\s*(set_max_delay|set_false_path)\s}]
+    set bounds [lsearch -all -inline -not $bounds {*get_ports*}]
+
+    set instances {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] eq $lane_module} {
+            lappend instances [get_full_name $cell]
+        }
+    }
+    if {![llength $instances]} {
+        check_fail $check "no instance of $lane_module in the top"
+    }
+
+    foreach instance $instances {
+        if {![regexp {(\d+)$} $instance -> lane]} {
+            check_fail $check "lane instance $instance has no lane number"
+        }
+        current_instance $instance
+        foreach bound $bounds {
+            foreach {match pattern} [regexp -all -inline {get_cells \{([^\}]*)\}} $bound] {
+                if {![llength [get_cells -quiet $pattern]]} {
+                    check_fail $check "lane bound matches nothing in $instance: $bound"
+                }
+            }
+            eval [string map [list {get_clocks LCLK]} "get_clocks LCLK$lane\]"] $bound]
+        }
+        current_instance
+    }
+    puts [format "%-12s %d lane bounds from %s on %s" lifted [llength $bounds] $lane_sdc $instances]
+}
