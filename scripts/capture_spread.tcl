@@ -17,7 +17,7 @@ set ideal  [expr {[dict get $design clocks] eq "ideal"}]
 
 # The lane alone has lane_clk and lane_data; the top has laneN_clk and laneN_data.
 if {[llength [get_ports -quiet lane_clk]]} {
-    set lanes {lane {lane_clk lane_data}}
+    set lanes [list [dict get $design top] {lane_clk lane_data}]
 } else {
     set lanes {}
     for {set n 0} {[llength [get_ports -quiet lane${n}_clk]]} {incr n} {
@@ -77,7 +77,7 @@ foreach {lane ports} $lanes {
     if {$clock_name eq ""} {
         check_fail $check "no clock is defined on $clock_port"
     }
-    puts $stream [format "%-5s %-4s %-48s %9s %9s %9s" lane bit "capture flop" pin-to-D pin-to-CK difference]
+    puts $stream [format "%-8s %-4s %-48s %9s %9s %9s" lane bit "capture flop" pin-to-D pin-to-CK difference]
     set values {}
     for {set bit 0} {$bit < $bits} {incr bit} {
         set port [get_ports -quiet "$data_bus\[$bit\]"]
@@ -94,7 +94,7 @@ foreach {lane ports} $lanes {
         set difference [expr {$delay - $insertion}]
         lappend values $difference
         set flop [file dirname [get_full_name $clock_pin]]
-        puts $stream [format "%-5s %-4d %-48s %9.1f %9.1f %9.1f" $lane $bit $flop $delay $insertion $difference]
+        puts $stream [format "%-8s %-4d %-48s %9.1f %9.1f %9.1f" $lane $bit $flop $delay $insertion $difference]
     }
     set low  [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
