@@ -29,9 +29,9 @@ set die_size         {}
 # Column of SRAMs over each lane, from the partition's west edge: offset of
 # the macro's west edge (negative counts from the east edge) and orientation.
 set sram_column {
-    pattern  0.0     MY
-    burst   -21.72   R0
-    spacing -8.36    R0
+    pattern  {0.0     MY}
+    burst    {-21.72  R0}
+    spacing  {-8.36   R0}
 }
 set pin_channel_width 5.0
 

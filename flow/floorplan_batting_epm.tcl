@@ -39,8 +39,10 @@ set lane_origin {}
 foreach name $lane_instances {
     regexp {(\d+)$} $name -> lane
     set x [expr {$lane * $lane_pitch}]
-    place_macro -macro_name $name -location [list $x 0] -orientation R0
-    [$block findInst $name] setPlacementStatus FIRM
+    set inst [$block findInst $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] 0
+    $inst setPlacementStatus FIRM
     dict set lane_origin $lane $x
 }
 
@@ -66,7 +68,8 @@ foreach inst [$block getInsts] {
         set offset [expr {$lane_width + $offset}]
     }
     set x [expr {[dict get $lane_origin $lane] + $offset}]
-    place_macro -macro_name $name -location [list $x $sram_top] -orientation $orientation
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($sram_top * [$block getDbUnitsPerMicron])}]
     $inst setPlacementStatus FIRM
     incr placed_srams
 }
