@@ -49,7 +49,7 @@ foreach path_delay $checks {
 
 set summary "$mode $corner, [join $figures {, }]"
 if {[dict get $design spef] eq ""} {
-    append summary ", placed netlists without parasitics"
+    append summary ", netlists without parasitics"
 }
 if {[dict get $design clocks] eq "ideal"} {
     append summary ", ideal clocks"
