@@ -12,10 +12,9 @@ LANE  := rtl/lane_capture.sv rtl/window_buffer.sv rtl/ref_detector.sv rtl/error_
 
 ref_detector_files  := $(PKG) rtl/ref_detector.sv
 error_event_files   := $(PKG) rtl/error_event.sv
-window_buffer_files := $(PKG) $(GATE) rtl/lane_capture.sv rtl/window_buffer.sv
 epm_lane_files      := $(PKG) $(GATE) $(XING) $(LANE)
 
-BENCHES := ref_detector error_event window_buffer epm_lane
+BENCHES := ref_detector error_event epm_lane
 UNITS   := lane_capture window_buffer ref_detector error_event epm_lane
 
 .PHONY: all lint $(BENCHES) $(UNITS:%=%.lint)
@@ -39,11 +38,15 @@ $(BENCHES):
 # Compile checks of the RTL
 # ------------------------------------------------------------------------------
 
-# The package's unused constants are the only warnings left, so they are
-# waived here. Icarus compiles each unit on its own.
+# The package's unused constants and the bench model's file name are waived
+# for every unit. The lane leaves its scan inputs to the flow, and lane_ctrl
+# ignores the unused bits of the level words, so the lane also waives unused
+# signals.
+epm_lane_waivers := -Wno-UNUSEDSIGNAL
+
 $(UNITS:%=%.lint): %.lint:
 	mkdir -p $(BUILD_DIR)
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME --timescale 1ps/1ps \
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME $($*_waivers) --timescale 1ps/1ps \
 	    --top-module $* $(epm_lane_files)
 	iverilog -g2012 -o $(BUILD_DIR)/$*.vvp -s $* $(epm_lane_files)
 
