@@ -58,7 +58,8 @@ set report_file [setting $check REPORT]
 set stream [open $report_file w]
 puts $stream "Capture spread at $corner, pin-to-D delay less pin-to-CK insertion (ps)"
 puts $stream "Netlists    [dict get $design netlists]"
-puts $stream "Parasitics  [expr {[llength [dict get $design spef]] ? [dict get $design spef] : {none, pin loads only}}]"
+puts $stream "Parasitics  [expr {[llength [dict get $design spef]] ? [dict get $design spef] : {none}}]"
+puts $stream "Wires       [dict get $design wires]"
 puts $stream "Constraints $::env(SDC)"
 puts $stream "Clocks      [expr {$ideal ? {ideal, no clock tree yet, so insertion reads 0} : {propagated}}]"
 puts $stream "Arrivals    late, worse of rise and fall, SDC derates applied"
@@ -111,7 +112,7 @@ foreach {lane ports} $lanes {
 close $stream
 puts [exec cat $report_file]
 
-set summary "$corner, spread [join $summaries {, }], limit $limit_ps ps"
+set summary "$corner, spread [join $summaries {, }], limit $limit_ps ps, parasitics [dict get $design wires]"
 if {$ideal} {
     append summary ", ideal clocks"
 }

@@ -13,6 +13,7 @@ TOP_MODULE     := batting_epm
 LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
 CHECK_CORNERS  := ss ff
 CASES          := tests/cases/checks
+comma          := ,
 
 .PHONY: checks check-timing check-capture check-clocks check-slvt check-utilization \
         check-channels check-m7 check-m7-abstract check-scan check-scan-lane check-scan-top \
@@ -40,21 +41,37 @@ routed_of  = $(if $(or $(wildcard $(BUILD)/$(1)/final.v),$(filter 8_% 9_%,$(notd
 spef_of    = $(BUILD)/$(1)/final_$(2).spef
 endif
 
-# Clocks are propagated from the clock tree stage on.
+# Clocks are propagated from the clock tree stage on. Until a level is routed,
+# its wires are estimated from its placement.
 tree_of   = $(or $(call routed_of,$(1)),$(if $(filter 7_%,$(notdir $(call latest_db,$(1)))),yes))
+placed_of = $(if $(call routed_of,$(1)),,$(if $(filter 5_% 6_% 7_%,$(notdir $(call latest_db,$(1)))),yes))
+wires_of  = $(if $(call routed_of,$(1)),extracted,$(if $(call placed_of,$(1)),placement estimate,none))
 CLOCKS    := $(if $(and $(call tree_of,$(LANE_MODULE)),$(call tree_of,$(TOP_MODULE))),propagated,ideal)
 NETLISTS  := $(call netlist_of,$(TOP_MODULE)) $(call netlist_of,$(LANE_MODULE))
 
 # A routed level is always read with its parasitics, so a missing SPEF fails.
-flat_spef = $(if $(call routed_of,$(LANE_MODULE)),$(foreach lane,$(LANE_INSTANCES),$(lane)=$(call spef_of,$(LANE_MODULE),$(1)))) \
-            $(if $(call routed_of,$(TOP_MODULE)),top=$(call spef_of,$(TOP_MODULE),$(1)))
+# With both levels' parasitics, the lanes' SPEF is joined to the top's at the
+# lane pins. With the lane's alone, each lane instance reads it by -path, and
+# its port nets then carry no wire.
+level_spef = $(if $(call routed_of,$(1)),$(call spef_of,$(1),$(2)),$(if $(call placed_of,$(1)),$(CHECKS)/$(1).spef))
+both_spef  = $(and $(call level_spef,$(LANE_MODULE),$(1)),$(call level_spef,$(TOP_MODULE),$(1)))
+flat_spef  = $(if $(call both_spef,$(1)),top=$(CHECKS)/flat_$(1).spef, \
+             $(foreach lane,$(if $(call level_spef,$(LANE_MODULE),$(1)),$(LANE_INSTANCES)),$(lane)=$(call level_spef,$(LANE_MODULE),$(1))) \
+             $(if $(call level_spef,$(TOP_MODULE),$(1)),top=$(call level_spef,$(TOP_MODULE),$(1))))
+spef_note  = $(if $(call both_spef,ss),joined at the lane pins,$(if $(call level_spef,$(LANE_MODULE),ss),lane port nets without wire))
 
-FLAT_ENV = TOP=$(TOP_MODULE) LANE=$(LANE_MODULE) NETLISTS="$(NETLISTS)" CLOCKS=$(CLOCKS)
+FLAT_ENV = TOP=$(TOP_MODULE) LANE=$(LANE_MODULE) NETLISTS="$(NETLISTS)" CLOCKS=$(CLOCKS) \
+           PARASITICS="$(LANE_MODULE) $(call wires_of,$(LANE_MODULE)), $(TOP_MODULE) $(call wires_of,$(TOP_MODULE))$(if $(spef_note),$(comma) $(spef_note))"
+
+$(CHECKS)/flat_%.spef: $(NETLISTS)
+	@python3 scripts/stitch_spef.py --top $(call level_spef,$(TOP_MODULE),$*) \
+	    $(foreach lane,$(LANE_INSTANCES),--block $(lane)=$(call level_spef,$(LANE_MODULE),$*)) --out $@ \
+	    > $(CHECKS)/flat_$*_spef.log 2>&1 || { tail -3 $(CHECKS)/flat_$*_spef.log; exit 1; }
 
 $(CHECKS)/%.v: FORCE
 	@mkdir -p $(@D)
-	@ODB=$(call latest_db,$*) OUT=$@ $(CHECK_OR) scripts/netlist.tcl > $(CHECKS)/$*_netlist.log 2>&1 \
-	    || { tail -5 $(CHECKS)/$*_netlist.log; exit 1; }
+	@ODB=$(call latest_db,$*) OUT=$@ SPEF_OUT=$(if $(call placed_of,$*),$(CHECKS)/$*.spef) \
+	    $(CHECK_OR) scripts/netlist.tcl > $(CHECKS)/$*_netlist.log 2>&1 || { tail -5 $(CHECKS)/$*_netlist.log; exit 1; }
 
 FORCE:
 
@@ -97,7 +114,10 @@ lane_shift  := sdc/$(LANE_MODULE)_shift.sdc
 
 check-timing: $(TIMING_RUNS:%=check-timing-%)
 
-check-timing-%: $(NETLISTS)
+flat_inputs = $(NETLISTS) $(if $(call both_spef,$(1)),$(CHECKS)/flat_$(1).spef)
+
+.SECONDEXPANSION:
+check-timing-%: $$(call flat_inputs,$$(word 2,$$(subst -, ,$$*)))
 	$(call check_run,FLAT_TIMING,$(FLAT_ENV) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	    SDC=$(sdc_$(word 1,$(subst -, ,$*))) LANE_SDC=$(lane_$(word 1,$(subst -, ,$*))) \
 	    SPEF="$(call flat_spef,$(word 2,$(subst -, ,$*)))" $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$*.log)
@@ -107,13 +127,13 @@ check-capture: $(CHECK_CORNERS:%=check-capture-%)
 	@cat $(CHECK_CORNERS:%=$(CHECKS)/capture_spread_%.rpt) > $(CHECKS)/capture_spread.rpt
 	@echo "Report $(CHECKS)/capture_spread.rpt"
 
-check-capture-%: $(NETLISTS)
+check-capture-%: $$(call flat_inputs,$$*)
 	$(call check_run,CAPTURE_SPREAD,$(FLAT_ENV) CORNER=$* SDC=$(sdc_func) SPEF="$(call flat_spef,$*)" \
 	    REPORT=$(CHECKS)/capture_spread_$*.rpt $(CHECK_STA) scripts/capture_spread.tcl,$(CHECKS)/capture_spread_$*.log)
 
 check-clocks: $(CHECK_CORNERS:%=check-clocks-%)
 
-check-clocks-%: $(NETLISTS)
+check-clocks-%: $$(call flat_inputs,$$*)
 	$(call check_run,CLOCK_TREE,$(FLAT_ENV) CORNER=$* SDC=$(sdc_func) SPEF="$(call flat_spef,$*)" \
 	    $(CHECK_STA) scripts/clock_tree.tcl,$(CHECKS)/clock_tree_$*.log)
 
@@ -192,6 +212,8 @@ check-negative: $(SCAN_MODELS)
 	$(call check_fails,SCAN_SHIFT,python3 scripts/scan_shift.py --top $(TOP_MODULE) \
 	    --netlist $(CASES)/top_small.v --netlist $(CASES)/lane_small.v --chains $(CASES)/top_small_chains.rpt \
 	    --lane-chains $(CASES)/lane_small_chains.rpt --models $(SCAN_MODELS) --work $(CHECKS)/negative/scan,scan_shift,40 flops shifted. flow reports 41)
+	$(call check_fails,STITCH,python3 scripts/stitch_spef.py --top $(CASES)/top_small.spef \
+	    --block u_lane0=$(CASES)/lane_picofarad.spef --out $(CHECKS)/negative/stitched.spef,stitch_spef,other units)
 	$(call check_fails,SLVT_SHARE,LAYOUT=$(CASES)/lane_dense.def $(CHECK_OR) scripts/slvt_share.tcl,slvt_share,42.9%. limit 32%)
 	$(call check_fails,UTILIZATION,LAYOUT=$(CASES)/lane_dense.def TARGET_PCT=58 $(CHECK_OR) scripts/utilization.tcl,utilization,70.0% .* target 58%)
 	$(call check_fails,CHANNELS,LAYOUT=$(CASES)/top_wide.def $(CASE_LEFS) $(CHECK_OR) scripts/channels.tcl,channels,u_lane0-u_lane1 15.000 um)

@@ -65,7 +65,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     lappend summaries [format "%s %.0f/%.0f ps" $clock $skew $latest]
 }
 
-set summary "$corner, skew/insertion [join $summaries {, }]"
+set summary "$corner, skew/insertion [join $summaries {, }], parasitics [dict get $design wires]"
 if {$misses} {
     check_fail $check $summary
 }

@@ -46,8 +46,18 @@ proc load_flat_design {check} {
         }
         read_verilog $netlist
     }
-    if {[catch {link_design -no_black_boxes $top} message] || [get_cells -quiet *] eq ""} {
-        check_fail $check "$top does not link: $message"
+    # Only cells without logic may stay black boxes, such as the decap that
+    # a final netlist keeps.
+    with_output_to_variable linked [list link_design $top]
+    if {[get_cells -quiet *] eq ""} {
+        check_fail $check "$top does not link: $linked"
+    }
+    set missing [lsort -unique [regexp -all -inline {module \S+ not found} $linked]]
+    foreach entry $missing {
+        set module [lindex $entry 1]
+        if {![regexp {^(TAPCELL|FILLER|DECAP)} $module]} {
+            check_fail $check "$top does not link: no model for $module"
+        }
     }
 
     set spef_pairs [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
@@ -63,15 +73,18 @@ proc load_flat_design {check} {
         }
     }
 
+    # PARASITICS says what the files are, per level: extracted, a placement
+    # estimate, or none.
+    set wires [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne "" ? $::env(PARASITICS) : "none"}]
+    if {![llength $spef_pairs]} {
+        set wires "none, pin loads only"
+    }
     puts [format "%-12s %s" corner $corner]
     puts [format "%-12s %s" netlists $netlists]
-    if {[llength $spef_pairs]} {
-        puts [format "%-12s %s" parasitics $spef_pairs]
-    } else {
-        puts [format "%-12s %s" parasitics "none, pin loads only (no routed views yet)"]
-    }
+    puts [format "%-12s %s" parasitics [expr {[llength $spef_pairs] ? $spef_pairs : "none"}]]
+    puts [format "%-12s %s" wires $wires]
     puts [format "%-12s %s" clocks $clocks]
-    return [dict create corner $corner top $top netlists $netlists spef $spef_pairs clocks $clocks]
+    return [dict create corner $corner top $top netlists $netlists spef $spef_pairs wires $wires clocks $clocks]
 }
 
 # ------------------------------------------------------------------------------

@@ -47,10 +47,7 @@ foreach path_delay $checks {
     }
 }
 
-set summary "$mode $corner, [join $figures {, }]"
-if {[dict get $design spef] eq ""} {
-    append summary ", netlists without parasitics"
-}
+set summary "$mode $corner, [join $figures {, }], parasitics [dict get $design wires]"
 if {[dict get $design clocks] eq "ideal"} {
     append summary ", ideal clocks"
 }

@@ -241,12 +241,14 @@ def main():
     bench = os.path.join(args.work, "scan_shift_tb.v")
     write_bench(bench, args.top, ports, chains, cycles)
 
+    # Clock gates get the model above, and cells without logic an empty one.
     used = set()
     for text in netlists:
-        used.update(re.findall(r"^\s*(ICG\w+)\s+\S+\s*\(", text, re.M))
-    gates = os.path.join(args.work, "clock_gates.v")
+        used.update(re.findall(r"^\s*((?:ICG|TAPCELL|FILLER|DECAP)\w+)\s+\S+\s*\(", text, re.M))
+    gates = os.path.join(args.work, "own_models.v")
     with open(gates, "w") as stream:
-        stream.write("".join(ICG_MODEL.format(name=name) for name in sorted(used)))
+        for name in sorted(used):
+            stream.write(ICG_MODEL.format(name=name) if name.startswith("ICG") else f"module {name} ();\nendmodule\n")
 
     program = os.path.join(args.work, "scan_shift.vvp")
     compile_log = os.path.join(args.work, "compile.log")
