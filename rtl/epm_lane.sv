@@ -174,6 +174,7 @@ module epm_lane #(
         ref_detector u_detector (
             .clk            (lane_clk),
             .rst_n          (lane_rst_n_sync),
+            .scan_en        (scan_en),
             .take           (det_take[d]),
             .act_levels     (act_levels),
             .act_gap        (act_gap),

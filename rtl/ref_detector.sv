@@ -7,6 +7,7 @@ module ref_detector
 (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         take,
     input  logic [111:0] act_levels,
@@ -103,14 +104,21 @@ module ref_detector
     // Window set, loaded when the window is taken
     // -------------------------------------------------------------------------
 
+    // A clock gate loads the 115 bits, so take drives one cell.
     logic [111:0] levels;
     logic [2:0]   gap_taken;
+    logic         set_clk;
 
-    always_ff @(posedge clk) begin
-        if (take) begin
-            levels    <= act_levels;
-            gap_taken <= act_gap;
-        end
+    clock_gate u_set_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (set_clk)
+    );
+
+    always_ff @(posedge set_clk) begin
+        levels    <= act_levels;
+        gap_taken <= act_gap;
     end
 
     // The next window can be taken while this one is still in the pipeline,

@@ -36,8 +36,11 @@ module window_buffer
     logic [DETECTORS-1:0] lowest_free;
 
     // A detector is free in the cycle of its 48th read, and in the cycle in
-    // which its window is dropped.
-    assign free = ~busy | reading_last | (owner & {DETECTORS{drop}});
+    // which its window is dropped. The first part is registered a cycle
+    // ahead, because take and the slot clock gates wait on this result.
+    logic [DETECTORS-1:0] free_ahead;
+
+    assign free = free_ahead | (owner & {DETECTORS{drop}});
 
     always_comb begin
         lowest_free = '0;
@@ -74,13 +77,17 @@ module window_buffer
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 busy[d]       <= 1'b0;
+                free_ahead[d] <= 1'b1;
                 read_index[d] <= '0;
             end else if (det_take[d]) begin
                 busy[d]       <= 1'b1;
+                free_ahead[d] <= 1'b0;
                 read_index[d] <= '0;
             end else if (reading_last[d] || (owner[d] && drop)) begin
                 busy[d]       <= 1'b0;
+                free_ahead[d] <= 1'b1;
             end else if (busy[d]) begin
+                free_ahead[d] <= read_index[d] == 6'(SYMBOLS_PER_WINDOW - 2);
                 read_index[d] <= read_index[d] + 6'd1;
             end
         end

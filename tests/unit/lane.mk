@@ -10,7 +10,7 @@ XING  := rtl/flush_handshake.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 LANE  := rtl/lane_capture.sv rtl/window_buffer.sv rtl/ref_detector.sv rtl/error_event.sv \
          rtl/event_fifo.sv rtl/lane_ctrl.sv rtl/epm_lane.sv
 
-ref_detector_files  := $(PKG) rtl/ref_detector.sv
+ref_detector_files  := $(PKG) $(GATE) rtl/ref_detector.sv
 error_event_files   := $(PKG) rtl/error_event.sv
 epm_lane_files      := $(PKG) $(GATE) $(XING) $(LANE)
 

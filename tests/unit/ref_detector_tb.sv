@@ -12,6 +12,7 @@ module ref_detector_tb;
 
     logic         clk = 1'b0;
     logic         rst_n = 1'b0;
+    logic         scan_en = 1'b0;
     logic         take = 1'b0;
     logic [111:0] act_levels = '0;
     logic [2:0]   act_gap = '0;
