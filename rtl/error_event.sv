@@ -22,13 +22,17 @@ module error_event
     output logic        cnt_lost
 );
 
+    // balanced adder tree of the set bits
     function automatic logic [5:0] count_ones(input logic [31:0] bits);
-        logic [5:0] total;
-        total = '0;
-        for (int i = 0; i < 32; i++) begin
-            total = total + 6'(bits[i]);
-        end
-        return total;
+        logic [15:0][1:0] pairs;
+        logic [7:0][2:0]  nibbles;
+        logic [3:0][3:0]  bytes;
+        logic [1:0][4:0]  halves;
+        for (int i = 0; i < 16; i++) pairs[i]   = 2'(bits[2 * i]) + 2'(bits[2 * i + 1]);
+        for (int i = 0; i < 8; i++)  nibbles[i] = 3'(pairs[2 * i]) + 3'(pairs[2 * i + 1]);
+        for (int i = 0; i < 4; i++)  bytes[i]   = 4'(nibbles[2 * i]) + 4'(nibbles[2 * i + 1]);
+        for (int i = 0; i < 2; i++)  halves[i]  = 5'(bytes[2 * i]) + 5'(bytes[2 * i + 1]);
+        return 6'(halves[0]) + 6'(halves[1]);
     endfunction
 
     function automatic logic [4:0] position(input logic [31:0] one_hot);
@@ -235,14 +239,24 @@ module error_event
     end
 
     // Lost records leave as one pulse a cycle. Bursts beyond the twelfth of a
-    // window (at most four, all at G = 0) wait in lost_waiting. It saturates at
-    // 63, which takes a FIFO kept full across 16 such windows in a row.
+    // window (at most four, all at G = 0) are added a cycle after the window
+    // is loaded and wait in lost_waiting. It saturates at 63, which takes a
+    // FIFO kept full across 16 such windows in a row.
+    logic [2:0] lost_beyond;
     logic [5:0] lost_waiting;
     logic [6:0] lost_total;
-    logic [2:0] lost_beyond;
 
-    assign lost_beyond = burst_count > 6'(RECORDS_PER_WINDOW) ? 3'(burst_count - 6'(RECORDS_PER_WINDOW)) : 3'd0;
-    assign lost_total  = 7'(lost_waiting) + 7'(record_valid && wr_full) + (window_valid ? 7'(lost_beyond) : 7'd0);
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lost_beyond <= '0;
+        end else if (window_valid && burst_count > 6'(RECORDS_PER_WINDOW)) begin
+            lost_beyond <= 3'(burst_count - 6'(RECORDS_PER_WINDOW));
+        end else begin
+            lost_beyond <= '0;
+        end
+    end
+
+    assign lost_total = 7'(lost_waiting) + 7'(record_valid && wr_full) + 7'(lost_beyond);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
