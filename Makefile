@@ -6,6 +6,7 @@ SHELL    := /bin/bash
 THREADS  ?= 8
 BUILD    ?= build
 CORNERS  ?= ss ff
+VIEW_CORNERS := ss ff tt
 
 # Source lists come from each level's design file.
 rtl_of    = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -14,79 +15,114 @@ TOP_RTL  ?= $(call rtl_of,design.json)
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS    := yosys
+KLAYOUT  := klayout
+STAGE    := flow/stage.sh
+
+# A new tool version redoes every stage.
+TOOLS := $(shell openroad -version 2>/dev/null | head -1)_$(shell yosys -V 2>/dev/null | cut -d' ' -f2)
 
 export FLOW_HOME THREADS
 
 LANE     := $(BUILD)/epm_lane
 TOP      := $(BUILD)/batting_epm
-LEVEL_OF  = $(notdir $(@D))
-LEVEL_ENV = LEVEL=$(LEVEL_OF) BUILD_DIR=$(@D) BLOCK_DIR=$(BUILD) CORNERS="$(CORNERS)"
 
-# Runs a stage with its log beside the database, and shows the tail on failure.
-define run_stage
-	@mkdir -p $(@D)
-	@echo "== $(LEVEL_OF) $(1)"
-	@$(LEVEL_ENV) $(OPENROAD) flow/$(1).tcl > $(@D)/$(2).log 2>&1 || { tail -30 $(@D)/$(2).log; exit 1; }
-endef
-
-.PHONY: all lane top synth floorplan place abstract ci-flow check-floorplan \
-        check-floorplan-negative early clean-lane clean-top help
+.PHONY: all lane top synth floorplan place route gds views abstract ci-flow check-floorplan \
+        check-floorplan-negative early signoff signoff-lane signoff-top clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
 
 # ------------------------------------------------------------------------------
-# Stages, any level
+# Stage inputs
 # ------------------------------------------------------------------------------
 
-define run_synth
-	@mkdir -p $(@D)
-	@echo "== $(LEVEL_OF) synth"
-	@$(LEVEL_ENV) RTL_FILES="$(1)" $(YOSYS) -q -l $(@D)/1_synth.log -c flow/synth.tcl > /dev/null \
-	    || { tail -30 $(@D)/1_synth.log; exit 1; }
+# Every stage reads the kit, the level's settings and its functional SDC. A
+# top stage also reads the lane's views, so a new lane view redoes the top.
+LANE_VIEW_FILES := $(LANE)/epm_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE)/epm_lane_$(corner).lib)
+level_inputs = flow/common.tcl flow/kit.tcl flow/$(1).tcl flow/stage.sh sdc/$(1).sdc /opt/signoff/sdc.tcl \
+               $(if $(filter batting_epm,$(1)),$(LANE_VIEW_FILES:%=%.stamp))
+level_env    = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) CORNERS="$(CORNERS)" \
+               THREADS=$(THREADS) TOOLS="$(TOOLS)"
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(LANE)/1_synth.v: FORCE
+	@$(STAGE) $@ $(LANE)/1_synth.log $(LANE_RTL) designs/epm_lane.json flow/synth.tcl flow/kit.tcl flow/epm_lane.tcl -- \
+	    $(call level_env,epm_lane) RTL_FILES="$(LANE_RTL)" $(YOSYS) -c flow/synth.tcl
+
+$(TOP)/1_synth.v: FORCE
+	@$(STAGE) $@ $(TOP)/1_synth.log $(TOP_RTL) design.json flow/synth.tcl flow/kit.tcl flow/batting_epm.tcl -- \
+	    $(call level_env,batting_epm) RTL_FILES="$(TOP_RTL)" $(YOSYS) -c flow/synth.tcl
+
+# ------------------------------------------------------------------------------
+# OpenROAD stages, both levels
+# ------------------------------------------------------------------------------
+
+# $(call or_stage,LEVEL,STAGE,SCRIPT,PREVIOUS,MORE INPUTS)
+define or_stage
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(4) $(if $(filter batting_epm,$(1)),$(LANE_VIEW_FILES)) FORCE
+	@$(STAGE) $$@ $(BUILD)/$(1)/$(2).log $(BUILD)/$(1)/$(4).stamp flow/$(3).tcl $(call level_inputs,$(1)) $(5) -- \
+	    $(call level_env,$(1)) $(OPENROAD) flow/$(3).tcl
 endef
 
-$(LANE)/1_synth.v: $(LANE_RTL) designs/epm_lane.json flow/synth.tcl flow/kit.tcl flow/epm_lane.tcl
-	$(call run_synth,$(LANE_RTL))
+define level_stages
+$(call or_stage,$(1),2_floorplan,floorplan,1_synth.v,flow/floorplan_$(1).tcl)
+$(call or_stage,$(1),3_scan,scan,2_floorplan.odb)
+$(call or_stage,$(1),4_pdn,pdn,3_scan.odb)
+$(call or_stage,$(1),5_gplace,gplace,4_pdn.odb,flow/stitch.tcl)
+$(call or_stage,$(1),6_place,place,5_gplace.odb,flow/report.tcl)
+$(call or_stage,$(1),7_1_cts,cts,6_place.odb,flow/report.tcl)
+$(call or_stage,$(1),7_2_grt,groute,7_1_cts.odb,flow/report.tcl)
+$(call or_stage,$(1),8_1_route,route,7_2_grt.odb)
+$(call or_stage,$(1),8_2_fill,fill,8_1_route.odb)
+$(call or_stage,$(1),9_eco,eco,8_2_fill.odb,flow/report.tcl)
+endef
 
-$(TOP)/1_synth.v: $(TOP_RTL) design.json flow/synth.tcl flow/kit.tcl flow/batting_epm.tcl
-	$(call run_synth,$(TOP_RTL))
-
-FLOORPLAN_DEPS = flow/floorplan.tcl flow/common.tcl flow/kit.tcl
-
-$(LANE)/2_floorplan.odb: $(LANE)/1_synth.v flow/floorplan_epm_lane.tcl sdc/epm_lane.sdc $(FLOORPLAN_DEPS)
-	$(call run_stage,floorplan,2_floorplan)
-
-$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/scan.tcl
-	$(call run_stage,scan,3_scan)
-
-$(BUILD)/%/4_pdn.odb: $(BUILD)/%/3_scan.odb flow/pdn.tcl
-	$(call run_stage,pdn,4_pdn)
-
-$(BUILD)/%/5_gplace.odb: $(BUILD)/%/4_pdn.odb flow/gplace.tcl flow/stitch.tcl
-	$(call run_stage,gplace,5_gplace)
-
-$(BUILD)/%/6_place.odb: $(BUILD)/%/5_gplace.odb flow/place.tcl
-	$(call run_stage,place,6_place)
+$(eval $(call level_stages,epm_lane))
+$(eval $(call level_stages,batting_epm))
 
 # ------------------------------------------------------------------------------
-# Lane abstract, one corner a session
+# Hand-off views
 # ------------------------------------------------------------------------------
 
-LANE_VIEWS := $(LANE)/epm_lane.lef $(foreach c,ss ff tt,$(LANE)/epm_lane_$(c).lib)
+# Netlist, parasitics and abstract of the finished database. FINAL names the
+# stage that they come from.
+FINAL ?= 9_eco
+final_env = $(call level_env,$(1)) SOURCE=$(FINAL)
 
-$(LANE)/epm_lane.lef: $(LANE)/6_place.odb flow/abstract.tcl
-	@echo "== epm_lane abstract LEF"
-	@LEVEL=epm_lane BUILD_DIR=$(LANE) BLOCK_DIR=$(BUILD) CORNERS=ss VIEW=lef \
-	    $(OPENROAD) flow/abstract.tcl > $(LANE)/abstract_lef.log 2>&1 || { tail -30 $(LANE)/abstract_lef.log; exit 1; }
+$(BUILD)/%/final.v: $(BUILD)/%/$(FINAL).odb FORCE
+	@$(STAGE) $@ $(@D)/final.log $(@D)/$(FINAL).odb.stamp flow/final.tcl $(call level_inputs,$*) -- \
+	    $(call final_env,$*) CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/final.tcl
 
-$(LANE)/epm_lane_%.lib: $(LANE)/6_place.odb flow/abstract.tcl
-	@echo "== epm_lane timing view $*"
-	@LEVEL=epm_lane BUILD_DIR=$(LANE) BLOCK_DIR=$(BUILD) CORNERS=$* VIEW=lib \
-	    $(OPENROAD) flow/abstract.tcl > $(LANE)/abstract_$*.log 2>&1 || { tail -30 $(LANE)/abstract_$*.log; exit 1; }
+$(BUILD)/%/final.gds: $(BUILD)/%/final.v flow/stream.py FORCE
+	@$(STAGE) $@ $(@D)/stream.log $(@D)/final.v.stamp flow/stream.py flow/stage.sh -- \
+	    env LEVEL=$* BUILD_DIR=$(@D) $(KLAYOUT) -zz -r flow/stream.py
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(LANE_VIEWS) flow/floorplan_batting_epm.tcl sdc/batting_epm.sdc $(FLOORPLAN_DEPS)
-	$(call run_stage,floorplan,2_floorplan)
+# The lane's views are written one corner a session, from the database that
+# LANE_VIEWS_FROM names: a placed lane lets the top start early.
+LANE_VIEWS_FROM ?= $(FINAL)
+view_env = $(call level_env,epm_lane) SOURCE=$(LANE_VIEWS_FROM)
+
+$(LANE)/epm_lane.lef: $(LANE)/$(LANE_VIEWS_FROM).odb FORCE
+	@$(STAGE) $@ $(LANE)/abstract_lef.log $(LANE)/$(LANE_VIEWS_FROM).odb.stamp flow/abstract.tcl \
+	    $(call level_inputs,epm_lane) -- $(view_env) VIEW=lef CORNERS=ss $(OPENROAD) flow/abstract.tcl
+
+$(LANE)/epm_lane_%.lib: $(LANE)/$(LANE_VIEWS_FROM).odb FORCE
+	@$(STAGE) $@ $(LANE)/abstract_$*.log $(LANE)/$(LANE_VIEWS_FROM).odb.stamp flow/abstract.tcl \
+	    $(call level_inputs,epm_lane) -- $(view_env) VIEW=lib CORNERS=$* $(OPENROAD) flow/abstract.tcl
+
+# The top's own abstract keeps the host-bus tracks of M7 open.
+$(TOP)/batting_epm.lef: $(TOP)/$(FINAL).odb FORCE
+	@$(STAGE) $@ $(TOP)/abstract_lef.log $(TOP)/$(FINAL).odb.stamp flow/abstract.tcl \
+	    $(call level_inputs,batting_epm) -- $(call final_env,batting_epm) VIEW=lef CORNERS=ss $(OPENROAD) flow/abstract.tcl
+
+$(TOP)/batting_epm_%.lib: $(TOP)/$(FINAL).odb FORCE
+	@$(STAGE) $@ $(TOP)/abstract_$*.log $(TOP)/$(FINAL).odb.stamp flow/abstract.tcl \
+	    $(call level_inputs,batting_epm) -- $(call final_env,batting_epm) VIEW=lib CORNERS=$* $(OPENROAD) flow/abstract.tcl
+
+TOP_VIEW_FILES := $(TOP)/batting_epm.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/batting_epm_$(corner).lib)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -125,22 +161,50 @@ check-floorplan-negative: $(LANE)/$(CHECK_STAGE).odb
 	        echo "negative test failed: the swapped pins went through"; exit 1; \
 	    fi
 
-# signoff's early run on each level's placed database.
-early: $(LANE)/6_place.odb $(TOP)/6_place.odb
-	signoff run signoff/epm_lane.toml --early $(LANE)/6_place.odb
-	signoff run signoff/batting_epm.toml --early $(TOP)/6_place.odb
+# signoff's early run on each level's placed database, one level after the
+# other, since each run empties its own folder.
+EARLY_STAGE ?= 6_place
+early: $(LANE)/$(EARLY_STAGE).odb $(TOP)/$(EARLY_STAGE).odb
+	signoff run signoff/epm_lane.toml --early $(LANE)/$(EARLY_STAGE).odb
+	signoff run signoff/batting_epm.toml --early $(TOP)/$(EARLY_STAGE).odb
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels to GDS and views, then signoff on each level, then the project's
+# own measurements. Every step runs, and the first failure sets the status.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory gds views || status=1; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks || status=1; \
+	exit $$status
+
+signoff-lane:
+	signoff run signoff/epm_lane.toml
+
+signoff-top:
+	signoff run signoff/batting_epm.toml
 
 # ------------------------------------------------------------------------------
 # Level targets
 # ------------------------------------------------------------------------------
 
-lane: $(LANE)/6_place.odb $(LANE_VIEWS)
-top: $(TOP)/6_place.odb
+LANE_FINAL := $(LANE)/final.v $(LANE)/final.gds
+TOP_FINAL  := $(TOP)/final.v $(TOP)/final.gds
+
+lane: $(LANE_FINAL) $(LANE_VIEW_FILES)
+top: $(TOP_FINAL)
 
 synth: $(LANE)/1_synth.v $(TOP)/1_synth.v
 floorplan: $(LANE)/2_floorplan.odb $(TOP)/2_floorplan.odb
 place: $(LANE)/6_place.odb $(TOP)/6_place.odb
-abstract: $(LANE_VIEWS)
+route: $(LANE)/8_2_fill.odb $(TOP)/8_2_fill.odb
+gds: $(LANE_FINAL) $(TOP_FINAL)
+abstract: $(LANE_VIEW_FILES)
+views: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES)
 
 epm_lane-%: $(LANE)/%.odb ;
 batting_epm-%: $(TOP)/%.odb ;

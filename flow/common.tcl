@@ -69,8 +69,16 @@ proc read_physical_views {} {
 proc load_stage {name} {
     global build_dir
     read_db $build_dir/$name.odb
-    read_sdc $build_dir/$name.sdc
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    read_flow_sdc
+}
+
+# The functional SDC, with scan_en left free so that repair sees the shift
+# paths and OpenSTA times the clock gates, whose test enable it also drives.
+proc read_flow_sdc {} {
+    global level
+    read_sdc sdc/$level.sdc
+    unset_case_analysis [get_ports scan_en]
 }
 
 proc save_stage {name} {
