@@ -54,9 +54,6 @@ verdict unmatched [llength $unmatched] "queries match nothing: [join $unmatched 
 # Unconstrained endpoints
 # ------------------------------------------------------------------------------
 
-# In shift, OpenSTA passes no edge through a clock gate whose test enable is
-# held at 1, so the gated flops launch nothing and their successors read as
-# unconstrained. The count is judged in func mode only, and printed in shift.
 estimate_parasitics -placement
 set report $build_dir/check_setup_$::env(MODE).rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
@@ -65,11 +62,7 @@ set lines [split [string trim [read $stream]] "\n"]
 close $stream
 set listed [llength [lsearch -all -inline -regexp $lines {^\s+\S}]]
 set warned [llength [lsearch -all -inline $lines {Warning:*}]]
-if {$::env(MODE) eq "func"} {
-    verdict unconstrained [expr {$listed + $warned}] "endpoints or registers unconstrained, see $report"
-} else {
-    puts "CHECK NOTE unconstrained: $listed listed in $::env(MODE), not judged behind clock gates held open"
-}
+verdict unconstrained [expr {$listed + $warned}] "endpoints or registers unconstrained, see $report"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -114,8 +107,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Before legalization the cells stand off the rows, so a globally placed
+# database has only its grid judged, and its cells by their supply nets above.
+set grid_only [expr {[string match 5_* $stage] ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net {*}$grid_only} message]} {
         lappend open_pins "$net grid: $message"
     }
 }

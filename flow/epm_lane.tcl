@@ -6,7 +6,7 @@
 # Synthesis
 # ------------------------------------------------------------------------------
 
-set synth_vts        {LVT RVT SLVT}
+set synth_vts        {LVT SLVT}
 set synth_blackboxes {}
 set synth_delay_ps   700
 set hard_blocks      {}
@@ -57,4 +57,22 @@ set scan_max_length  1500
 
 set place_density    0.65
 set max_routing_layer M6
-set place_repair_timing 0
+set place_repair_timing 1
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 30
+set setup_margin           10
+set hold_margin            10
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+set routing_adjustment     0.25
+set filler_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -44,8 +44,9 @@ proc corner_libs {corner {vts {LVT RVT SLVT}}} {
 }
 
 # Cells kept out of mapping and repair
-# DFFHQx4 has no scan twin, and the xp cells crowd the M1 pins.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG*}
+# DFFHQx4 has no scan twin, and the xp cells crowd the M1 pins. RVT is left
+# out, so that LVT is the base and repair can only step up to SLVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* *_ASAP7_75t_R}
 
 # Named cells
 set tie_high     TIEHIx1_ASAP7_75t_L

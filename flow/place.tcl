@@ -21,6 +21,14 @@ repair_tie_fanout -separation 2 [lindex [get_lib_pins */$tie_high/H] 0]
 # Detailed placement
 # ------------------------------------------------------------------------------
 
+# The capture row was fixed for global placement. It is freed here so that
+# legalization can step a flop off a tap.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring

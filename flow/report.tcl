@@ -33,10 +33,16 @@ proc report_stage {name} {
         set scene [sta::find_scene $corner]
         puts $stream [format "%-22s %.1f" wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
         puts $stream [format "%-22s %.1f" tns_ps_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+        puts $stream [format "%-22s %.1f" hold_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+        puts $stream [format "%-22s %.1f" hold_tns_ps_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
     }
     close $stream
     puts [exec cat $file]
 
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build_dir/$name.paths.rpt
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $build_dir/$name.paths.rpt
     report_clock_min_period >> $build_dir/$name.paths.rpt
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        report_clock_skew -digits 1 >> $build_dir/$name.paths.rpt
+    }
 }

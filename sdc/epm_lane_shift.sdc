@@ -22,8 +22,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode holds scan_en at 1.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the SE pin of every scan flop at 1. The case analysis sits
+# on those pins rather than on scan_en, because scan_en also drives the clock
+# gates' test enables, and OpenSTA passes no clock edge through a gate whose
+# test enable is constant. The gates stay timed as open gates this way.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # ------------------------------------------------------------------------------
 # Derates
@@ -63,6 +67,13 @@ set_input_delay  {*}$core_side -max 4000 $core_inputs
 set_input_delay  {*}$core_side -min 1000 $core_inputs
 set_output_delay {*}$core_side -max 4000 $core_outputs
 set_output_delay {*}$core_side -min 0    $core_outputs
+
+# scan_en comes from the tester like the other inputs and reaches the clock
+# gates of both domains, so it is given against both clocks.
+foreach side [list $lane_side $core_side] {
+    set_input_delay {*}$side -max 4000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$side -min 1000 -add_delay [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Crossings
