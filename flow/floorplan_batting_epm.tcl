@@ -25,9 +25,11 @@ if {[llength $die_size]} {
     set die_height [expr {ceil(($lane_height + $band_height) / $row_height - 1e-6) * $row_height}]
 }
 puts "Outline $die_width x $die_height um, lanes $lane_width x $lane_height um at a $lane_pitch um pitch"
+# Rows start one row above the south edge, because a rail on the die edge
+# loses its vias (PDN-0195) and the channels' lowest rails are then open.
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $row_height $die_width $die_height]
 source $kit_dir/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------------------------
@@ -89,8 +91,17 @@ proc blockage {x0 y0 x1 y1 soft} {
     if {$soft} { $box setSoft }
 }
 
-# The strip between the SRAMs and the lanes is too short for taps.
+# The strip between the SRAMs and the lanes is too short for taps. Its rows
+# are removed as well, since rails there would reach no strap.
 set strip [expr {$sram_top - $lane_height}]
+if {$strip < 14.0} {
+    foreach row [$block getRows] {
+        set y [ord::dbu_to_microns [[$row getBBox] yMin]]
+        if {$y >= $lane_height - 1e-3 && $y < $sram_top - 1e-3} {
+            odb::dbRow_destroy $row
+        }
+    }
+}
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]

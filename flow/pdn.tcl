@@ -19,6 +19,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Rails on M1 and M2, then M5 and M6 straps at the pitch of 20 rows.
+set m5_pitch  5.4
+set m5_offset 0.3
+
+# At the top the M5 straps repeat with the lane columns, 18 pairs a column,
+# with one pair in the middle of each SRAM pin channel. Rows in a channel
+# that no strap crosses are left unconnected (PDN-0179).
+if {[llength $hard_blocks]} {
+    set block [ord::get_db_block]
+    set lane_x {}
+    foreach name [lrange $lane_instances 0 1] {
+        lappend lane_x [ord::dbu_to_microns [lindex [[$block findInst $name] getLocation] 0]]
+    }
+    set m5_pitch [expr {([lindex $lane_x 1] - [lindex $lane_x 0]) / 18.0}]
+    set lane_width [ord::dbu_to_microns [[[ord::get_db] findMaster epm_lane] getWidth]]
+    set channel_centre [expr {[lindex $lane_x 0] + $lane_width + [lindex [dict get $sram_column spacing] 0] - $pin_channel_width / 2.0}]
+    set m5_offset [expr {0.048 * round(fmod($channel_centre - 0.156, $m5_pitch) / 0.048)}]
+}
+
 if {$grid_top_layer eq "M6"} {
     define_pdn_grid -name core -voltage_domains CORE -pins M6
 } else {
@@ -26,7 +44,7 @@ if {$grid_top_layer eq "M6"} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
