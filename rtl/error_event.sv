@@ -79,7 +79,6 @@ module error_event
     logic [31:0] error_after;
     logic [31:0] burst_first;
     logic [31:0] burst_last;
-    logic [5:0]  burst_count;
 
     always_comb begin
         error_before = '0;
@@ -94,7 +93,6 @@ module error_event
 
     assign burst_first = window_mask & ~error_before;
     assign burst_last  = window_mask & ~error_after;
-    assign burst_count = count_ones(burst_first);
 
     // -------------------------------------------------------------------------
     // Burst scan, one burst a cycle
@@ -239,20 +237,25 @@ module error_event
     end
 
     // Lost records leave as one pulse a cycle. Bursts beyond the twelfth of a
-    // window (at most four, all at G = 0) are added a cycle after the window
-    // is loaded and wait in lost_waiting. It saturates at 63, which takes a
-    // FIFO kept full across 16 such windows in a row.
+    // window (at most four, all at G = 0) are counted from the scan register
+    // in the cycle after it is loaded, and wait in lost_waiting. It saturates
+    // at 63, which takes a FIFO kept full across 16 such windows in a row.
+    logic       scan_loaded;
+    logic [5:0] burst_count;
     logic [2:0] lost_beyond;
     logic [5:0] lost_waiting;
     logic [6:0] lost_total;
 
+    assign burst_count = count_ones(first_left);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            scan_loaded <= 1'b0;
             lost_beyond <= '0;
-        end else if (window_valid && burst_count > 6'(RECORDS_PER_WINDOW)) begin
-            lost_beyond <= 3'(burst_count - 6'(RECORDS_PER_WINDOW));
         end else begin
-            lost_beyond <= '0;
+            scan_loaded <= window_valid;
+            lost_beyond <= scan_loaded && burst_count > 6'(RECORDS_PER_WINDOW)
+                         ? 3'(burst_count - 6'(RECORDS_PER_WINDOW)) : 3'd0;
         end
     end
 
