@@ -77,10 +77,12 @@ module lane_capture
     logic       good_beat;
 
     assign opening    = beat_valid && beat_start;
-    assign bad_parity = running && beat_valid && beat_parity_error;
+    // A start beat belongs to the window it opens, so its parity is judged
+    // there and the window it interrupts counts as an early start.
+    assign bad_parity = running && beat_valid && !beat_start && beat_parity_error;
     assign missing    = running && !beat_valid;
-    assign early      = running && beat_valid && !beat_parity_error && beat_start;
-    assign good_beat  = running && beat_valid && !beat_parity_error && !beat_start;
+    assign early      = running && beat_valid && beat_start;
+    assign good_beat  = running && beat_valid && !beat_start && !beat_parity_error;
 
     // beat 0 judgement
     logic start_parity;
@@ -114,19 +116,8 @@ module lane_capture
     // Counter pulses
     // -------------------------------------------------------------------------
 
-    // A start beat with a parity error inside a running window counts twice,
-    // once for each window. The second count is held for one cycle, which is
-    // enough because the window it opens has already ended.
-    logic parity_held;
-    logic parity_twice;
-    logic parity_once;
-
-    assign parity_twice = bad_parity && start_parity;
-    assign parity_once  = bad_parity || start_parity;
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            parity_held      <= 1'b0;
             cnt_accepted     <= 1'b0;
             cnt_drop_parity  <= 1'b0;
             cnt_drop_missing <= 1'b0;
@@ -134,9 +125,8 @@ module lane_capture
             cnt_drop_busy    <= 1'b0;
             cnt_drop_unconf  <= 1'b0;
         end else begin
-            parity_held      <= parity_twice || (parity_once && parity_held);
             cnt_accepted     <= good_beat && running_beat == 4'(BEATS_PER_WINDOW - 1);
-            cnt_drop_parity  <= parity_once || parity_held;
+            cnt_drop_parity  <= bad_parity || start_parity;
             cnt_drop_missing <= missing;
             cnt_drop_early   <= early;
             cnt_drop_busy    <= start_busy;

@@ -321,10 +321,11 @@ module epm_lane_tb;
         sent_accepted++;
         idle(2);
 
-        // a start with a parity error inside a kept window counts twice
+        // a start with a parity error ends a kept window as an early start
         send_window(12, 3, NONE, NONE, 6, 0);
         send_window(12, 3, 0, NONE, 0, 0);
-        sent_parity += 2;
+        sent_early++;
+        sent_parity++;
         send_window(12, 3, NONE, NONE, 11, 1);
         sent_accepted++;
 
