@@ -6,9 +6,11 @@
 # Synthesis
 # ------------------------------------------------------------------------------
 
-set synth_vts        {LVT RVT SLVT}
+# ABC sees no SRAM access time, so the table read-modify-write path, which
+# starts at an SRAM output 240 ps into the cycle, is mapped against 550 ps.
+set synth_vts        {LVT SLVT}
 set synth_blackboxes {epm_lane}
-set synth_delay_ps   800
+set synth_delay_ps   550
 set hard_blocks      {epm_lane}
 
 # ------------------------------------------------------------------------------
@@ -50,6 +52,10 @@ set m7_strap_pitch   14.784
 set m8_strap_pitch   9.6
 set m9_strap_pitch   9.6
 
+# Bump array assumed over the top, fed on M9 (flow/bumps.tcl)
+set bump_pitch       38.4
+set bump_pad         20.0
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -70,4 +76,22 @@ set scan_max_length  1500
 
 set place_density    0.60
 set max_routing_layer M7
-set place_repair_timing 0
+set place_repair_timing 1
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 30
+set setup_margin           10
+set hold_margin            10
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+set routing_adjustment     0.25
+set filler_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

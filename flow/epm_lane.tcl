@@ -76,3 +76,8 @@ set hold_margin            10
 
 set routing_adjustment     0.25
 set filler_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Capture row: two leaf buffers and a delay chain of equal cells on every bit
+set capture_leaf_buffer    BUFx8_ASAP7_75t_L
+set capture_delay_cell     BUFx2_ASAP7_75t_L
+set capture_hold_margin    20

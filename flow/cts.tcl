@@ -1,0 +1,228 @@
+# ==============================================================================
+# cts.tcl   Clock trees and timing repair on them
+# ==============================================================================
+
+source flow/common.tcl
+source flow/report.tcl
+load_stage 6_place
+set_dont_use_cells
+set block [ord::get_db_block]
+set elements_total 0
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+
+# Clock nets are routed on M5 and M6, and M5 has 19 ohm/um against the
+# platform's 51 for an unknown layer.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder puts SRAMs on a macro tree of their own, which clocks them
+# well ahead of their engine's flops. They are hung on the register tree after.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    dict set sram_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the leaves
+# ------------------------------------------------------------------------------
+
+# Each SRAM takes the nearest leaf buffer of its own clock that drives flops.
+proc leaf_drivers {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] && ![string match CKINV* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm Y] getNet]
+            set drives_flops 0
+            foreach load [$out getITerms] {
+                if {[string match SDFH* [[[$load getInst] getMaster] getName]]} { set drives_flops 1 }
+            }
+            if {$drives_flops} { lappend found $inst }
+            lappend pending $out
+        }
+    }
+    return $found
+}
+
+set leaves {}
+dict for {inst net} $sram_clocks {
+    set root [$net getName]
+    if {![dict exists $leaves $root]} {
+        dict set leaves $root [leaf_drivers $net]
+    }
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach buffer [dict get $leaves $root] {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        stage_fail "no leaf buffer of $root for [$inst getName]"
+    }
+    [$inst findITerm clk] connect [[$best findITerm Y] getNet]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints with the tree
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+report_stage 7_1_cts_tree
+
+# ------------------------------------------------------------------------------
+# Capture row
+# ------------------------------------------------------------------------------
+
+# Clock pins of the flops that the data pins drive, west to east.
+proc capture_flops {} {
+    global data_bus
+    set block [ord::get_db_block]
+    set flops {}
+    foreach bterm [$block getBTerms] {
+        if {![string match ${data_bus}* [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend flops [list [lindex [[$iterm getInst] getLocation] 0] [$iterm getInst] $bterm]
+            }
+        }
+    }
+    return [lsort -integer -index 0 $flops]
+}
+
+# Latest arrival at each capture clock pin, and the mean over the LCLK flops.
+proc capture_insertion {label} {
+    global capture_list
+    set arrivals [lmap entry $capture_list {
+        get_property [get_pins [[lindex $entry 1] getName]/CLK] arrival_max_rise
+    }]
+    set all {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_name $clocks] eq "LCLK"} {
+            lappend all [get_property $pin arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    puts [format "%s: capture insertion %.1f to %.1f ps, LCLK flops %.1f to %.1f ps, mean %.1f ps" $label \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean]
+}
+
+if {[info exists data_bus]} {
+    set capture_list [capture_flops]
+    capture_insertion "Tree as built"
+
+    # Two leaf buffers, one for each half of the row, are fed from the net
+    # that feeds the leaf of the middle bit, so that they sit at the depth of
+    # every other leaf.
+    set flops $capture_list
+    set middle [lindex $flops [expr {[llength $flops] / 2}] 1]
+    set old_leaf [[[$middle findITerm CLK] getNet] getFirstOutput]
+    set parent [[[$old_leaf getInst] findITerm A] getNet]
+    set half [expr {[llength $flops] / 2}]
+    set row_y [expr {[[$block getCoreArea] yMin] + 3 * round($row_height * [$block getDbUnitsPerMicron])}]
+    foreach side {0 1} {
+        set group [lrange $flops [expr {$side * $half}] [expr {$side * $half + $half - 1}]]
+        set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $capture_leaf_buffer] capture_leaf_$side]
+        set net [odb::dbNet_create $block capture_clock_$side]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $row_y
+        $buffer setPlacementStatus PLACED
+        foreach entry $group {
+            set pin [[lindex $entry 1] findITerm CLK]
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+
+    # Leaf buffers left without a load are removed.
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && [llength [$out getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+        }
+    }
+
+    estimate_parasitics -placement
+    capture_insertion "Capture leaves"
+
+    # Every data input gets the same chain of delay buffers, one element at a
+    # time, until the worst capture flop has the hold margin at both corners.
+    # A chain of equal cells keeps the spread of pin-to-D delay small, where
+    # hold repair would give each bit its own delay.
+    proc capture_hold_slack {} {
+        global capture_list
+        set worst 1e30
+        foreach entry $capture_list {
+            set pin [get_pins [[lindex $entry 1] getName]/D]
+            set worst [expr {min($worst, [get_property $pin slack_min])}]
+        }
+        return $worst
+    }
+    set elements 0
+    while {[capture_hold_slack] < $capture_hold_margin && $elements < 8} {
+        foreach entry $capture_list {
+            set flop [lindex $entry 1]
+            set net [[$flop findITerm D] getNet]
+            lassign [$flop getLocation] x y
+            insert_buffer -buffer_cell $capture_delay_cell -net [$net getName] \
+                -load_pins [list [get_pins [$flop getName]/D]] \
+                -buffer_name capture_delay_[incr elements_total] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 4 * round($row_height * [$block getDbUnitsPerMicron])}]]]
+        }
+        incr elements
+        estimate_parasitics -placement
+    }
+    puts [format "Capture delay chain: %d elements a bit, worst capture hold slack %.1f ps" $elements [capture_hold_slack]]
+    foreach entry $capture_list {
+        set_dont_touch [get_nets -of_objects [get_pins [[lindex $entry 1] getName]/D]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair, both corners
+# ------------------------------------------------------------------------------
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 40 -max_utilization 80
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 7_1_cts
+save_stage 7_1_cts
