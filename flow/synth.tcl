@@ -22,6 +22,12 @@ set slang_args [list --top $level]
 foreach module $synth_blackboxes {
     lappend slang_args --blackboxed-module $module
 }
+# Parameter overrides serve the DETECTORS size study only
+if {[info exists ::env(SYNTH_PARAMS)]} {
+    foreach setting $::env(SYNTH_PARAMS) {
+        lappend slang_args -G $setting
+    }
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
