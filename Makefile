@@ -27,7 +27,7 @@ LANE     := $(BUILD)/epm_lane
 TOP      := $(BUILD)/batting_epm
 
 .PHONY: all lane top synth floorplan place route gds views abstract ci-flow check-floorplan \
-        check-floorplan-negative early signoff signoff-lane signoff-top clean-lane clean-top FORCE
+        check-floorplan-negative early bumps signoff signoff-lane signoff-top clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -39,7 +39,7 @@ all: lane top
 # Every stage reads the kit, the level's settings and its functional SDC. A
 # top stage also reads the lane's views, so a new lane view redoes the top.
 LANE_VIEW_FILES := $(LANE)/epm_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE)/epm_lane_$(corner).lib)
-level_inputs = flow/common.tcl flow/kit.tcl flow/$(1).tcl flow/stage.sh sdc/$(1).sdc /opt/signoff/sdc.tcl \
+level_inputs = flow/common.tcl flow/kit.tcl flow/$(1).tcl sdc/$(1).sdc /opt/signoff/sdc.tcl \
                $(if $(filter batting_epm,$(1)),$(LANE_VIEW_FILES:%=%.stamp))
 level_env    = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) CORNERS="$(CORNERS)" \
                THREADS=$(THREADS) TOOLS="$(TOOLS)"
@@ -96,9 +96,15 @@ $(BUILD)/%/final.v: $(BUILD)/%/$(FINAL).odb FORCE
 	@$(STAGE) $@ $(@D)/final.log $(@D)/$(FINAL).odb.stamp flow/final.tcl $(call level_inputs,$*) -- \
 	    $(call final_env,$*) CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/final.tcl
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.v flow/stream.py FORCE
-	@$(STAGE) $@ $(@D)/stream.log $(@D)/final.v.stamp flow/stream.py flow/stage.sh -- \
-	    env LEVEL=$* BUILD_DIR=$(@D) $(KLAYOUT) -zz -r flow/stream.py
+# GDS streamed with the platform's layer map, cells kept as instances. The
+# top takes the lane's own GDS.
+$(LANE)/final.gds: $(LANE)/final.v FORCE
+	@$(STAGE) $@ $(LANE)/stream.log $(LANE)/final.v.stamp flow/stream.py -- \
+	    env LEVEL=epm_lane BUILD_DIR=$(LANE) $(KLAYOUT) -zz -r flow/stream.py
+
+$(TOP)/final.gds: $(TOP)/final.v $(LANE)/final.gds $(LANE)/epm_lane.lef FORCE
+	@$(STAGE) $@ $(TOP)/stream.log $(TOP)/final.v.stamp $(LANE)/final.gds.stamp $(LANE)/epm_lane.lef.stamp \
+	    flow/stream.py -- env LEVEL=batting_epm BUILD_DIR=$(TOP) $(KLAYOUT) -zz -r flow/stream.py
 
 # The lane's views are written one corner a session, from the database that
 # LANE_VIEWS_FROM names: a placed lane lets the top start early.
@@ -167,6 +173,13 @@ EARLY_STAGE ?= 6_place
 early: $(LANE)/$(EARLY_STAGE).odb $(TOP)/$(EARLY_STAGE).odb
 	signoff run signoff/epm_lane.toml --early $(LANE)/$(EARLY_STAGE).odb
 	signoff run signoff/batting_epm.toml --early $(TOP)/$(EARLY_STAGE).odb
+
+# The top's bump feed points for IR drop, written from its M9 straps into
+# signoff/batting_epm_bumps.toml, which is committed.
+bumps: $(TOP)/4_pdn.odb
+	@BUILD_DIR=$(TOP) STAGE=4_pdn $(OPENROAD) flow/bumps.tcl > $(TOP)/bumps.log 2>&1 \
+	    || { tail -20 $(TOP)/bumps.log; exit 1; }
+	@grep '^Bumps' $(TOP)/bumps.log
 
 # ------------------------------------------------------------------------------
 # Sign-off

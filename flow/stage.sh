@@ -29,6 +29,14 @@ shift
 # ------------------------------------------------------------------------------
 
 stamp=$target.stamp
+mkdir -p "$(dirname "$target")"
+
+# One stage of a level runs at a time, so that two make runs that share a
+# level wait for each other instead of writing the same files. The hash is
+# compared once the lock is held.
+exec 9> "$(dirname "$target")/.stage.lock"
+flock 9
+
 hash=$(
     {
         printf '%s\n' "$*"
@@ -51,7 +59,6 @@ fi
 # Run
 # ------------------------------------------------------------------------------
 
-mkdir -p "$(dirname "$target")"
 rm -f "$stamp"
 echo "== $(basename "$(dirname "$target")") $(basename "$target")"
 start=$(date +%s)

@@ -71,6 +71,14 @@ foreach lane {0 1 2 3} {
     set_output_delay {*}$lane_side -min 0   [get_ports lane${lane}_scan_out*]
 }
 
+# Record bit 11 is the top bit of the spacing field, which stays below 32
+# within a window, so the lane ties that output low and its timing view has
+# no arc for it. The constant is stated here, so that the engines' flops on
+# that bit are not left unconstrained.
+foreach lane {0 1 2 3} {
+    set_case_analysis 0 [get_pins "u_lane${lane}/evt_data\[11\]"]
+}
+
 # ------------------------------------------------------------------------------
 # Core interface, CCLK
 # ------------------------------------------------------------------------------

@@ -91,6 +91,14 @@ foreach side [list $core_side $ring_side] {
     set_input_delay {*}$side -min 1000 -add_delay [get_ports scan_en]
 }
 
+# Record bit 11 is the top bit of the spacing field, which stays below 32
+# within a window, so the lane ties that output low and its timing view has
+# no arc for it. The constant is stated here, so that the engines' flops on
+# that bit are not left unconstrained.
+foreach lane {0 1 2 3} {
+    set_case_analysis 0 [get_pins "u_lane${lane}/evt_data\[11\]"]
+}
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------

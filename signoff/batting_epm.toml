@@ -2,7 +2,7 @@
 # batting_epm.toml   Sign-off configuration, top level
 # ==============================================================================
 
-include = "signoff/batting_epm.limits.toml"
+include = ["signoff/batting_epm.limits.toml", "signoff/batting_epm_bumps.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -11,7 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/batting_epm/1_synth.v"
-odb   = "build/batting_epm/6_place.odb"
+odb   = "build/batting_epm/final.odb"
+gds   = "build/batting_epm/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -45,8 +46,60 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
-# The lane's views are those of its placed database until it is routed.
+# The lane's views come from its finished database, one corner a session.
 [[macro]]
 name = "epm_lane"
 lef  = "build/epm_lane/epm_lane.lef"
+gds  = "build/epm_lane/final.gds"
 lib  = { slow = "build/epm_lane/epm_lane_ss.lib", fast = "build/epm_lane/epm_lane_ff.lib", typical = "build/epm_lane/epm_lane_tt.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan ports, functional mode
+# ------------------------------------------------------------------------------
+
+# Scan ports are constrained in the functional mode too, where only their
+# capture paths are live.
+
+[[timing.port]]
+name     = ["lane*_scan_in*"]
+modes    = ["func"]
+input_ns = [0.250, 0.450]
+
+[[timing.port]]
+name      = ["lane*_scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name     = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]"]
+modes    = ["func"]
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name     = ["scan_in[6]", "scan_in[7]"]
+modes    = ["func"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name      = ["scan_out[6]", "scan_out[7]"]
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Ports, shift mode
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["lane*_data*", "lane*_scan_in*", "snapshot", "ring_in_data*", "ring_in_frame", "scan_in*", "scan_en"]
+modes    = ["shift"]
+input_ns = [1.0, 4.0]
+
+[[timing.port]]
+name      = ["lane*_scan_out*", "alarm", "ring_out_data*", "ring_out_frame", "scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]

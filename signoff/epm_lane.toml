@@ -11,7 +11,8 @@ design  = "designs/epm_lane.json"
 
 [files]
 synth = "build/epm_lane/1_synth.v"
-odb   = "build/epm_lane/6_place.odb"
+odb   = "build/epm_lane/final.odb"
+gds   = "build/epm_lane/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
