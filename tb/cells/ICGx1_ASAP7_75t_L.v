@@ -1,0 +1,23 @@
+// =============================================================================
+// ICGx1_ASAP7_75t_L.v   Behavioural model of the kit's clock gate
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module ICGx1_ASAP7_75t_L (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    // latch open while the clock is low
+    always_latch
+        if (!CLK)
+            enable_latched = ENA | SE;
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
