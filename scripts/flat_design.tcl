@@ -12,12 +12,9 @@ proc check_fail {name message} {
 }
 
 # Environment value, or a failure when it is missing.
-proc setting {check name {default ""}} {
+proc setting {check name} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
-    }
-    if {$default ne ""} {
-        return $default
     }
     check_fail $check "$name is not set"
 }
@@ -46,6 +43,7 @@ proc load_flat_design {check} {
         }
         read_verilog $netlist
     }
+
     # Only cells without logic may stay black boxes, such as the decap that
     # a final netlist keeps.
     with_output_to_variable linked [list link_design $top]
@@ -113,6 +111,11 @@ proc lift_lane_bounds {check lane_sdc lane_module} {
     close $stream
     set bounds [lsearch -all -inline -regexp $lines {^\s*(set_max_delay|set_false_path)\s}]
     set bounds [lsearch -all -inline -not $bounds {*get_ports*}]
+    foreach bound $bounds {
+        if {[string match {*\\} [string trim $bound]] || [string match {*$*} $bound]} {
+            check_fail $check "lane bound spans lines or uses variables, so it cannot be lifted: $bound"
+        }
+    }
 
     set instances {}
     foreach cell [get_cells *] {

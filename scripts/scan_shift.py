@@ -223,7 +223,7 @@ def main():
     parser.add_argument("--lane-core-in", default="core_scan_in")
     parser.add_argument("--models", required=True, help="cell models written by scan_models.tcl")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--timeout", type=int, default=1500)
+    parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
     netlists = [read_text(path, "netlist") for path in args.netlist]

@@ -51,6 +51,8 @@ def read_spef(path):
         if word == "*D_NET":
             section = "net"
             fields = text.split()
+            if len(fields) != 3 or not re.fullmatch(r"[\d.]+(e[-+]?\d+)?", fields[2], re.I):
+                fail(f"{path}: net line does not read as name and capacitance: {text[:160]}")
             net = [expand(fields[1], names), fields[2], [], [], []]
             nets.append(net)
             continue
