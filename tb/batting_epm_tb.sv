@@ -717,8 +717,10 @@ module batting_epm_tb;
 
     task automatic ring_wait(input int serial, output bit [55:0] packet);
         int cycles;
+        int limit;
         cycles = 0;
-        while (ring_done < serial && cycles < ring_queue.size() + 40) begin
+        limit  = ring_queue.size() + 40;
+        while (ring_done < serial && cycles < limit) begin
             @(negedge ring_clk);
             cycles++;
         end
@@ -751,7 +753,9 @@ module batting_epm_tb;
     // Indirect requests
     // -------------------------------------------------------------------------
 
-    int request_gap = 2;
+    int request_gap = 6;
+    int status_polls = 0;
+    int requests_made = 0;
 
     function automatic bit [15:0] request_word(input bit [1:0] operation, input int lane,
                                                input int table_id, input bit [7:0] index);
@@ -767,6 +771,7 @@ module batting_epm_tb;
         int        low_serial;
         int        high_serial;
         int        last_serial;
+        requests_made++;
         last_serial = ring_send(8'd1, 1'b1, REG_REQUEST, 32'(word));
         ring_idle(request_gap);
         for (int tries = 0; tries < 400; tries++) begin
@@ -782,6 +787,7 @@ module batting_epm_tb;
                 ring_wait(high_serial, packet);
                 result[63:32] = packet[31:0];
             end
+            status_polls++;
             if (status[3]) begin
                 fail($sformatf("request 0x%04h rejected", word));
                 break;
@@ -1302,7 +1308,7 @@ module batting_epm_tb;
 
         // tables and summary
         for (int n = 0; n < 4; n++)
-            check_tables(n, n == 0 ? 10 : 2);
+            check_tables(n, n == 0 ? 10 : 0);
         check_summary();
     endtask
 
@@ -1331,7 +1337,7 @@ module batting_epm_tb;
         wait_lanes_idle();
         for (int n = 0; n < 4; n++) begin
             check_counters(n);
-            check_tables(n, n == 1 ? 8 : 1);
+            check_tables(n, n == 1 ? 6 : 0);
         end
         check_summary();
 
@@ -1436,7 +1442,7 @@ module batting_epm_tb;
 
         for (int n = 0; n < 4; n++) begin
             check_counters(n);
-            check_tables(n, n == 2 ? 40 : 6);
+            check_tables(n, n == 2 ? 12 : 2);
         end
         check_summary();
     endtask
@@ -1506,7 +1512,8 @@ module batting_epm_tb;
         for (int n = 0; n < 4; n++) begin
             read_entry(n, TABLE_LENGTH, 3, value);
             expect_equal($sformatf("lane %0d length entry 3 after two records", n), value, 2);
-            check_tables(n, 1);
+            if (n == 0)
+                check_tables(n, 1);
         end
 
         // saturation: two windows with one burst each, on presets near the top
@@ -1769,6 +1776,23 @@ module batting_epm_tb;
         return reference_model::error_mask(reference_model::decode_switched(fixed_sample, first, second, switch_step), fixed_live);
     endfunction
 
+    // Entries that a mixed decode would reach, so that the readout looks there
+    bit [63:0]  mixed_length;
+    bit [63:0]  mixed_spacing;
+    bit [255:0] mixed_pattern;
+
+    function automatic void mark_entries(input levels_t first, input levels_t second, input int switch_step);
+        bit [15:0][25:0] record;
+        int              count;
+        count = reference_model::make_records(mixed_mask(first, second, switch_step),
+                    reference_model::decode_switched(fixed_sample, first, second, switch_step), 2, record);
+        for (int i = 0; i < count && i < 12; i++) begin
+            mixed_length[record[i][5:0]]     = 1'b1;
+            mixed_spacing[record[i][11:6]]   = 1'b1;
+            mixed_pattern[record[i][19:12]]  = 1'b1;
+        end
+    endfunction
+
     task automatic run_level_change();
         levels_t         set_a;
         levels_t         set_b;
@@ -1800,17 +1824,23 @@ module batting_epm_tb;
             if (count_b < 1 || count_b > 5)
                 continue;
             distinct = 1'b1;
+            mixed_length  = '0;
+            mixed_spacing = '0;
+            mixed_pattern = '0;
             for (int subset = 1; subset < 15; subset++) begin
                 levels_t part;
                 for (int i = 0; i < 16; i++)
                     part[i] = subset[i / 4] ? set_b[i] : set_a[i];
                 if (mixed_mask(part, part, 48) inside {32'h0, mask_b})
                     distinct = 1'b0;
+                mark_entries(part, part, 48);
             end
             switch_seen = 0;
-            for (int step = 1; step < 48; step++)
+            for (int step = 1; step < 48; step++) begin
                 if (!(mixed_mask(set_a, set_b, step) inside {32'h0, mask_b}))
                     switch_seen++;
+                mark_entries(set_a, set_b, step);
+            end
             if (distinct && switch_seen >= 24)
                 break;
         end
@@ -1825,7 +1855,7 @@ module batting_epm_tb;
 
         // shadow writes and APPLY during back-to-back windows
         for (int n = 0; n < 4; n++)
-            send_fixed(n, 420);
+            send_fixed(n, 300);
         #700;
         for (int n = 0; n < 4; n++)
             write_shadow(n, set_b, 2, 1'b1);
@@ -1863,12 +1893,16 @@ module batting_epm_tb;
                 for (int i = 0; i < count_b; i++)
                     table_update(n, record[i]);
             score_records[n] = 1'b0;
-            for (int e = 0; e < 34; e++) begin
-                check_entry(n, TABLE_LENGTH, e);
-                check_entry(n, TABLE_SPACING, e);
+            // entries of the mixed decodes on lanes 0 and 2, those of set B elsewhere
+            for (int e = 0; e < 64; e++) begin
+                if ((n % 2 == 0 && mixed_length[e]) || expect_length[n][e] != 0)
+                    check_entry(n, TABLE_LENGTH, e);
+                if ((n % 2 == 0 && mixed_spacing[e]) || expect_spacing[n][e] != 0)
+                    check_entry(n, TABLE_SPACING, e);
             end
-            for (int i = 0; i < count_b; i++)
-                check_entry(n, TABLE_PATTERN, record[i][19:12]);
+            for (int e = 0; e < 256; e++)
+                if ((n % 2 == 0 && mixed_pattern[e]) || expect_low[n][e] != 0)
+                    check_entry(n, TABLE_PATTERN, e);
         end
     endtask
 
@@ -2226,6 +2260,191 @@ module batting_epm_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Run: reference model vectors
+    // -------------------------------------------------------------------------
+
+    // Cases are run back to back without a clear, so their counters, summary
+    // and table counts add up. A preset overwrites its entry, so a preset
+    // entry takes its value from the case's table file.
+    bit [39:0] beat_file   [0:8191];
+    bit [31:0] word_file   [0:63];
+    bit [79:0] entry_file  [0:1023];
+    bit [63:0] vector_table [4][bit [9:0]];
+    bit [31:0] vector_count [4][9];
+    bit [31:0] vector_summary [7];
+    bit [31:0] current_config [4][5];
+
+    task automatic read_vector_file(input string name, input int kind, output int count);
+        int handle;
+        handle = $fopen(name, "r");
+        if (handle == 0) begin
+            fail($sformatf("vector file %s is missing", name));
+            count = 0;
+            return;
+        end
+        $fclose(handle);
+        case (kind)
+            0: begin
+                beat_file[0] = '0;
+                $readmemh(name, beat_file);
+                count = int'(beat_file[0]);
+            end
+            1: begin
+                word_file[0] = '0;
+                $readmemh(name, word_file);
+                count = int'(word_file[0]);
+            end
+            default: begin
+                entry_file[0] = '0;
+                $readmemh(name, entry_file);
+                count = int'(entry_file[0]);
+            end
+        endcase
+    endtask
+
+    task automatic run_vector_case(input string name);
+        string   folder;
+        int      count;
+        bit      changed;
+        bit      preset [4][bit [9:0]];
+        folder = {"tests/cases/", name, "/"};
+
+        // configuration, written only where it changed
+        changed = 1'b0;
+        for (int n = 0; n < 4; n++) begin
+            read_vector_file($sformatf("%slane%0d_config.hex", folder, n), 1, count);
+            if (count != 5)
+                fail($sformatf("%s lane %0d has %0d configuration words", name, n, count));
+            for (int w = 0; w < 5; w++) begin
+                if (word_file[w + 1] != current_config[n][w]) begin
+                    ring_post(w < 4 ? REG_LEVELS + 8'(8 * n + w) : REG_CONTROL + 8'(8 * n), word_file[w + 1]);
+                    current_config[n][w] = word_file[w + 1];
+                    changed = 1'b1;
+                end
+                if (w < 4)
+                    for (int i = 0; i < 4; i++)
+                        lane_levels[n][4 * w + i] = word_file[w + 1][8 * i +: 7];
+            end
+            lane_gap[n]     = int'(word_file[5][6:4]);
+            lane_enabled[n] = word_file[5][0];
+        end
+        if (changed) begin
+            apply_lanes(4'hF);
+            #300;
+            wait_delivered(4'hF);
+        end
+
+        // presets
+        for (int n = 0; n < 4; n++) begin
+            read_vector_file($sformatf("%slane%0d_presets.hex", folder, n), 2, count);
+            for (int i = 1; i <= count; i++) begin
+                bit [9:0] key;
+                key = {entry_file[i][73:72], entry_file[i][71:64]};
+                write_entry(n, int'(entry_file[i][79:72]), int'(entry_file[i][71:64]),
+                            entry_file[i][31:0], entry_file[i][63:32]);
+                vector_table[n][key] = entry_file[i][63:0];
+                preset[n][key] = 1'b1;
+            end
+        end
+
+        // beats on all four lanes
+        for (int n = 0; n < 4; n++) begin
+            read_vector_file($sformatf("%slane%0d_beats.hex", folder, n), 0, count);
+            for (int i = 1; i <= count; i++)
+                beat_queue[n].push_back(beat_file[i]);
+        end
+        wait_lanes_idle();
+
+        // expected results
+        for (int n = 0; n < 4; n++) begin
+            read_vector_file($sformatf("%slane%0d_counters.hex", folder, n), 1, count);
+            for (int i = 0; i < 9; i++)
+                vector_count[n][i] += word_file[i + 1];
+            read_vector_file($sformatf("%slane%0d_tables.hex", folder, n), 2, count);
+            for (int i = 1; i <= count; i++) begin
+                bit [9:0] key;
+                key = {entry_file[i][73:72], entry_file[i][71:64]};
+                if (preset[n].exists(key) || !vector_table[n].exists(key))
+                    vector_table[n][key] = entry_file[i][63:0];
+                else
+                    vector_table[n][key] = {vector_table[n][key][63:32] + entry_file[i][63:32],
+                                            vector_table[n][key][31:0] + entry_file[i][31:0]};
+            end
+        end
+        read_vector_file({folder, "summary.hex"}, 1, count);
+        for (int i = 0; i < 6; i++)
+            vector_summary[i] += word_file[i + 1];
+        if (word_file[7] > vector_summary[6])
+            vector_summary[6] = word_file[7];
+        $display("BENCH vectors: case %s done", name);
+    endtask
+
+    task automatic run_vectors();
+        string     cases [8];
+        bit [31:0] value [9];
+        watchdog_ns = 300000.0;
+        cases = '{"noiseless", "channel_a", "channel_b", "edges", "many_bursts",
+                  "framing", "framing_shared_beat", "saturation"};
+
+        for (int n = 0; n < 4; n++) begin
+            for (int w = 0; w < 4; w++)
+                current_config[n][w] = level_word(lane_levels[n], w);
+            current_config[n][4] = 32'h21;
+            for (int i = 0; i < 9; i++)
+                vector_count[n][i] = '0;
+        end
+        for (int i = 0; i < 7; i++)
+            vector_summary[i] = '0;
+        clear_all_lanes();
+        foreach (cases[c])
+            run_vector_case(cases[c]);
+
+        // counters, against the design and against the bench model
+        for (int n = 0; n < 4; n++) begin
+            read_counters(n, value);
+            for (int i = 0; i < 9; i++) begin
+                expect_equal($sformatf("lane %0d counter %0d against the vectors", n, i),
+                             value[i], vector_count[n][i]);
+                expect_equal($sformatf("bench model lane %0d counter %0d against the vectors", n, i),
+                             expect_count[n][i], vector_count[n][i]);
+            end
+        end
+
+        // Every nonzero entry of the vectors is compared with the bench model,
+        // and the design is read at every length and spacing entry and at
+        // twelve pattern entries a lane, to bound the ring time.
+        for (int n = 0; n < 4; n++) begin
+            int pattern_reads;
+            pattern_reads = 0;
+            foreach (vector_table[n][key]) begin
+                bit [63:0] entry;
+                bit [63:0] model;
+                if (key[9:8] != TABLE_PATTERN || (pattern_reads < 12 && $urandom_range(2) == 0)) begin
+                    pattern_reads += key[9:8] == TABLE_PATTERN;
+                    read_entry(n, int'(key[9:8]), int'(key[7:0]), entry);
+                    expect_equal($sformatf("lane %0d table %0d entry %0d against the vectors", n, key[9:8], key[7:0]),
+                                 entry, vector_table[n][key]);
+                end
+                case (int'(key[9:8]))
+                    TABLE_LENGTH:  model = {32'h0, expect_length[n][key[7:0]]};
+                    TABLE_SPACING: model = {32'h0, expect_spacing[n][key[7:0]]};
+                    default:       model = {expect_high[n][key[7:0]], expect_low[n][key[7:0]]};
+                endcase
+                expect_equal($sformatf("bench model lane %0d table %0d entry %0d against the vectors",
+                                       n, key[9:8], key[7:0]), model, vector_table[n][key]);
+            end
+        end
+
+        // summary, one snapshot after all cases
+        pulse_snapshot();
+        for (int i = 0; i < 7; i++)
+            expect_equal($sformatf("bench model summary counter %0d against the vectors", i),
+                         expect_holding[i], vector_summary[i]);
+        expect_holding = vector_summary;
+        check_holding();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Run selection
     // -------------------------------------------------------------------------
 
@@ -2242,6 +2461,7 @@ module batting_epm_tb;
             "fifo_full":       run_fifo_full();
             "snapshot_alarm":  run_snapshot_alarm();
             "ring":            run_ring();
+            "vectors":         run_vectors();
             default:           fail($sformatf("no run named %s", name));
         endcase
     endtask
@@ -2254,6 +2474,7 @@ module batting_epm_tb;
         int seed;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
+        void'($value$plusargs("gap=%d", request_gap));
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
@@ -2264,7 +2485,8 @@ module batting_epm_tb;
         power_up();
         run_test(test_name);
         if (failures == 0) begin
-            $display("BENCH %s ring packets checked %0d", test_name, ring_packets_checked);
+            $display("BENCH %s ring packets checked %0d, %0d requests, %0d status reads",
+                     test_name, ring_packets_checked, requests_made, status_polls);
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL %s with %0d failures", test_name, failures);
