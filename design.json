@@ -97,12 +97,24 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=table_rate",
+      "+test=window_edges",
+      "+test=tables",
+      "+test=lane_reset",
+      "+test=core_ring_reset",
+      "+test=level_change",
+      "+test=broken_windows",
+      "+test=fifo_full",
+      "+test=snapshot_alarm",
+      "+test=ring",
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/epm_model.py",
   "macros": [
+    "epm_lane",
     "fakeram7_256x32",
     "fakeram_256x64"
   ],

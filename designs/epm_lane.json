@@ -58,7 +58,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=table_rate",
+      "+test=window_edges",
+      "+test=tables",
+      "+test=lane_reset",
+      "+test=core_ring_reset",
+      "+test=level_change",
+      "+test=broken_windows",
+      "+test=fifo_full",
+      "+test=snapshot_alarm",
+      "+test=ring",
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",
