@@ -27,7 +27,7 @@ LANE     := $(BUILD)/epm_lane
 TOP      := $(BUILD)/batting_epm
 
 .PHONY: all lane top synth floorplan place route gds views abstract ci-flow check-floorplan \
-        check-floorplan-negative early bumps signoff signoff-lane signoff-top clean-lane clean-top FORCE
+        check-floorplan-negative early ci-early bumps signoff signoff-lane signoff-top clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -173,6 +173,14 @@ EARLY_STAGE ?= 6_place
 early: $(LANE)/$(EARLY_STAGE).odb $(TOP)/$(EARLY_STAGE).odb
 	signoff run signoff/epm_lane.toml --early $(LANE)/$(EARLY_STAGE).odb
 	signoff run signoff/batting_epm.toml --early $(TOP)/$(EARLY_STAGE).odb
+
+# CI's early runs: the lane as CI placed it, and the top after scan
+# insertion, whose shift SDC names the scan flops. The top's floorplan reads
+# views of the globally placed lane.
+ci-early: $(LANE)/5_gplace.odb
+	@$(MAKE) --no-print-directory LANE_VIEWS_FROM=5_gplace $(TOP)/3_scan.odb
+	signoff run signoff/epm_lane.toml --early $(LANE)/5_gplace.odb
+	signoff run signoff/batting_epm.toml --early $(TOP)/3_scan.odb
 
 # The top's bump feed points for IR drop, written from its M9 straps into
 # signoff/batting_epm_bumps.toml, which is committed.

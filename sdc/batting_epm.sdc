@@ -50,7 +50,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's own timing views are written without a driving cell, so that
+# the chip's buffers are not counted twice.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
