@@ -69,6 +69,10 @@ module ring_node
         return {1'b0, levels[27:21], 1'b0, levels[20:14], 1'b0, levels[13:7], 1'b0, levels[6:0]};
     endfunction
 
+    function automatic logic [27:0] level_field(input logic [31:0] word);
+        return {word[30:24], word[22:16], word[14:8], word[6:0]};
+    endfunction
+
     function automatic logic [31:0] control_word(input logic [3:0] control);
         return {25'd0, control[3:1], 3'd0, control[0]};
     endfunction
@@ -275,9 +279,14 @@ module ring_node
                 active_levels[lane] <= LEVELS_RESET;
                 active_ctrl[lane]   <= CONTROL_RESET;
             end else begin
-                if (shadow_hit && address[2] == 1'b0)
-                    shadow_levels[lane][28 * address[1:0] +: 28] <= {write_value[30:24], write_value[22:16],
-                                                                     write_value[14:8],  write_value[6:0]};
+                if (shadow_hit && address[2:0] == 3'd0)
+                    shadow_levels[lane][27:0] <= level_field(write_value);
+                if (shadow_hit && address[2:0] == 3'd1)
+                    shadow_levels[lane][55:28] <= level_field(write_value);
+                if (shadow_hit && address[2:0] == 3'd2)
+                    shadow_levels[lane][83:56] <= level_field(write_value);
+                if (shadow_hit && address[2:0] == 3'd3)
+                    shadow_levels[lane][111:84] <= level_field(write_value);
                 if (shadow_hit && address[2:0] == 3'd4)
                     shadow_ctrl[lane] <= {write_value[6:4], write_value[0]};
                 if (write_apply && write_value[lane]) begin
