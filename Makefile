@@ -76,8 +76,8 @@ $(call or_stage,$(1),6_place,place,5_gplace.odb,flow/report.tcl)
 $(call or_stage,$(1),7_1_cts,cts,6_place.odb,flow/report.tcl)
 $(call or_stage,$(1),7_2_grt,groute,7_1_cts.odb,flow/report.tcl)
 $(call or_stage,$(1),8_1_route,route,7_2_grt.odb)
-$(call or_stage,$(1),8_2_fill,fill,8_1_route.odb)
-$(call or_stage,$(1),9_eco,eco,8_2_fill.odb,flow/report.tcl)
+$(call or_stage,$(1),8_2_fill,fill,8_1_route.odb,flow/fillers.tcl)
+$(call or_stage,$(1),9_eco,eco,8_2_fill.odb,flow/report.tcl flow/fillers.tcl)
 endef
 
 $(eval $(call level_stages,epm_lane))

@@ -1,0 +1,104 @@
+# ==============================================================================
+# eco.tcl   Timing ECO on the routed database
+# ==============================================================================
+
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/report.tcl
+source flow/fillers.tcl
+load_stage 8_2_fill
+set_dont_use_cells
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
+proc extract {name} {
+    global build_dir corners kit_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
+}
+
+extract 9_eco_before
+report_stage 9_eco_before
+
+set misses 0
+foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene min] < 0} { incr misses }
+    if {$corner eq "ss" && [sta::worst_slack_scene $scene max] < 0} { incr misses }
+}
+
+# ------------------------------------------------------------------------------
+# Repair round
+# ------------------------------------------------------------------------------
+
+# Only new and resized cells move: the rest is locked around legalization.
+# Wires of every net whose pins were added, resized or moved are destroyed,
+# so that the router takes them afresh.
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+}
+
+if {$misses} {
+    remove_fillers
+    set before [cell_state]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85
+    repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10 -max_utilization 85
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets rerouted"
+    global_route -end_incremental
+
+    detailed_route \
+        -output_drc $build_dir/9_eco_drc.rpt \
+        -verbose 1
+    puts "Router violations: [drt::detailed_route_num_drvs]"
+    filler_placement [filler_masters]
+    global_connect
+    check_placement -verbose
+    extract 9_eco
+} else {
+    puts "ECO: no setup or hold miss, database unchanged"
+    file copy -force $build_dir/9_eco_before.spef $build_dir/9_eco.spef
+}
+
+report_stage 9_eco
+save_stage 9_eco
