@@ -825,7 +825,7 @@ module batting_epm_tb;
     localparam int ACCESS_REQUEST_LOW = 4;
 
     command_t  command_queue [$];
-    int        command_issued = 0;
+    int        command_sent = 0;
     int        command_done   = 0;
     bit [63:0] command_result;
     bit        command_aborted;
@@ -853,8 +853,8 @@ module batting_epm_tb;
                                input bit [15:0] word, output bit aborted, output bit [63:0] result);
         int ticket;
         command_queue.push_back('{kind, address, data, word});
-        command_issued++;
-        ticket = command_issued;
+        command_sent++;
+        ticket = command_sent;
         while (command_done < ticket)
             @(posedge ring_clk);
         aborted = command_aborted;
@@ -1179,7 +1179,7 @@ module batting_epm_tb;
     // -------------------------------------------------------------------------
 
     // -------------------------------------------------------------------------
-    // Run helpers
+    // Common run steps
     // -------------------------------------------------------------------------
 
     // Levels with a different tilt per lane, still a usable PAM4 eye
