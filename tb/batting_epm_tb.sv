@@ -229,7 +229,7 @@ module batting_epm_tb;
             return 8'(difference < 0 ? -difference : difference);
         endfunction
 
-        // Trellis of section 4, bit for bit: 9-bit metrics, sign compare, lower p on a tie.
+        // Trellis of section 4, bit for bit, with 9-bit metrics, a sign compare and the lower p on a tie.
         // Steps from switch_step on use the second level set, to model a mixed decode.
         static function bit [39:0][1:0] decode_switched(input samples_t sample, input levels_t first,
                                                         input levels_t second, input int switch_step);
@@ -279,7 +279,7 @@ module batting_epm_tb;
             return mask;
         endfunction
 
-        // Bursts of section 5.1; all bursts are returned, the caller keeps twelve.
+        // Bursts of section 5.1, all of them. The caller keeps the first twelve.
         static function int make_records(input bit [31:0] mask, input bit [39:0][1:0] reference,
                                          input int gap, output bit [15:0][25:0] record);
             int count;
@@ -993,7 +993,7 @@ module batting_epm_tb;
         lane_enabled[lane] = enable;
     endtask
 
-    // All four lanes with one APPLY; the active set is read back in the ring run.
+    // All four lanes take one APPLY. The active set is read back in the ring run.
     task automatic configure_all(input levels_t levels [4], input int gap [4]);
         for (int n = 0; n < 4; n++)
             write_shadow(n, levels[n], gap[n], 1'b1);
@@ -1523,7 +1523,7 @@ module batting_epm_tb;
                 check_tables(n, 1);
         end
 
-        // saturation: two windows with one burst each, on presets near the top
+        // saturation with two one-burst windows on presets near the top
         for (int i = 0; i < 2; i++) begin
             do begin
                 reference_model::masked_window(lane_levels[1], i == 0 ? 32'h0000_1D00 : 32'h001F_0000, sample[i], live[i]);
