@@ -77,7 +77,7 @@ $(call or_stage,$(1),7_1_cts,cts,6_place.odb,flow/report.tcl)
 $(call or_stage,$(1),7_2_grt,groute,7_1_cts.odb,flow/report.tcl)
 $(call or_stage,$(1),8_1_route,route,7_2_grt.odb)
 $(call or_stage,$(1),8_2_fill,fill,8_1_route.odb,flow/fillers.tcl)
-$(call or_stage,$(1),9_eco,eco,8_2_fill.odb,flow/report.tcl flow/fillers.tcl)
+$(call or_stage,$(1),9_eco,eco,8_2_fill.odb,flow/report.tcl flow/fillers.tcl flow/extract.tcl)
 endef
 
 $(eval $(call level_stages,epm_lane))

@@ -15,18 +15,20 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
+# The database is extracted in a session of its own, since extraction drops
+# the router's patches from the database that this stage writes. ASAP7 has
+# one set of extraction rules, so every corner reads the same SPEF.
 proc extract {name} {
-    global build_dir corners kit_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $build_dir/$name.spef
+    global build_dir corners
+    set ::env(DB) $build_dir/$name.odb
+    set ::env(SPEF) $build_dir/$name.spef
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl > $build_dir/${name}_extract.log 2>@1
     foreach corner $corners {
         read_spef -corner $corner $build_dir/$name.spef
     }
 }
 
-extract 9_eco_before
+extract 8_2_fill
 report_stage 9_eco_before
 
 set misses 0
@@ -94,11 +96,10 @@ if {$misses} {
     filler_placement [filler_masters]
     global_connect
     check_placement -verbose
+    save_stage 9_eco
     extract 9_eco
 } else {
     puts "ECO: no setup or hold miss, database unchanged"
-    file copy -force $build_dir/9_eco_before.spef $build_dir/9_eco.spef
+    save_stage 9_eco
 }
-
 report_stage 9_eco
-save_stage 9_eco

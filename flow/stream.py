@@ -44,6 +44,11 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [tech_lef] + cell_lefs + sram_lefs + [lef for _, lef, _ in blocks]
 options.lefdef_config.read_lef_with_def = False
 
+# Wires are read as joined paths. Read segment by segment, a zero-extension
+# stub of a few nanometres that the router leaves is merged away, and the
+# GDS then lacks a wire of the database.
+options.lefdef_config.joined_paths = True
+
 layout = pya.Layout()
 layout.read(os.path.join(build_dir, "final.def"), options)
 top = layout.cell(level)
