@@ -56,6 +56,7 @@ set scan_max_length  1500
 # ------------------------------------------------------------------------------
 
 set place_density    0.65
+set port_buffer      BUFx4_ASAP7_75t_L
 set max_routing_layer M6
 set place_repair_timing 1
 

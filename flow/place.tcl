@@ -9,6 +9,27 @@ set_dont_use_cells
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every port that switches meets a buffer first. Clock ports are left to the
+# tree, and the lane's data pins to the capture chain of the tree stage.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} continue
+    if {[info exists data_bus] && [string match ${data_bus}* $name]} continue
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_[regsub -all {\W} $name _]
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

@@ -84,19 +84,54 @@ set_output_delay {*}$core_side -min 0   $core_outputs
 # ------------------------------------------------------------------------------
 
 # Every crossing is a synchronizer, a Gray pointer or data held behind a
-# synchronized toggle. Each is bounded on its data path alone, with no hold
-# check, because the two clocks have no phase relation.
+# synchronized toggle or pointer. Each is bounded from the launching clock to
+# the registers that capture it, by name, on its data path alone and with no
+# hold check, because the two clocks have no phase relation. The bound is one
+# destination period unless stated.
 
-# Held data, toggles, flushes and resets settle within one destination period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks LCLK] -to [get_clocks CCLK]
-set_false_path -hold -from [get_clocks LCLK] -to [get_clocks CCLK]
-set_max_delay 903 -ignore_clock_latency -from [get_clocks CCLK] -to [get_clocks LCLK]
-set_false_path -hold -from [get_clocks CCLK] -to [get_clocks LCLK]
+# Toggles, flush handshakes and the lane's reset state into 2-flop
+# synchronizers on the lane side and on the core side
+set lane_side_syncs [get_cells {
+    u_ctrl.u_cfg_toggle_sync.stage1*
+    u_ctrl.u_stat_toggle_sync.stage1*
+    u_ctrl.u_flush.u_request_to_b.stage1*
+    u_ctrl.u_flush.u_acknowledge_to_b.stage1*
+    u_fifo.u_flush.u_request_to_a.stage1*
+    u_fifo.u_flush.u_acknowledge_to_a.stage1*
+}]
+set core_side_syncs [get_cells {
+    u_ctrl.u_cfg_ack_sync.stage1*
+    u_ctrl.u_configured_sync.stage1*
+    u_ctrl.u_stat_ack_sync.stage1*
+    u_ctrl.u_lane_reset_sync.stage1*
+    u_ctrl.u_flush.u_request_to_a.stage1*
+    u_ctrl.u_flush.u_acknowledge_to_a.stage1*
+    u_fifo.u_flush.u_request_to_b.stage1*
+    u_fifo.u_flush.u_acknowledge_to_b.stage1*
+}]
+set_max_delay 903 -ignore_clock_latency -from [get_clocks CCLK] -to $lane_side_syncs
+set_false_path -hold -from [get_clocks CCLK] -to $lane_side_syncs
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks LCLK] -to $core_side_syncs
+set_false_path -hold -from [get_clocks LCLK] -to $core_side_syncs
 
 # Gray pointers are held to 900 ps, below the 903.3 ps in which the write
 # pointer can step again, so at most one bit is ever in flight.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks LCLK] -to [get_cells {*u_wr_pointer_sync.stage1*}]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks CCLK] -to [get_cells {*u_rd_pointer_sync.stage1*}]
+set write_pointer_sync [get_cells {u_fifo.u_wr_pointer_sync.stage1*}]
+set read_pointer_sync  [get_cells {u_fifo.u_rd_pointer_sync.stage1*}]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks LCLK] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks LCLK] -to $write_pointer_sync
+set_max_delay 900 -ignore_clock_latency -from [get_clocks CCLK] -to $read_pointer_sync
+set_false_path -hold -from [get_clocks CCLK] -to $read_pointer_sync
+
+# Held data: the active set and the status address into the lane clock, the
+# status word and the FIFO words into the core clock. Each is read only after
+# the toggle or pointer that qualifies it has passed its synchronizer.
+set lane_side_held [get_cells {act_enable* act_gap* act_levels* u_ctrl.stat_result*}]
+set core_side_held [get_cells {stat_data* evt_data*}]
+set_max_delay 903 -ignore_clock_latency -from [get_clocks CCLK] -to $lane_side_held
+set_false_path -hold -from [get_clocks CCLK] -to $lane_side_held
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks LCLK] -to $core_side_held
+set_false_path -hold -from [get_clocks LCLK] -to $core_side_held
 
 # Reset pins reach only their reset_sync, within one period of their own clock.
 set_max_delay 903 -ignore_clock_latency -from [get_ports lane_rst_n]
