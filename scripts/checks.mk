@@ -29,7 +29,9 @@ checks: check-timing check-capture check-clocks check-slvt check-utilization \
 # CHECK_FROM=flow reads each level's latest database, or its final netlist and
 # SPEF once the flow writes them. CHECK_FROM=signoff reads what the last
 # sign-off run wrote under build/signoff.
-latest_db = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[2-9]_*.odb)))
+# The latest database is the one written last, because a rerun from an early
+# stage leaves the later ones behind.
+latest_db = $(firstword $(shell ls -t $(BUILD)/$(1)/[2-9]_*.odb 2>/dev/null))
 
 ifeq ($(CHECK_FROM),signoff)
 netlist_of = $(BUILD)/signoff/$(1)/layout/final.v
