@@ -105,8 +105,7 @@ Address   Content
 4         control: bit 0 lane enable, bits 6:4 burst gap G
 5         apply: copy the shadow words to the lane's active set and send
           the active set to the lane clock domain (data ignored)
-6         clear the sticky lane-reset bit (data ignored)
-7         no effect
+6 and 7   no effect
 ========= ================================================================
 
 The active set is sent to the lane clock domain as one transfer, so the lane
@@ -140,7 +139,8 @@ Address   Content (lane counters wrap at 2\ :sup:`32`)
 ========= ================================================================
 
 The sticky lane-reset bit is kept on the core-clock side. It is set whenever
-the lane clock domain is reset and is cleared by configuration word 6. The
+the lane clock domain is reset, and after a core reset, and is cleared by a
+completed read of status word 9, which returns it set. The
 lane-configured bit is the lane clock side's copy of the active-set valid flag.
 The counters at addresses 0 to 8 live in the lane clock domain and are reset
 with it.

@@ -40,7 +40,6 @@ package epm_pkg;
     localparam logic [2:0] CFG_LEVELS0  = 3'd0;
     localparam logic [2:0] CFG_CONTROL  = 3'd4;
     localparam logic [2:0] CFG_APPLY    = 3'd5;
-    localparam logic [2:0] CFG_CLEAR_STICKY = 3'd6;
 
     // status port words
     localparam logic [3:0] STAT_ACCEPTED     = 4'd0;

@@ -121,11 +121,9 @@ module lane_ctrl
     logic [3:0]          level_write;
     logic                control_write;
     logic                apply;
-    logic                clear_sticky;
 
     assign control_write = cfg_valid_in && (cfg_addr_in == CFG_CONTROL);
     assign apply         = cfg_valid_in && (cfg_addr_in == CFG_APPLY);
-    assign clear_sticky  = cfg_valid_in && (cfg_addr_in == CFG_CLEAR_STICKY);
 
     // Shadow level words
     for (genvar word = 0; word < 4; word++) begin : g_shadow
@@ -189,6 +187,7 @@ module lane_ctrl
 
     logic lane_running;
     logic sticky_reset;
+    logic clear_sticky;
 
     sync_2ff u_lane_reset_sync (
         .clk (core_clk),
@@ -197,7 +196,8 @@ module lane_ctrl
     );
 
     // The core side cannot tell whether the lane was reset while it was in
-    // reset itself, so the bit restarts at 1.
+    // reset itself, so the bit restarts at 1. A completed read of the flags
+    // word clears it, after it has been returned.
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             sticky_reset <= 1'b1;
@@ -290,6 +290,7 @@ module lane_ctrl
     assign stat_in_step = (stat_ack_seen == stat_toggle);
     assign stat_issue   = stat_open && !stat_issued && core_ready && stat_in_step && lane_running;
     assign stat_answer  = stat_open && stat_issued && core_ready && stat_in_step;
+    assign clear_sticky = stat_answer && (stat_addr_in == STAT_FLAGS);
     assign stat_fail    = stat_open && !stat_answer
                           && (!lane_running || (stat_issued && !core_ready) || (stat_timer == 6'(STAT_TIMEOUT)));
 

@@ -1622,8 +1622,9 @@ module batting_epm_tb;
             // set restored without firmware, first windows decoded with it
             wait_delivered(4'hF);
             lane_configured[n] = 1'b1;
+            // the earlier read of the flags cleared the sticky bit
             read_counter(n, COUNT_FLAGS, aborted, value);
-            expect_equal($sformatf("lane %0d flags after the set returned", n), value & 32'h7, 32'h7);
+            expect_equal($sformatf("lane %0d flags after the set returned", n), value & 32'h7, 32'h6);
             send_fixed(n, 12);
             wait_lanes_idle();
             check_split(n, 12, errors_programmed);

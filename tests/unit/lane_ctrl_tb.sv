@@ -298,8 +298,7 @@ module lane_ctrl_tb;
         wait_set(reset_value(), "power-up");
         repeat (20) @(posedge core_clk);
         check_flags(3'b111, "power-up");
-        cfg_write(epm_pkg::CFG_CLEAR_STICKY, 32'd0);
-        check_flags(3'b110, "sticky cleared");
+        check_flags(3'b110, "sticky cleared by the read");
 
         // Counters under traffic
         traffic = 1'b1;
@@ -345,7 +344,7 @@ module lane_ctrl_tb;
         repeat (100) @(posedge lane_clk);
         check_counters("after lane reset");
         check_flags({last_applied[115], 2'b11}, "after lane reset");
-        cfg_write(epm_pkg::CFG_CLEAR_STICKY, 32'd0);
+        check_flags({last_applied[115], 2'b10}, "sticky bit cleared by the read");
 
         // Read of a lane held in reset aborts
         lane_pin = 1'b0;
