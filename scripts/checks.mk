@@ -116,10 +116,9 @@ lane_shift  := sdc/$(LANE_MODULE)_shift.sdc
 
 check-timing: $(TIMING_RUNS:%=check-timing-%)
 
-flat_inputs = $(NETLISTS) $(if $(call both_spef,$(1)),$(CHECKS)/flat_$(1).spef)
+FLAT_INPUTS := $(NETLISTS) $(foreach corner,$(CHECK_CORNERS),$(if $(call both_spef,$(corner)),$(CHECKS)/flat_$(corner).spef))
 
-.SECONDEXPANSION:
-check-timing-%: $$(call flat_inputs,$$(word 2,$$(subst -, ,$$*)))
+check-timing-%: $(FLAT_INPUTS)
 	$(call check_run,FLAT_TIMING,$(FLAT_ENV) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	    SDC=$(sdc_$(word 1,$(subst -, ,$*))) LANE_SDC=$(lane_$(word 1,$(subst -, ,$*))) \
 	    SPEF="$(call flat_spef,$(word 2,$(subst -, ,$*)))" $(CHECK_STA) scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$*.log)
@@ -129,13 +128,13 @@ check-capture: $(CHECK_CORNERS:%=check-capture-%)
 	@cat $(CHECK_CORNERS:%=$(CHECKS)/capture_spread_%.rpt) > $(CHECKS)/capture_spread.rpt
 	@echo "Report $(CHECKS)/capture_spread.rpt"
 
-check-capture-%: $$(call flat_inputs,$$*)
+check-capture-%: $(FLAT_INPUTS)
 	$(call check_run,CAPTURE_SPREAD,$(FLAT_ENV) CORNER=$* SDC=$(sdc_func) SPEF="$(call flat_spef,$*)" \
 	    REPORT=$(CHECKS)/capture_spread_$*.rpt $(CHECK_STA) scripts/capture_spread.tcl,$(CHECKS)/capture_spread_$*.log)
 
 check-clocks: $(CHECK_CORNERS:%=check-clocks-%)
 
-check-clocks-%: $$(call flat_inputs,$$*)
+check-clocks-%: $(FLAT_INPUTS)
 	$(call check_run,CLOCK_TREE,$(FLAT_ENV) CORNER=$* SDC=$(sdc_func) SPEF="$(call flat_spef,$*)" \
 	    $(CHECK_STA) scripts/clock_tree.tcl,$(CHECKS)/clock_tree_$*.log)
 
