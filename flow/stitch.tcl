@@ -29,10 +29,13 @@ proc clock_root {iterm} {
     return ""
 }
 
+# A pin without a net gets a new one, numbered in stitching order.
+set scan_nets 0
 proc net_of {block iterm_or_bterm} {
+    global scan_nets
     set net [$iterm_or_bterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_net_[$block getInsts]_[clock milliseconds]"]
+        set net [odb::dbNet_create $block scan_net_[incr scan_nets]]
         $iterm_or_bterm connect $net
     }
     return $net

@@ -103,12 +103,39 @@ foreach lane {0 1 2 3} {
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The functional bounds stand in shift too, since the crossing logic is the
-# same and the clocks stay unrelated.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks RCLK] -to [get_clocks CCLK]
-set_false_path -hold -from [get_clocks RCLK] -to [get_clocks CCLK]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks CCLK] -to [get_clocks RCLK]
-set_false_path -hold -from [get_clocks CCLK] -to [get_clocks RCLK]
+# ring_bridge holds request, push and result data behind synchronized
+# toggles, and its flush levels pass through two flops. Each crossing is
+# bounded on its data path alone, by the registers that capture it or that
+# hold it, within one destination period and with no hold check, because
+# the two clocks have no phase relation. The functional bounds stand in
+# shift too, since the crossing logic is the same.
+
+# Toggles and flush handshakes into 2-flop synchronizers
+set core_side_syncs [get_cells {
+    u_bridge.u_request_sync.stage1*
+    u_bridge.u_push_sync.stage1*
+    u_bridge.u_flush.u_request_to_b.stage1*
+    u_bridge.u_flush.u_acknowledge_to_b.stage1*
+}]
+set ring_side_syncs [get_cells {
+    u_bridge.u_answer_sync.stage1*
+    u_bridge.u_push_ack_sync.stage1*
+    u_bridge.u_flush.u_request_to_a.stage1*
+    u_bridge.u_flush.u_acknowledge_to_a.stage1*
+}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks RCLK] -to $core_side_syncs
+set_false_path -hold -from [get_clocks RCLK] -to $core_side_syncs
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks CCLK] -to $ring_side_syncs
+set_false_path -hold -from [get_clocks CCLK] -to $ring_side_syncs
+
+# Held data, read on the far side only after its toggle has passed the
+# synchronizer: requests and pushes into the core clock, results back
+set ring_side_held [get_cells {u_bridge.request_word* u_bridge.request_wdata* u_bridge.push_target* u_bridge.push_set*}]
+set core_side_held [get_cells {u_bridge.result_data* u_bridge.result_abort*}]
+set_max_delay 1000 -ignore_clock_latency -from $ring_side_held -to [get_clocks CCLK]
+set_false_path -hold -from $ring_side_held -to [get_clocks CCLK]
+set_max_delay 10000 -ignore_clock_latency -from $core_side_held -to [get_clocks RCLK]
+set_false_path -hold -from $core_side_held -to [get_clocks RCLK]
 
 # Reset pins are free in shift and keep their functional bound.
 foreach lane {0 1 2 3} {

@@ -9,10 +9,15 @@ design  = "design.json"
 # Built files
 # ------------------------------------------------------------------------------
 
+# layout names the folder of the finished database, so that a run can judge
+# another build of the same netlist (-D layout=...).
+[vars]
+layout = "build/batting_epm"
+
 [files]
 synth = "build/batting_epm/1_synth.v"
-odb   = "build/batting_epm/final.odb"
-gds   = "build/batting_epm/final.gds"
+odb   = "$layout/final.odb"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -103,3 +108,35 @@ input_ns = [1.0, 4.0]
 name      = ["lane*_scan_out*", "alarm", "ring_out_data*", "ring_out_frame", "scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Every crossing of the top lies in ring_bridge, between the ring clock and
+# the core clock. The lanes' own crossings are judged at their level.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_toggle", "u_bridge.answer_toggle", "u_bridge.push_toggle", "u_bridge.push_ack"]
+reason = "request, answer and push toggles of the register access handshake, each into its own sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.u_flush.a_request", "u_bridge.u_flush.a_acknowledge", "u_bridge.u_flush.b_request", "u_bridge.u_flush.b_acknowledge"]
+reason = "four-phase flush handshake of the bridge, one sync_2ff for each level"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "reset pins, asserted asynchronously and released through reset_sync in their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.request_word", "u_bridge.request_wdata", "u_bridge.push_target", "u_bridge.push_set"]
+reason = "request and push data are held on the ring side and taken on the core side after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.result_data", "u_bridge.result_abort"]
+reason = "results are held on the core side and taken on the ring side after the synchronized answer toggle"
