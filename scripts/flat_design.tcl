@@ -102,19 +102,32 @@ proc read_constraints {check files} {
 }
 
 # The lane's crossing bounds live in its own SDC, on LCLK and its inner cells.
-# Flat, each bound is applied again to every lane instance, with LCLK renamed
-# to that lane's clock. Bounds from the lane's ports are left out, because the
-# top's SDC bounds the same paths from its own reset pins.
+# Flat, each bound is applied again inside every lane instance, with LCLK
+# renamed to that lane's clock, together with the cell lists that it names.
+# Bounds from the lane's ports are left out, because the top's SDC bounds the
+# same paths from its own reset pins.
 proc lift_lane_bounds {check lane_sdc lane_module} {
     set stream [open $lane_sdc]
     set lines [split [read $stream] "\n"]
     close $stream
-    set bounds [lsearch -all -inline -regexp $lines {^\s*(set_max_delay|set_false_path)\s}]
-    set bounds [lsearch -all -inline -not $bounds {*get_ports*}]
-    foreach bound $bounds {
-        if {[string match {*\\} [string trim $bound]] || [string match {*$*} $bound]} {
-            check_fail $check "lane bound spans lines or uses variables, so it cannot be lifted: $bound"
+
+    set commands {}
+    set pending ""
+    foreach line $lines {
+        if {$pending eq "" && [regexp {^\s*(#|$)} $line]} continue
+        append pending $line "\n"
+        if {![info complete $pending]} continue
+        set command [string trim $pending]
+        set pending ""
+        if {[regexp {^set\s+\w+\s+\[get_(cells|pins)\s} $command]} {
+            lappend commands $command
+        } elseif {[regexp {^(set_max_delay|set_false_path)\s} $command] && ![string match *get_ports* $command]} {
+            lappend commands $command
         }
+    }
+    set bounds [llength [lsearch -all -regexp $commands {^set_}]]
+    if {!$bounds} {
+        check_fail $check "no crossing bound in $lane_sdc"
     }
 
     set instances {}
@@ -132,15 +145,16 @@ proc lift_lane_bounds {check lane_sdc lane_module} {
             check_fail $check "lane instance $instance has no lane number"
         }
         current_instance $instance
-        foreach bound $bounds {
-            foreach {match pattern} [regexp -all -inline {get_cells \{([^\}]*)\}} $bound] {
-                if {![llength [get_cells -quiet $pattern]]} {
-                    check_fail $check "lane bound matches nothing in $instance: $bound"
-                }
+        foreach command $commands {
+            set lifted [string map [list {get_clocks LCLK]} "get_clocks LCLK$lane\]"] $command]
+            if {[catch {eval $lifted} result]} {
+                check_fail $check "lane bound cannot be lifted into $instance: $result"
             }
-            eval [string map [list {get_clocks LCLK]} "get_clocks LCLK$lane\]"] $bound]
+            if {[regexp {^set\s+(\w+)\s} $command -> name] && ![llength [set $name]]} {
+                check_fail $check "lane cell list $name matches nothing in $instance"
+            }
         }
         current_instance
     }
-    puts [format "%-12s %d lane bounds from %s on %s" lifted [llength $bounds] $lane_sdc $instances]
+    puts [format "%-12s %d lane bounds from %s on %s" lifted $bounds $lane_sdc $instances]
 }
