@@ -234,3 +234,6 @@ clean-lane:
 	rm -rf $(LANE)
 clean-top:
 	rm -rf $(TOP)
+
+# Landing checks
+include ci.mk

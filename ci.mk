@@ -1,0 +1,48 @@
+# ==============================================================================
+# ci.mk   Landing checks, run by make ci
+# ==============================================================================
+
+CI_DIR  := $(BUILD)/ci
+CI_JOBS ?= 5
+
+.PHONY: ci ci-model ci-function ci-function-top ci-function-lane ci-layout
+
+# Function checks of both levels and the placed lane run side by side.
+ci:
+	@mkdir -p $(CI_DIR)
+	signoff lock
+	$(MAKE) --no-print-directory -f model/model.mk model-test
+	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-lane ci-layout
+	@echo "ci: every landing check passed"
+
+# ------------------------------------------------------------------------------
+# Testbench and mutants, each level
+# ------------------------------------------------------------------------------
+
+ci-function-top:
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/batting_epm.toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+	    --out $(CI_DIR)/function_top > $(CI_DIR)/function_top.log 2>&1 \
+	    || { cat $(CI_DIR)/function_top.log; exit 1; }
+	@cat $(CI_DIR)/function_top.log
+
+ci-function-lane:
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/epm_lane.toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+	    --out $(CI_DIR)/function_lane > $(CI_DIR)/function_lane.log 2>&1 \
+	    || { cat $(CI_DIR)/function_lane.log; exit 1; }
+	@cat $(CI_DIR)/function_lane.log
+
+# ------------------------------------------------------------------------------
+# Lane through global placement, floorplan check, early sign-off
+# ------------------------------------------------------------------------------
+
+ci-layout:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory THREADS=4 ci-flow > $(CI_DIR)/layout.log 2>&1 \
+	    || { tail -40 $(CI_DIR)/layout.log; exit 1; }
+	$(MAKE) --no-print-directory THREADS=4 check-floorplan-negative >> $(CI_DIR)/layout.log 2>&1 \
+	    || { tail -40 $(CI_DIR)/layout.log; exit 1; }
+	$(MAKE) --no-print-directory THREADS=4 ci-early >> $(CI_DIR)/layout.log 2>&1 \
+	    || { tail -60 $(CI_DIR)/layout.log; exit 1; }
+	@grep -E '^(CHECK|PASS|FAIL|ERROR|SIGNOFF|LOCK)' $(CI_DIR)/layout.log || true
