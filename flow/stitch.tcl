@@ -30,12 +30,12 @@ proc clock_root {iterm} {
 }
 
 # A pin without a net gets a new one, numbered in stitching order.
-set scan_nets 0
+# A name of our own, since OpenROAD's scripts keep a global scan_nets list.
+set ::stitch_net_count 0
 proc net_of {block iterm_or_bterm} {
-    global scan_nets
     set net [$iterm_or_bterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block scan_net_[incr scan_nets]]
+        set net [odb::dbNet_create $block scan_net_[incr ::stitch_net_count]]
         $iterm_or_bterm connect $net
     }
     return $net
