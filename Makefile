@@ -237,3 +237,4 @@ clean-top:
 
 # Landing checks
 include ci.mk
+include scripts/checks.mk
