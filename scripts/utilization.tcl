@@ -30,9 +30,16 @@ proc clipped {box limits} {
     return [list $x0 $y0 $x1 $y1]
 }
 
+# The SRAMs count as cells of the band they sit in, as the floorplan's
+# figures do. Hardened partitions are taken out of the core.
+proc counted_macro {master} {
+    return [string match fakeram* [$master getName]]
+}
+
 set taken {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    if {[counted_macro [$inst getMaster]]} continue
     if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
         check_fail $check "macro [$inst getName] is not placed"
     }
@@ -88,7 +95,8 @@ set free_area  [expr {$core_area - $taken_area}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [physical_only $master]} continue
+    if {[$master isBlock] && ![counted_macro $master]} continue
+    if {[physical_only $master]} continue
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 if {$free_area <= 0} {
@@ -96,11 +104,11 @@ if {$free_area <= 0} {
 }
 
 set utilization [expr {100.0 * $cell_area / $free_area}]
-puts "Definition: standard-cell area (taps, fill and decap left out) over the core area"
-puts "            not taken by macros and hard placement blockages"
+puts "Definition: standard-cell and SRAM area (taps, fill and decap left out) over"
+puts "            the core area not taken by hardened partitions and hard blockages"
 puts [format "%-24s %10.1f um2" "core area" $core_area]
-puts [format "%-24s %10.1f um2" "macros and blockages" $taken_area]
-puts [format "%-24s %10.1f um2" "standard cells" $cell_area]
+puts [format "%-24s %10.1f um2" "partitions and blockages" $taken_area]
+puts [format "%-24s %10.1f um2" "cells and SRAMs" $cell_area]
 
 # The outline is snapped to the site and row grid, which moves the figure by a
 # few tenths, so the start is held within one point of its target.
