@@ -2,8 +2,10 @@
 # Makefile   Batting-EPM implementation flow
 # ==============================================================================
 
+# Placement and routing repeat exactly only at one thread count, so it is
+# fixed here rather than taken from the environment.
 SHELL    := /bin/bash
-THREADS  ?= 8
+THREADS  := 8
 BUILD    ?= build
 CORNERS  ?= ss ff
 VIEW_CORNERS := ss ff tt

@@ -29,6 +29,27 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock ports that feed a lane
+# ------------------------------------------------------------------------------
+
+# A top clock port that only meets a lane's clock pin keeps its net: the two
+# pins overlap on the die edge, so a buffer between them would short them.
+set direct_clocks {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set pins [$net getITerms]
+    if {![llength $pins]} continue
+    set block_pins_only 1
+    foreach iterm $pins {
+        if {![[[$iterm getInst] getMaster] isBlock]} { set block_pins_only 0 }
+    }
+    if {$block_pins_only} {
+        dict set direct_clocks [$bterm getName] $pins
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
@@ -39,6 +60,35 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets
+
+# Buffers that the tree builder put between such a port and its lane pin
+# are taken out again.
+dict for {port pins} $direct_clocks {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm $pins {
+        if {[$iterm getNet] eq $net} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+proc unloaded_clock_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && ![llength [$out getBTerms]])} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+while {[llength [set unloaded [unloaded_clock_buffers]]]} {
+    foreach inst $unloaded {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} { odb::dbNet_destroy $out }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the leaves
@@ -168,13 +218,10 @@ if {[info exists data_bus]} {
     }
 
     # Leaf buffers left without a load are removed.
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf* [$inst getName]]} continue
+    foreach inst [unloaded_clock_buffers] {
         set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && [llength [$out getITerms]] == 1} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $out
-        }
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} { odb::dbNet_destroy $out }
     }
 
     estimate_parasitics -placement

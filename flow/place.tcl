@@ -13,7 +13,10 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # ------------------------------------------------------------------------------
 
 # Every port that switches meets a buffer first. Clock ports are left to the
-# tree, and the lane's data pins to the capture chain of the tree stage.
+# tree, and the lane's data pins to the capture chain of the tree stage. A
+# top port that only meets a lane pin is left alone: the two pins overlap
+# on the die edge and would short across a buffer, and the lane buffers the
+# pin on its own side.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -26,6 +29,11 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $clock_ports} continue
     if {[info exists data_bus] && [string match ${data_bus}* $name]} continue
+    set block_pins_only 1
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} { set block_pins_only 0 }
+    }
+    if {$block_pins_only && [llength [$net getITerms]]} continue
     insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_[regsub -all {\W} $name _]
 }
 
