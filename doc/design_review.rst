@@ -14,8 +14,10 @@ was then fixed, and each fix stands in the specification. Rows R1 to R9 and
 M1 to M7 come from that review. Rows S1 to S4 come from a later review of the
 plan's reset and abstract rules.
 
-Covering runs name the testbench run or the flow report that shows the fix.
-Those marked planned do not exist yet.
+Covering runs name the testbench run, the check or the flow report that
+shows the fix. All twelve testbench runs pass on the RTL under the sign-off
+bench check at both levels (commit 715e65b). Those marked planned have not
+run yet.
 
 1. Serious faults
 =================
@@ -39,7 +41,7 @@ below.
        dropped and a lane checks 2.13 symbols a cycle.
      - serious
      - A detector counts as free in the cycle of its 48th read.
-     - workload (planned)
+     - bench run workload: no window dropped, 2.6667 symbols a cycle
    * - R2
      - With valid, data and pop registered at both ends, the next record
        shows four cycles after a pop. The top either counts a record twice
@@ -47,7 +49,7 @@ below.
      - serious
      - The lane pushes records with credits, the top keeps a receive queue
        of at least three records and returns one credit per record taken.
-     - table rate (planned)
+     - bench run table_rate
    * - R3
      - Only 4 of every 48 line symbols reach the lane, so windows are never
        adjacent on the line. An error at decision 39 of one window and at
@@ -56,14 +58,15 @@ below.
      - serious
      - Bursts close at decision 39, spacing restarts in each window, and
        the first error of a window goes to spacing bin 0.
-     - window edges, vectors (planned)
+     - bench runs window_edges and vectors
    * - R4
      - The kit's SRAM models OR a write into the stored word. After a
        clear, two records on one bin read back 3, and a clear over unknown
        contents leaves them unknown.
      - serious
      - The SRAM wrappers carry a model in which a write replaces the word.
-     - clear/saturation on RTL and both netlists (planned)
+     - bench run tables on RTL; on both netlists in gate simulation
+       (planned)
    * - R5
      - A status read of a lane whose reset is asserted before it answers
        leaves ``ring_bridge`` waiting, and each later indirect read hangs. A
@@ -72,7 +75,7 @@ below.
      - serious
      - Each handshake carries a phase bit, stale answers are discarded, and
        a request to a domain in reset completes with an abort.
-     - resets (planned)
+     - bench runs lane_reset and core_ring_reset
    * - R6
      - The rule "DETECTORS nearest 26,000 cells" picks 3 when the first
        synthesis comes out about 12% above the estimate, and a lane then
@@ -80,7 +83,7 @@ below.
      - serious
      - DETECTORS is chosen from 4 to 6 only, and the planned size is
        corrected in the documents if it stays far off.
-     - first synthesis cell counts in runs/ (planned), workload (planned)
+     - first synthesis cell counts in runs/, bench run workload
    * - R7
      - At SS with 5% OCV, 25 ps uncertainty and the scan flop's timing,
        about 715 ps remain for the ACS logic. The first loop of 23 gate
@@ -90,7 +93,7 @@ below.
      - The compares are formed in carry-save form beside the candidate adds
        (about 15 levels), with LVT as the base and SLVT only where a path
        needs it.
-     - placed timing at SS, SLVT share at each level (planned)
+     - placed timing at SS and check-slvt at each level
    * - R8
      - After a lane is programmed, a lane reset from a DSP relock returns
        its lane clock copy of the levels to reset values while the top keeps
@@ -99,7 +102,7 @@ below.
      - The active set has one home on RCLK and is sent again to each copy
        whose domain leaves reset. Until it arrives the lane drops windows as
        unconfigured, and a sticky bit records the lane reset.
-     - resets, for lane and core resets (planned)
+     - bench runs lane_reset and core_ring_reset
    * - R9
      - The 112 bits of levels take several ring writes about 40 ns apart,
        while a window starts every 10.8 ns. Eleven or more windows are
@@ -107,7 +110,7 @@ below.
      - serious
      - Firmware writes a shadow set and then an apply bit. The set moves as
        one transfer and each detector loads it at its next window start.
-     - level change (planned)
+     - bench run level_change
    * - S1
      - A reset synchronizer asserts its output asynchronously. Flops with
        synchronous reset behind it see the assertion at an untimed moment,
@@ -116,7 +119,7 @@ below.
      - serious
      - Two plain flops follow the synchronizer, so assertion and release
        are both synchronous to the destination clock.
-     - resets, placed timing at SS (planned)
+     - unit bench of reset_sync, reset paths timed in every mode
    * - S2
      - A core reset of a few cycles clears the core side's request toggle
        while the ring side still holds it. After release the core side reads
@@ -126,14 +129,15 @@ below.
      - Each crossing is flushed by a four-phase handshake. A side's
        crossing logic is frozen until the other side is held, and no
        transfer is made until both sides have left the flush.
-     - resets (planned)
+     - bench run core_ring_reset (a 3 ns core reset during a clear), unit
+       bench of flush_handshake
    * - S3
      - After a ring reset, a table clear still running in the core domain
        completes and its result answers the first new request.
      - serious
      - The core side keeps the running operation busy, discards its result
        and holds new requests until it ends.
-     - resets, ring (planned)
+     - bench run core_ring_reset (a ring reset during a clear)
    * - S4
      - The top's M7 routing blockages over the host-bus tracks become
        obstructions in its LEF abstract. The chip router then finds the
@@ -141,7 +145,8 @@ below.
      - serious
      - The abstract obstructs M7 only over the unreserved tracks, and the
        power via stacks from M8 down are kept off the reserved tracks.
-     - abstract check (planned)
+     - check-m7-abstract on the top's abstract (planned, the abstract is
+       not written yet)
 
 2. Minor faults
 ===============
@@ -165,43 +170,43 @@ below.
      - minor
      - The figure is taken in the steady state, from the tenth window's
        compare to the last.
-     - workload (planned)
+     - bench run workload
    * - M2
      - The event FIFO's data words cross to CCLK but were not listed as a
        crossing, so nothing bounded them.
      - minor
      - The words are a qualified crossing, bounded at 1.0 ns.
-     - placed timing at SS (planned)
+     - early sign-off (constrained, exceptions) at each level
    * - M3
      - A bound of 1.0 ns on the Gray pointers exceeds the 903.3 ps in which
        the write pointer can step, so two steps could be in flight.
      - minor
      - Both pointer buses are bounded at 0.9 ns.
-     - placed timing at SS (planned)
+     - early sign-off (constrained, exceptions) at each level
    * - M4
      - The 3% IR-drop limit was not shared between the levels, whose drops
        add. The top carries the four lanes' current and 28 mW of SRAMs.
      - minor
      - 2.5% for the top and 0.5% for a partition, with the bump pitch and
        pad width derived in the specification.
-     - IR-drop report of the sign-off run (planned)
+     - ir check of the sign-off run (planned)
    * - M5
      - With only R0 and MY allowed, one SRAM of each column faces another
        SRAM's pinless edge and has no room for its hold buffers.
      - minor
      - That SRAM faces a pin channel of about 5 um, wide enough for its
        hold buffers.
-     - placed timing at SS, floorplan check (planned)
+     - check-floorplan, placed hold timing at FF
    * - M6
      - The two words of a pattern entry saturate separately, so their ratio
        drifts once one word is full.
      - minor
      - Both words stop when either saturates.
-     - clear/saturation (planned)
+     - bench run tables
    * - M7
      - The plan did not fix the order of each lane's 40 pins, which the DSP
        needs for its routing and skew budget.
      - minor
      - Each lane's pins follow ascending bit order along the south edge,
        published as the lane pin order.
-     - floorplan check (planned)
+     - check-floorplan, with its negative case of two swapped pins
