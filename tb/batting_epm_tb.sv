@@ -1331,7 +1331,9 @@ module batting_epm_tb;
         bit [31:0] taken_before [4];
         bit [31:0] lost;
         int        made_before [4];
-        windows = 240;
+        bit        aborted;
+        bit [63:0] result;
+        windows = 264;
         watchdog_ns = 300000.0;
 
         configure_all(reset_sets, '{1, 1, 1, 1});
@@ -1341,7 +1343,23 @@ module batting_epm_tb;
         for (int n = 0; n < 4; n++)
             for (int w = 0; w < windows; w++)
                 send_masked(n, reference_model::burst_mask(w % 3 == 2 ? 6 : 5, 1));
+
+        // firmware slots among waiting records
+        // Length entries above 32 take no record, so each write and read here
+        // meets records in the queue but must leave and return its own value.
+        ring_write(REG_WDATA_LO, 32'h0000_5A5A);
+        for (int n = 3; n >= 0; n--) begin
+            request(request_word(OP_TABLE_WRITE, n, TABLE_LENGTH, 8'(40 + n)), aborted, result);
+            expect_equal($sformatf("lane %0d table write among records", n), {aborted, result}, 0);
+            expect_length[n][40 + n] = 32'h0000_5A5A;
+        end
+        for (int n = 3; n >= 2; n--)
+            check_entry(n, TABLE_LENGTH, 40 + n);
+        if (beat_queue[0].size() == 0)
+            fail("firmware slots ended after the record traffic");
         wait_lanes_idle();
+        for (int n = 1; n >= 0; n--)
+            check_entry(n, TABLE_LENGTH, 40 + n);
         for (int n = 0; n < 4; n++) begin
             check_counters(n, 9'h181);
             check_tables(n, n == 1 ? 6 : 0);
@@ -1642,12 +1660,34 @@ module batting_epm_tb;
             fail("read of lane 3 after its clock restarted aborted");
         expect_equal("lane 3 accepted after the clock restarted", value, expect_count[3][COUNT_ACCEPTED]);
 
-        // every lane exact at the end
+        // a second reset three cycles after release
+        // The pin is high for three cycles and low for two, so the lane side
+        // is in reset again while it still sees the acknowledge of the first
+        // flush. The event FIFO must flush once more and then take records.
+        for (int n = 0; n < 4; n++) begin
+            lane_rst_n[n] = 1'b0;
+            lane_in_reset[n] = 1'b1;
+            frame_reset(n);
+            lane_configured[n] = 1'b0;
+            #40;
+            @(negedge lane_clk[n]);
+            lane_rst_n[n] = 1'b1;
+            repeat (3) @(negedge lane_clk[n]);
+            lane_rst_n[n] = 1'b0;
+            repeat (2) @(negedge lane_clk[n]);
+            lane_rst_n[n] = 1'b1;
+            lane_in_reset[n] = 1'b0;
+        end
+        wait_delivered(4'hF);
+        for (int n = 0; n < 4; n++)
+            lane_configured[n] = 1'b1;
+
+        // every lane exact at the end, no record lost
         for (int n = 0; n < 4; n++)
             send_fixed(n, 8);
         wait_lanes_idle();
         for (int n = 0; n < 4; n++)
-            check_counters(n, 9'h0E1);
+            check_counters(n, 9'h1E1);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1811,6 +1851,8 @@ module batting_epm_tb;
         int              switch_seen;
         bit [31:0]       value [9];
         int              remaining [4];
+        bit              aborted;
+        bit [31:0]       flags;
         watchdog_ns = 300000.0;
 
         // a window clean with set A, whose every mix of A and B shows
@@ -1910,7 +1952,32 @@ module batting_epm_tb;
             for (int e = 0; e < 256; e++)
                 if ((n % 2 == 0 && mixed_pattern[e]) || expect_low[n][e] != 0)
                     check_entry(n, TABLE_PATTERN, e);
+            for (int i = 0; i < 9; i++)
+                expect_count[n][i] = value[i];
         end
+
+        // two sets pushed back to back with the core clock at 20 ns
+        // A push then takes the core side 120 ns, far longer than the ring
+        // needs to see an acknowledge, so a set taken early would carry lane
+        // 1's words (levels of set B, lane disabled) into lane 0.
+        write_shadow(0, set_a, 2, 1'b1);
+        write_shadow(1, set_b, 2, 1'b0);
+        core_period_ns = 20.0;
+        apply_lanes(4'h3);
+        #400;
+        wait_delivered(4'h3);
+        core_period_ns = 1.0;
+        #100;
+        lane_levels[0]  = set_a;
+        lane_levels[1]  = set_b;
+        lane_enabled[1] = 1'b0;
+        read_counter(0, COUNT_FLAGS, aborted, flags);
+        expect_equal("lane 0 flags after pushes at a slow core clock", flags & 32'h6, 32'h6);
+        read_counter(1, COUNT_FLAGS, aborted, flags);
+        expect_equal("lane 1 flags after pushes at a slow core clock", flags & 32'h6, 32'h2);
+        send_fixed(0, 6);
+        wait_lanes_idle();
+        check_counters(0, 9'h081);
     endtask
 
     // -------------------------------------------------------------------------
