@@ -1660,6 +1660,46 @@ module batting_epm_tb;
             fail("read of lane 3 after its clock restarted aborted");
         expect_equal("lane 3 accepted after the clock restarted", value, expect_count[3][COUNT_ACCEPTED]);
 
+        // a read that opens while the answer to an aborted one is owed
+        // The clock restarts about 40 core cycles after the second read
+        // opens, inside the 64 allowed, so that read must complete with its
+        // own word and not with the late answer to the first.
+        lane_clock_run[0] = 1'b0;
+        read_counter(0, COUNT_CHECKED, aborted, value);
+        if (!aborted)
+            fail("status read of lane 0 with its clock stopped did not abort");
+        fork
+            begin
+                #150;
+                lane_clock_run[0] = 1'b1;
+            end
+            read_counter(0, COUNT_ACCEPTED, aborted, value);
+        join
+        if (aborted)
+            fail("read of lane 0 answered 40 cycles late aborted");
+        expect_equal("lane 0 accepted, read while a late answer was owed", value, expect_count[0][COUNT_ACCEPTED]);
+
+        // a read that reaches the lane 6 ns after its reset pin rises
+        // The lane logic has left reset by then but its crossings are still
+        // flushing, so the read must wait for them and return 0, not abort.
+        for (int n = 0; n < 4; n++) begin
+            lane_rst_n[n] = 1'b0;
+            lane_in_reset[n] = 1'b1;
+            frame_reset(n);
+            lane_configured[n] = 1'b0;
+            fork
+                begin
+                    #108;
+                    lane_rst_n[n] = 1'b1;
+                    lane_in_reset[n] = 1'b0;
+                end
+                read_counter(n, COUNT_ACCEPTED, aborted, value);
+            join
+            if (aborted)
+                fail($sformatf("read of lane %0d 6 ns after its reset ended aborted", n));
+            expect_equal($sformatf("lane %0d accepted, read 6 ns after its reset ended", n), value, 0);
+        end
+
         // a second reset three cycles after release
         // The pin is high for three cycles and low for two, so the lane side
         // is in reset again while it still sees the acknowledge of the first
