@@ -41,6 +41,11 @@ all: lane top
 # Every stage reads the kit, the level's settings and its functional SDC. A
 # top stage also reads the lane's views, so a new lane view redoes the top.
 LANE_VIEW_FILES := $(LANE)/epm_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE)/epm_lane_$(corner).lib)
+
+# LANE_MAKE= builds the top on the lane's views and GDS as they stand, without
+# bringing the lane up to date first.
+LANE_MAKE ?= yes
+lane_targets = $(if $(LANE_MAKE),$(1))
 level_inputs = flow/common.tcl flow/kit.tcl flow/$(1).tcl sdc/$(1).sdc /opt/signoff/sdc.tcl \
                $(if $(filter batting_epm,$(1)),$(LANE_VIEW_FILES:%=%.stamp))
 level_env    = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) CORNERS="$(CORNERS)" \
@@ -64,7 +69,7 @@ $(TOP)/1_synth.v: FORCE
 
 # $(call or_stage,LEVEL,STAGE,SCRIPT,PREVIOUS,MORE INPUTS)
 define or_stage
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(4) $(if $(filter batting_epm,$(1)),$(LANE_VIEW_FILES)) FORCE
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(4) $(if $(filter batting_epm,$(1)),$(call lane_targets,$(LANE_VIEW_FILES))) FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/$(2).log $(BUILD)/$(1)/$(4).stamp flow/$(3).tcl $(call level_inputs,$(1)) $(5) -- \
 	    $(call level_env,$(1)) $(OPENROAD) flow/$(3).tcl
 endef
@@ -104,7 +109,7 @@ $(LANE)/final.gds: $(LANE)/final.v FORCE
 	@$(STAGE) $@ $(LANE)/stream.log $(LANE)/final.v.stamp flow/stream.py -- \
 	    env LEVEL=epm_lane BUILD_DIR=$(LANE) $(KLAYOUT) -zz -r flow/stream.py
 
-$(TOP)/final.gds: $(TOP)/final.v $(LANE)/final.gds $(LANE)/epm_lane.lef FORCE
+$(TOP)/final.gds: $(TOP)/final.v $(call lane_targets,$(LANE)/final.gds $(LANE)/epm_lane.lef) FORCE
 	@$(STAGE) $@ $(TOP)/stream.log $(TOP)/final.v.stamp $(LANE)/final.gds.stamp $(LANE)/epm_lane.lef.stamp \
 	    flow/stream.py -- env LEVEL=batting_epm BUILD_DIR=$(TOP) $(KLAYOUT) -zz -r flow/stream.py
 

@@ -28,6 +28,19 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# A lane's core clock pin leads to a tree of its own inside the lane, which
+# the tree builder clocked about 170 ps ahead of the top's flops at FF. The
+# pins are taken off and hung after the tree on the node whose arrival, plus
+# the lane's own latency, meets the mean of the top's flops.
+set lane_clocks {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $hard_blocks [[$inst getMaster] getName]] < 0} continue
+    set pin [$inst findITerm core_clk]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    dict set lane_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
 # ------------------------------------------------------------------------------
 # Clock ports that feed a lane
 # ------------------------------------------------------------------------------
@@ -105,6 +118,7 @@ proc leaf_drivers {net} {
             set inst [$iterm getInst]
             if {![string match BUF* [[$inst getMaster] getName]] && ![string match CKINV* [[$inst getMaster] getName]]} continue
             set out [[$inst findITerm Y] getNet]
+            if {$out eq "NULL"} continue
             set drives_flops 0
             foreach load [$out getITerms] {
                 if {[string match SDFH* [[[$load getInst] getMaster] getName]]} { set drives_flops 1 }
@@ -147,6 +161,59 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 report_stage 7_1_cts_tree
+
+# ------------------------------------------------------------------------------
+# Lane core clock pins on the tree
+# ------------------------------------------------------------------------------
+
+# The lane's own latency is the max_clock_tree_path of core_clk in its slow
+# timing view.
+proc lane_latency {master} {
+    set stream [open $::env(BLOCK_DIR)/$master/${master}_ss.lib]
+    set text [read $stream]
+    close $stream
+    if {![regexp {pin\("core_clk"\)(.*?)max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> - latency]} {
+        stage_fail "no core_clk latency in the view of $master"
+    }
+    return $latency
+}
+
+if {[dict size $lane_clocks]} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 1 && [get_name $clocks] eq "CCLK"} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict for {inst net} $lane_clocks {
+        set target [expr {$mean - [lane_latency [[$inst getMaster] getName]]}]
+        lassign [[$inst findITerm core_clk] getAvgXY] found x y
+        set best ""
+        set best_cost 1e30
+        foreach buffer [$block getInsts] {
+            if {![string match clkbuf* [$buffer getName]] || [[$buffer findITerm Y] getNet] eq "NULL"} continue
+            set output [get_pins [$buffer getName]/Y]
+            set clocks [get_property $output clocks]
+            if {[llength $clocks] != 1 || [get_name $clocks] ne "CCLK"} continue
+            set arrival [get_property $output arrival_max_rise]
+            lassign [$buffer getLocation] bx by
+            set cost [expr {abs($arrival - $target) + 0.0002 * (abs($bx - $x) + abs($by - $y))}]
+            if {$cost < $best_cost} {
+                set best $buffer
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            stage_fail "no CCLK tree node for [$inst getName]"
+        }
+        [$inst findITerm core_clk] connect [[$best findITerm Y] getNet]
+        puts [format "Lane clock: %s on %s, node at %.1f ps for a target of %.1f ps" [$inst getName] [$best getName] \
+            [get_property [get_pins [$best getName]/Y] arrival_max_rise] $target]
+    }
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Capture row

@@ -31,10 +31,13 @@ proc extract {name} {
 extract 8_2_fill
 report_stage 9_eco_before
 
+# The flow times the scan paths with the functional hold uncertainty of 8 ps,
+# where shift mode has 10 ps, so hold counts as missed below 5 ps.
+set hold_margin_ps 5
 set misses 0
 foreach corner $corners {
     set scene [sta::find_scene $corner]
-    if {[sta::worst_slack_scene $scene min] < 0} { incr misses }
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_margin_ps} { incr misses }
     if {$corner eq "ss" && [sta::worst_slack_scene $scene max] < 0} { incr misses }
 }
 
@@ -58,7 +61,7 @@ if {$misses} {
     set before [cell_state]
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85
-    repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10 -max_utilization 85
+    repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_buffer_percent 10 -max_utilization 85
 
     set changed {}
     foreach inst [$block getInsts] {
