@@ -130,7 +130,12 @@ set_false_path -hold -from [get_clocks CCLK] -to $ring_side_syncs
 
 # Held data, read on the far side only after its toggle has passed the
 # synchronizer: requests and pushes into the core clock, results back
-set ring_side_held [get_cells {u_bridge.request_word* u_bridge.request_wdata* u_bridge.push_target* u_bridge.push_set*}]
+# Synthesis names the request word's fields after the wires that split it
+# (index, lane, operation).
+set ring_side_held [get_cells {
+    u_bridge.request_word* u_bridge.index* u_bridge.lane* u_bridge.operation*
+    u_bridge.request_wdata* u_bridge.push_target* u_bridge.push_set*
+}]
 set core_side_held [get_cells {u_bridge.result_data* u_bridge.result_abort*}]
 set_max_delay 1000 -ignore_clock_latency -from $ring_side_held -to [get_clocks CCLK]
 set_false_path -hold -from $ring_side_held -to [get_clocks CCLK]

@@ -127,13 +127,20 @@ from   = ["u_bridge.u_flush.a_request", "u_bridge.u_flush.a_acknowledge", "u_bri
 reason = "four-phase flush handshake of the bridge, one sync_2ff for each level"
 
 [[crossing]]
+scheme = "other"
+from   = ["lane*_rst_n", "core_rst_n"]
+to     = ["u_lane*.lane_rst_n", "u_lane*.core_rst_n"]
+reason = "reset pins of the lanes, released through the reset_sync of each domain inside the lane, where the lane's own run judges them"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 reason = "reset pins, asserted asynchronously and released through reset_sync in their own domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bridge.request_word", "u_bridge.request_wdata", "u_bridge.push_target", "u_bridge.push_set"]
+from   = ["u_bridge.request_word", "u_bridge.index", "u_bridge.lane", "u_bridge.operation",
+          "u_bridge.request_wdata", "u_bridge.push_target", "u_bridge.push_set"]
 reason = "request and push data are held on the ring side and taken on the core side after the synchronized toggle"
 
 [[crossing]]
