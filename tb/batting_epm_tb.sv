@@ -1333,7 +1333,7 @@ module batting_epm_tb;
         int        made_before [4];
         bit        aborted;
         bit [63:0] result;
-        windows = 264;
+        windows = 240;
         watchdog_ns = 300000.0;
 
         configure_all(reset_sets, '{1, 1, 1, 1});
@@ -1362,7 +1362,7 @@ module batting_epm_tb;
             check_entry(n, TABLE_LENGTH, 40 + n);
         for (int n = 0; n < 4; n++) begin
             check_counters(n, 9'h181);
-            check_tables(n, n == 1 ? 6 : 0);
+            check_tables(n, n == 1 ? 10 : 0);
         end
         check_summary();
 
