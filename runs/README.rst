@@ -1,0 +1,25 @@
+.. ============================================================================
+.. README.rst   Table of implementation runs
+.. ============================================================================
+
+===============
+Batting-EPM runs
+===============
+
+Every full or partial run of the flow that decided something is listed
+below, with the commit it ran at and the stage it reached. Timing is at SS
+with 5% OCV and the specification's uncertainty, in ps. Hold is the worst of
+SS and FF. Overflow is the global router's total, and DRC the router's
+violation count after detailed routing. Area is the standard-cell area
+without fill. A record of each run that decided something is in its own
+file.
+
+========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
+Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record
+========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
+1         4426f56   lane     synthesis    n/a     n/a    n/a    n/a      n/a   3,797    ``detectors.rst``
+2         7b318e7   lane     5_gplace     n/a     n/a    n/a    n/a      n/a   n/a      ``ci_first.rst``
+3         c4d638c   lane     6_place      +13.3   0      +14.8  n/a      n/a   4,296    ``lane_first_pass.rst``
+4         c4d638c   lane     7_2_grt      +10.2   0      +9.9   0        n/a   4,644    ``lane_first_pass.rst``
+5         c4d638c   lane     sign-off     +31.9   0      -0.3   0        0     4,644    ``lane_first_pass.rst``
+========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================

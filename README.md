@@ -1,0 +1,78 @@
+# Batting-EPM
+
+Batting-EPM is the PAM4 receive error-propagation and burst-statistics
+monitor of one four-lane SerDes quad, in ASAP7. Each lane's DSP forwards its
+lane clock (1.107 GHz) and four symbols a cycle in 48-symbol windows. Every
+accepted window is decoded again by a 4-state reference detector, the middle
+32 reference decisions are compared with the DSP's live decisions, and the
+resulting error bursts update twelve SRAM tables on the 1.0 GHz core clock.
+Firmware reads and clears the tables over the 100 MHz register ring and
+predicts the RS(544,514) post-FEC rate from them.
+
+The design has two levels: the lane partition `epm_lane` (hardened once,
+placed four times) and the top `batting_epm` (tables, lane merge, ring).
+
+![Routed lane partition epm_lane, M1 to M7](runs/epm_lane.png)
+
+The picture shows the routed lane partition (`make lane`, then
+`scripts/layout_picture.py`; see the table below for its run).
+
+## Status
+
+The design is not signed off. The lane partition has been taken to GDS and
+through a full sign-off run; the top has been placed and has not been routed.
+Open items are listed in `signoff/pending` with their figures.
+
+The table below gives the specification's targets against measured results.
+Each figure names the commit and the run that gave it.
+
+| Target | Limit | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Lane clock, setup at SS with 5% OCV | slack >= 0 at 903.3 ps | +31.9 ps (lane) | c4d638c, `signoff run signoff/epm_lane.toml` | lane met; top open |
+| Lane clock, hold at SS and FF | slack >= 0 | -0.28 ps, shift mode at FF, one endpoint (lane) | c4d638c, same run | open |
+| Core clock, setup at SS | slack >= 0 at 1.0 ns | +31.9 ps inside the lane; top not routed | c4d638c, same run | top open |
+| Throughput | >= 2.665 symbols a lane cycle | 2.6667 | 4cb6b82, bench run `workload` under `signoff --only bench` | met |
+| Lane size | about 26,000 cells | 25,540 synthesized (DETECTORS = 4) | c4d638c, same run; choice in `runs/detectors.rst` | met |
+| Top size | about 15,000 own cells | 16,473 synthesized | e4657a2, `make build/batting_epm/1_synth.v` | met (within the 1.5x bar) |
+| Lane clock tree | skew <= 100 ps, insertion <= 595 ps | 24.8 ps, 202 ps (lane alone) | c4d638c, sign-off `clocks` | lane met; flat open |
+| Capture spread | <= 40 ps at SS and FF | 2.7 ps SS, 2.2 ps FF (lane alone, placement wires) | 7b318e7, `scripts/capture_spread.tcl` | flat, routed open |
+| SLVT share | <= 32% of cells | 0.4% lane | c4d638c, `make check-slvt` | lane met; top open |
+| Starting utilization | 58% lane, 52% top | 58.1% lane, 41.5% top | 5bcf6dc, `make check-utilization` | lane met; top open |
+| Static IR drop | 0.5% lane, 2.5% top (3% in all) | 0.30% VDD, 0.22% VSS (lane, estimate) | c4d638c, sign-off `ir` | lane met; top open |
+| DRC, LVS | no error beyond a stock block's | lane pass | c4d638c, sign-off `drc`, `lvs` | lane met; top open |
+| Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | 4cb6b82, `signoff --only mutants` | met |
+| Coverage | 90% lines and branches | pass | 715e65b, `signoff --only coverage` | met |
+
+## Using it
+
+The tools are the machine's: Yosys (with `read_slang`), OpenROAD and
+OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, make, and the
+installed `signoff` command, which is the project's sign-off and is needed
+for every check below. Only SIGNOFF PASS counts as signed off.
+
+| Command | Result |
+|---|---|
+| `make ci` | the test command: lock, model tests, testbench and mutants at both levels, lane through global placement with its floorplan check, early sign-off of both levels |
+| `make lane` | the lane from RTL to GDS, with its abstract and timing views |
+| `make top` | the top from RTL to GDS on the lane's views |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's own checks |
+| `make checks` | the project's own measurements (flat timing, capture spread, clock trees, SLVT, utilization, channels, M7 reservation, scan shift) |
+| `make -f model/model.mk model-test` | the reference model's own tests |
+
+`.ci/run` installs what the checks need and runs `make ci`.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file |
+| `sim/` | the project's simulation models of the two SRAM macros |
+| `tb/` | the self-checking top-level testbench and the four-state check |
+| `model/` | the bit-exact reference model and its vector generator |
+| `tests/` | unit benches of the RTL, generated vectors and bad inputs of the checks |
+| `sdc/` | constraints by level and mode |
+| `flow/` | the Yosys and OpenROAD scripts, one a stage |
+| `scripts/` | the project's own measurements |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | the runs table, run records and layout pictures |
