@@ -78,8 +78,23 @@ if {$misses} {
             $inst setPlacementStatus PLACED
         }
     }
-    set nets {}
+    # Neighbours of a new or resized cell lose pin access once their old
+    # wires are held (DRT-1231 on an untouched flop's SE pin), so their nets
+    # are taken afresh too.
+    set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set touched $changed
     foreach inst $changed {
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] isBlock]} continue
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $halo || [$near xMin] > [$box xMax] + $halo} continue
+            if {[$near yMax] < [$box yMin] - $halo || [$near yMin] > [$box yMax] + $halo} continue
+            lappend touched $other
+        }
+    }
+    set nets {}
+    foreach inst [lsort -unique $touched] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
@@ -89,7 +104,7 @@ if {$misses} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets rerouted"
+    puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets rerouted with their neighbours"
     global_route -end_incremental
 
     detailed_route \
