@@ -47,6 +47,18 @@ foreach inst [$block getInsts] {
     set piece [clipped [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $core_box]
     if {[llength $piece]} { lappend taken $piece }
 }
+# At the top, the band is measured as the floorplan gives it: the row of
+# partitions and the channels between them are left out.
+set partition_top {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [counted_macro [$inst getMaster]]} continue
+    set y [[$inst getBBox] yMax]
+    if {$partition_top eq "" || $y > $partition_top} { set partition_top $y }
+}
+if {$partition_top ne ""} {
+    lappend taken [clipped [list [$core xMin] [$core yMin] [$core xMax] $partition_top] $core_box]
+}
+
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
@@ -105,7 +117,8 @@ if {$free_area <= 0} {
 
 set utilization [expr {100.0 * $cell_area / $free_area}]
 puts "Definition: standard-cell and SRAM area (taps, fill and decap left out) over"
-puts "            the core area not taken by hardened partitions and hard blockages"
+puts "            the core area not taken by hardened partitions, the channels between"
+puts "            them and hard blockages"
 puts [format "%-24s %10.1f um2" "core area" $core_area]
 puts [format "%-24s %10.1f um2" "partitions and blockages" $taken_area]
 puts [format "%-24s %10.1f um2" "cells and SRAMs" $cell_area]
