@@ -22,4 +22,8 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 3         c4d638c   lane     6_place      +13.3   0      +14.8  n/a      n/a   4,296    ``lane_first_pass.rst``
 4         c4d638c   lane     7_2_grt      +10.2   0      +9.9   0        n/a   4,644    ``lane_first_pass.rst``
 5         c4d638c   lane     sign-off     +31.9   0      -0.3   0        0     4,644    ``lane_first_pass.rst``
+6         6e19253   lane     9_eco        +34.1   0      -0.4   0        0     4,644    ``lane_first_pass.rst``
+7         c4d638c   top      6_place      -1.0    -4.0   -12.6  n/a      n/a   2,894    ``top_first_pass.rst``
+8         c4d638c   top      7_1_cts      +10.6   0      -15.4  n/a      n/a   3,257    ``top_first_pass.rst``
+9         c4d638c   top      7_2_grt      n/a     n/a    n/a    21,714   n/a   n/a      ``top_first_pass.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================

@@ -42,7 +42,7 @@ Each figure names the commit and the run that gave it.
 | Top clock trees | CCLK skew <= 80 ps, RCLK <= 100 ps | about 160 ps and 112 ps (stock trees, tree stage) | c4d638c, `7_1_cts` report | open |
 | Capture spread | <= 40 ps at SS and FF | 6.0 ps SS, 5.9 ps FF (lane alone, tree stage, placement wires) | c4d638c, `7_1_cts` report | flat routed figure open |
 | SLVT share | <= 32% of cells | 0.4% lane | c4d638c, `make check-slvt` | lane met; top open |
-| Starting utilization | 58% lane, 52% top band | 58.1% lane, 48.9% top band | this commit, `make check-utilization` on the placed lane and the top tree stage | lane met; top open |
+| Starting utilization | 58% lane, 52% top band | 58.1% lane, 48.9% top band | b3b8ae4, `make check-utilization` on the placed lane and the top tree stage | lane met; top open |
 | Static IR drop | 0.5% lane, 2.5% top (3% in all) | 0.30% VDD, 0.22% VSS (lane, estimate) | c4d638c, sign-off `ir` | lane met; top open |
 | DRC, LVS | no error beyond a stock block's | lane pass | c4d638c, sign-off `drc`, `lvs` | lane met; top open |
 | Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | 4cb6b82, `signoff --only mutants` | met |
