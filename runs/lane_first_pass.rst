@@ -37,9 +37,12 @@ Sign-off passed every check but three:
    record   runs/signoff.csv has no row for epm_lane
 
 The hold miss is a scan path in shift mode at FF, a short hop between two
-flops of detector 0. The flow's ECO stage repaired hold to 0 ps on its own
-estimate, while sign-off's extracted parasitics put this path 0.28 ps short,
-so the ECO stage now repairs to a 5 ps margin. The mutant figure was raised
+flops of detector 0. Every repair stage of the flow reads the functional SDC,
+whose case analysis holds ``scan_en`` at 0, so the SI pins carry no timed
+path there and no stage repairs hold in shift mode. A later ECO round with a
+5 ps margin (commit 6e19253) left the path at -0.44 ps for that reason. The
+fix is a hold repair with the shift SDC loaded, or a flow SDC that leaves
+``scan_en`` free, as the sign-off modes then hold it by case analysis. The mutant figure was raised
 to 26 of 30 by new checks (see ``ci_first.rst``). The record row is written
 by the sign-off run that closes the level.
 
