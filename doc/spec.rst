@@ -26,8 +26,9 @@ document does not repeat.
 1. Units
 ========
 
-The units, their clocks and their sizes are listed below. Cell counts are the
-first estimates and are replaced by the first synthesis.
+The units, their clocks and their sizes are listed below. The cell counts of
+each unit are the planned estimates. The measured totals of each level follow
+the table.
 
 ================= ===== ========== ============================================== =====
 Module            Level Clock      Function                                       Cells
@@ -50,13 +51,27 @@ The wrappers ``sync_2ff``, ``reset_sync``, ``flush_handshake``,
 ``clock_gate``, ``sram_256x32`` and ``sram_256x64`` hold all synchronizers,
 clock gate and SRAM macro, at both levels.
 
-With four detectors a lane is about 26,000 cells, and the top about 15,000
-cells of its own. DETECTORS is the only parameter that moves the lane's size.
-It is set once, after the first synthesis, to the value from 4 to 6 whose
-lane cell count comes nearest 26,000. Three are not used, because four is the
-least number that keeps up with windows sent back to back (section 14).
-If the count stays far from 26,000, the planned size is corrected here, and
-the design is neither padded nor cut.
+The plan puts a lane at about 26,000 cells with four detectors, and the top
+at about 15,000 cells of its own. DETECTORS is the only parameter that moves
+the lane's size. It is set to the value from 4 to 6 whose lane cell count
+comes nearest 26,000. Three are not used, because four is the least number
+that keeps up with windows sent back to back (section 14).
+
+The measured sizes of the first synthesis are listed below, before scan
+replacement. The lane figures are those of the run record "Lane size and
+DETECTORS choice" in ``runs/``.
+
+=================== ====================== ====== ========== ===============
+Level               Setting                Cells  Area (um2) Area a cell
+=================== ====================== ====== ========== ===============
+``epm_lane``        DETECTORS = 4          25,582 3,797      0.148 um2
+``batting_epm``     own logic, no SRAMs    16,547 2,450      0.148 um2
+=================== ====================== ====== ========== ===============
+
+DETECTORS is therefore 4, which is 1.6% under the planned 26,000 cells, so
+the planned lane size stands. The top is about 10% over its planned 15,000
+cells. The area a cell is 0.148 um2 against the planned 0.12 um2, so the
+outline is set from the synthesized areas (section 8.2).
 
 The twelve tables map onto the kit's SRAM macros as follows.
 
@@ -271,30 +286,35 @@ stitches the chains.
 8.1 Outline and regions
 -----------------------
 
-The outline is a rectangle of about 3:1. The four lane partitions sit in a
-row along the south edge, and the SRAMs and top logic fill a band along the
-north edge. The regions of the first estimate are listed below.
+The outline is a rectangle of 3.15:1. The four lane partitions sit in a row
+along the south edge, and the SRAMs and top logic fill a band along the north
+edge. The regions as built by the floorplan stage are listed below, with
+the specification's starting utilization and the measured one.
 
-================ ======================= ============================================ ===========
-Region           Size (um, estimate)     Contents                                     Utilization
-================ ======================= ============================================ ===========
-die              340 x 114
-lane partition n 77.5 x 71 at x = 87.5 n one lane, pins on the south side in the lane 58%
-                                         pin order
-channels         3 x (10 x 71)           routing and top buffers only
-north band       340 x 43                12 SRAMs flush with the north edge, table    52%
-                                         engines, merge, ring
-================ ======================= ============================================ ===========
+================ ============================= ========================================= ====== ========
+Region           Size (um)                     Contents                                  Target Measured
+================ ============================= ========================================= ====== ========
+die              399.168 x 126.9
+lane partition n 90.72 x 83.7 at x = 101.088 n one lane, pins on the south side in the   58%    58.1%
+                                               lane pin order
+channels         3 x (10.368 x 83.7)           routing and top buffers only
+east margin      5.184 x 83.7                  east of lane 3, routing and top buffers
+north band       399.168 x 43.2                12 SRAMs flush with the north edge, table 52%    48.9%
+                                               engines, merge, ring
+================ ============================= ========================================= ====== ========
 
 All four partitions are placed R0, because a mirrored copy would reverse its
-lane's pin order. The band's utilization counts the SRAMs with the top's
-cells and taps, over the band's area.
+lane's pin order. The lane's utilization is its cell area over its core. The
+band's utilization is the area of the top's cells and SRAMs over the core
+less the partition row, the channels and the hard blockages (taps, fill and
+decap left out). Both figures are read from the scan-stage database by
+``scripts/utilization.tcl``. The band misses its 52% (section 8.2).
 
 8.2 Sizes from the cell areas
 -----------------------------
 
-The first estimate takes 0.12 um2 a cell and the SRAM sizes from the kit's
-LEF. The band height is set by the SRAMs, which stand upright at 42.0 um,
+The planned sizes below take 0.12 um2 a cell and the SRAM sizes from the
+kit's LEF. The band height is set by the SRAMs, which stand upright at 42.0 um,
 plus their 1 um grid halo. The partition width w then follows from the 3:1
 ratio with 10 um channels.
 
@@ -312,21 +332,66 @@ ratio with 10 um channels.
    band             (1,800 + 5,618) / (340 x 43)     = 50.7% before taps and buffers
 
 The band is sized by the SRAM height, not by the top's logic, so its
-utilization starts near 51% and reaches the planned 52% only with taps and
-hold buffers. The outline is fixed at RTL freeze from the synthesized areas,
-scan flops included, by the same arithmetic. The die width is then also
-chosen so that its M7 track count is a multiple of 231 (section 12.2). The
-measured figures go in the table below.
+planned utilization starts near 51% and reaches 52% only with hold buffers.
 
-============================= ============== ================
-Figure                        First estimate At RTL freeze
-============================= ============== ================
-lane cell area, scan included 3,120 um2      not yet measured
-top cell area, scan included  1,800 um2      not yet measured
-DETECTORS                     4              not yet chosen
-lane partition                77.5 x 71 um   not yet fixed
-die                           340 x 114 um   not yet fixed
-============================= ============== ================
+The floorplan stage derives the built outline from the synthesized areas by
+the same arithmetic, with scan flops counted as their ``SDFH`` twins. The
+lane takes 58% at a height-to-width ratio of 0.92 with a 1.08 um core margin.
+The lane pitch is rounded up to the 0.432 um grid that the sites and the M5
+tracks share, and the die width to whole 14.784 um M7 periods (section
+12.2). The die height is rounded up to whole 0.27 um rows.
+
+.. code-block:: text
+
+   lane core        4,194 / 0.58                        = 7,232 um2
+   lane die         88.6 x 81.6 + 2 x 1.08, snapped    = 90.72 x 83.7 um
+   lane core area   88.56 x 81.54                       = 7,221 um2  (58.1%)
+   lane pitch       90.72 + 10, up to 0.432 um          = 101.088 um  (channel 10.368 um)
+   lane row         3 x 101.088 + 90.72                 = 393.984 um
+   die width        up to 27 M7 periods of 14.784 um    = 399.168 um
+   die height       83.7 + 42.0 + 1.0 = 126.7, up to 0.27 um = 126.9 um  (3.15:1)
+   strip            126.9 - 42.0 - 83.7                 = 1.2 um, a hard blockage under the SRAMs
+
+   band core        399.168 x 43.2 - 188 (hard blockage) = 17,056 um2
+   cells and SRAMs  2,730 + 5,618                       = 8,348 um2
+   band             8,348 / 17,056                      = 48.9%
+
+The figures of 4,194 um2 (lane) and 2,730 um2 (top, own cells) are measured
+on the scan-stage databases and include scan flops and port buffers. The
+planned and built figures compare as follows.
+
+============================= ============== ====================
+Figure                        Planned        Built (measured)
+============================= ============== ====================
+area a cell                   0.12 um2       0.148 um2
+lane cell area, scan included 3,120 um2      4,194 um2
+top cell area, scan included  1,800 um2      2,730 um2
+DETECTORS                     4              4
+lane partition                77.5 x 71 um   90.72 x 83.7 um
+channels                      10 um          10.368 um
+die                           340 x 114 um   399.168 x 126.9 um
+band utilization              52%            48.9%
+============================= ============== ====================
+
+The band's starting utilization of 48.9% misses the specification's 52% by
+more than the one point that the utilization check allows, and this miss is
+open. The outline is fixed by the SRAM height (42 um) and by the width of the
+lane row, not by the top's logic, so the larger top does not close the gap.
+The outline that would give 52% follows from the same figures.
+
+.. code-block:: text
+
+   band core needed   8,348 / 0.52                      = 16,055 um2
+   band height        (16,055 + 188) / 399.168          = 40.7 um, below the 43 um of SRAM and halo
+   outline width      (16,055 + 188) / 43.2             = 376 um or less
+   25 M7 periods      369.6 um:  (369.6 x 43.2 - 188)   -> 52.9%
+   26 M7 periods      384.384 um                        -> 50.9%, still outside one point
+
+A band height of 40.7 um cannot hold the SRAMs, so 52% needs an outline of
+25 M7 periods (369.6 um). The lane row then fits either with channels of
+about 2.2 um or with lanes about 84.6 um wide and 90 um tall at the present
+channels, which makes the die about 2.8:1. Either change moves the lane
+outline or the channels, and neither has been built.
 
 8.3 North band
 --------------
@@ -340,10 +405,10 @@ each column, from the partition's west edge, is given below.
 Item         x in column (um) Width (um) Orientation Faces
 ============ ================ ========== =========== ==============================
 pattern SRAM 0 to 16.72       16.72      MY          engine gap (pins east)
-engine gap   16.72 to 55.78   39.06                  ``table_engine``, hold buffers
-burst SRAM   55.78 to 64.14   8.36       R0          engine gap (pins west)
-pin channel  64.14 to 69.14   5.0                    spacing SRAM's hold buffers
-spacing SRAM 69.14 to 77.5    8.36       R0          pin channel (pins west)
+engine gap   16.72 to 69.0    52.28                  ``table_engine``, hold buffers
+burst SRAM   69.0 to 77.36    8.36       R0          engine gap (pins west)
+pin channel  77.36 to 82.36   5.0                    spacing SRAM's hold buffers
+spacing SRAM 82.36 to 90.72   8.36       R0          pin channel (pins west)
 ============ ================ ========== =========== ==============================
 
 An SRAM input driven from a flop needs about five hold buffers to meet
@@ -353,9 +418,9 @@ over the centre of its partition, where the lane's north pins are.
 ``ring_node`` and ``ring_bridge`` sit in lane 0's engine gap, at the west end
 of the band. The ring output is driven from there over a buffered route to
 the east pins. The band over the middle channel holds the CCLK root and the
-snapshot and alarm registers, beside the core pins. It is only 10 um wide
-between the SRAMs of lanes 1 and 2, so the rest of ``lane_merge`` is placed
-in the engine gaps of those two lanes, about 40 um away.
+snapshot and alarm registers, beside the core pins. It is only 10.368 um
+wide between the SRAMs of lanes 1 and 2, so the rest of ``lane_merge`` is
+placed in the engine gaps of those two lanes, about 40 um away.
 
 8.4 Pins
 --------
@@ -381,7 +446,9 @@ The lane's south row runs west to east as ``lane_rst_n``, ``lane_scan_in``
 (bit 0 first), ``lane_data[0]`` to ``lane_data[19]``, ``lane_clk``,
 ``lane_data[20]`` to ``lane_data[39]`` and ``lane_scan_out``. The lane clock
 pin thus stands at the centre of the 40 data pins. This sequence is published
-as the lane pin order.
+as the lane pin order. In the built lane the 50 pins lie at
+x = 15.372 + 1.2 i um (i = 0 to 49), so ``lane_clk`` (i = 25) is at
+45.372 um. Each top lane pin takes the x of the lane pin that it feeds.
 
 8.5 Placement blockages
 -----------------------
@@ -412,18 +479,28 @@ Level Layer          Use                                          Width Pitch
 lane  M1, M2         rails along the rows                         0.018 0.54
 lane  M5             straps                                       0.12  5.4
 lane  M6             straps, which are also the supply pins       0.288 5.4
-top   M1, M2, M5, M6 as in the lane, in the band and the channels
+top   M1, M2, M6     as in the lane, in the band and the channels
+top   M5             straps, 18 pairs a lane column, one pair in  0.12  5.616
+                     the middle of each SRAM pin channel
 top   M5             straps over the SRAMs, joined to their M4    0.12  5.4
                      supply bars
-top   M7             one pair in each unreserved region, joined   0.544 14.784
-                     to the lanes' M6 pins
+top   M7             one pair in each M7 period, clear of the     0.544 14.784
+                     reserved band, joined to the lanes' M6 pins
 top   M8             straps                                       1.6   9.6
 top   M9             straps, supply pins and bump landing         1.6   9.6
 ===== ============== ============================================ ===== ======
 
-The M7 pairs are centred at x = 14.784 m um (m = 1 to 22), in the unreserved
-regions of section 12.2, so the vias from M8 down to M6 also stay there. No M7 shape, cut or fill of the top
-lies on a reserved track.
+The top's M5 pitch is the lane pitch divided by 18 (101.088 / 18), so the
+straps repeat with the lane columns. Rows in a channel that no M5 strap
+crosses are left unconnected.
+
+The M7 pairs are requested at an offset of 2.0 um in each 14.784 um period.
+In the built grid the VSS strap lies 1.728 to 2.272 um and the VDD strap
+2.816 to 3.360 um into each period, clear of the reserved band at 4.912 to
+9.840 um (section 12.2), so the vias from M8 down to M6 also stay off it.
+One further pair stands east of lane 3, at 395.264 to 396.896 um, beyond the
+last band. ``scripts/m7_reservation.tcl`` finds no supply strap, via, wire or
+pin of the placed top on a reserved track.
 
 9.2 Power estimate
 ------------------
@@ -449,8 +526,12 @@ total (rounded up)                                         100
 
 The SRAM figures of 3 mW per 256x64 and 2 mW per 256x32 at CCLK are
 estimates, and so is everything that rests on them here. At 0.70 V the
-total is 143 mA on each rail, or 3.69 A/mm2 over the 340 x 114 um die. The
-measured power of the sign-off workload replaces this estimate.
+total is 143 mA on each rail, or 2.82 A/mm2 over the 399.168 x 126.9 um die.
+
+The lane's sign-off run at commit c4d638c measured 9.29 mW at TT on the
+workload, against the 15.0 mW estimated here. The top has no measured power
+yet, so the bump array and the top's IR-drop budget still rest on the
+100 mW estimate, which is the higher figure.
 
 9.3 IR-drop budget
 ------------------
@@ -470,6 +551,10 @@ margin                                                     0.5%  3.5 mV
 lane partition, from its M6 pins to its cells              0.5%  3.5 mV
 ========================================================== ===== =========
 
+The lane's sign-off run at commit c4d638c measured a static drop of 0.30% on
+VDD and 0.22% on VSS, within its 0.5%. Sign-off reports both as estimates.
+The top's drop has not been measured.
+
 9.4 Bumps
 ---------
 
@@ -485,19 +570,24 @@ evenly with current density J and fed at a contact of radius a.
 
    drop = (R J / 2) (b2 ln(b / a) - (b2 - a2) / 2)
 
-   R = 2.4 ohm/sq, J = 3.69e-6 A/um2
-   p = 38.4 um:  A = 2,949 um2, b = 30.6 um, a = 7 um   ->  4.2 mV = 0.6%
-   p = 50 um:    A = 5,000 um2, b = 39.9 um, a = 7 um   ->  8.8 mV = 1.3%
+   R = 2.4 ohm/sq, J = 2.82e-6 A/um2
+   p = 38.4 um:  A = 2,949 um2, b = 30.6 um, a = 7 um   ->  3.2 mV = 0.45%
+   p = 50 um:    A = 5,000 um2, b = 39.9 um, a = 7 um   ->  6.8 mV = 0.97%
 
 The bump pitch is therefore 38.4 um (four M9 strap pitches), which keeps the
-spreading drop within its 1.0% with room for the model's error. Each pad is
-20 um wide and centred between two straps of its rail, so that 20 um of
-both straps lie under it. These two strap lengths, 9.6 um apart, act as a
-contact of about 7 um radius. On the 340 x 114 um estimate, 27 sites (9 x 3)
-give 14 bumps on one rail and 13 on the other, about 11 mA a bump. For the
-IR-drop check each bump is a set of source points on its rail's M9 straps
-under the pad, 4 um apart. The array is an assumption of this design, and
-the chip's feed must be at least as dense (integration notes, section 4).
+spreading drop within its 1.0% with room for the model's error. A 50 um
+pitch would leave none. Each pad is 20 um wide and spans the two straps of
+its rail nearest its site, so that 20 um of both straps lie under it. These
+two strap lengths, 9.6 um apart, act as a contact of about 7 um radius.
+
+On the 399.168 x 126.9 um die the array has 10 columns and 3 rows, centred
+on the die (first site at x = 26.784 um, y = 25.05 um). Its 30 sites give 15
+VDD and 15 VSS bumps, about 9.5 mA a bump. For the IR-drop check each bump
+is a set of source points on its rail's two M9 straps, 4 um apart over the
+pad's height. ``flow/bumps.tcl`` writes these points from the straps of the
+power-grid database into ``signoff/batting_epm_bumps.toml``. The array is an
+assumption of this design, and the chip's feed must be at least as dense
+(integration notes, section 4).
 
 10. Clock trees
 ===============
@@ -515,6 +605,25 @@ LCLKn 595 ps          100 ps     about 200 ps     40 ps
 CCLK  350 ps          80 ps      280 ps           50 ps
 RCLK  595 ps          100 ps     250 ps           50 ps
 ===== =============== ========== ================ ===========
+
+The measured trees are listed below. The lane figures come from the lane's
+sign-off run at commit c4d638c and are taken from the lane clock pin, which
+the top's ``laneN_clk`` pin meets directly below it. The top's figures come
+from its first clock-tree stage, built with the stock settings at the same
+commit, not with the trunk of section 10.3.
+
+===== ====================== ========= =======================================
+Clock Insertion              Skew      Run
+===== ====================== ========= =======================================
+LCLKn 202 ps                 24.8 ps   lane sign-off, SS
+CCLK  181 to 342 ps          about     top, ``7_1_cts``, SS, stock tree
+                                       160 ps
+RCLK  not recorded           about     top, ``7_1_cts``, SS, stock tree
+                                       112 ps
+===== ====================== ========= =======================================
+
+Both top trees miss their skew limits, and the top has not been routed or
+signed off.
 
 10.2 Lane clock
 ---------------
@@ -545,6 +654,17 @@ here and not FF, because the DSP's delay is fixed while the insertion scales
 with the corner. Where the tree comes out longer, all data inputs get the
 same delay chain, which keeps the spread. Setup has over 500 ps of slack on
 these inputs (section 11.4).
+
+In the built lane the tree came out longer than this. The clock-tree stage
+hangs the 40 capture flops on two leaf buffers (``BUFx8``), one for each half
+of the row, which brings their insertion to 234.5 to 237.7 ps. It then gives
+every data input the same chain of delay cells (``BUFx2``), one element at a
+time, until the worst capture flop has 20 ps of hold slack at SS and FF. The
+chain came out two cells long, with a worst capture hold slack of 38.1 ps.
+These figures are the flow's own measurement at the tree stage, with
+placement parasitics, not sign-off figures. The capture-spread report on the
+lane netlist with the placement wire estimate gives a spread of 2.7 ps at SS
+and 2.2 ps at FF.
 
 10.3 Core clock
 ---------------
@@ -687,9 +807,11 @@ The M7 tracks lie at x = 0.016 + 0.064 k um across the die. They are taken
 in periods of 231 tracks counted from the west edge, and the middle 77 tracks
 of each period are reserved for the host bus. Reserved band n therefore spans
 x = 14.784 n + 4.912 to 14.784 n + 9.840 um, 4.928 um wide, for the whole
-height of the die. The 340 um die has 5,313 tracks, which is 23 periods, and
-so 1,771 reserved tracks, one third. M7 runs north and south in this kit, so
-the host bus crosses the quad from north to south.
+height of the die. The 399.168 um die has 6,237 tracks, which is 27
+periods (n = 0 to 26), and so 2,079 reserved tracks, exactly one third. M7
+runs north and south in this kit, so the host bus crosses the quad from north
+to south. ``scripts/m7_reservation.tcl`` measures 27 bands of 77 tracks,
+every 14.784 um, and 2,079 of 6,237 tracks reserved on the placed top.
 
 Three rules keep the reserved tracks free for the host bus:
 
@@ -701,11 +823,14 @@ Three rules keep the reserved tracks free for the host bus:
   only. The reserved bands carry no obstruction and no pin shape.
 
 Note that an abstract writer turns the routing blockages into obstructions,
-which would close the very tracks that the host bus needs. The M7
-obstructions of the top's abstract are therefore written from the band
-pattern, not taken from the database. The abstract check (planned) fails if
-any M7 obstruction, pin, wire or cut of the top overlaps a reserved band, or
-if fewer than a third of the tracks are reserved.
+which would close the very tracks that the host bus needs. The abstract step
+therefore replaces the M7 obstruction of the written LEF with rectangles
+that cover only the gaps between the M7 routing blockages of the floorplan.
+``scripts/m7_reservation.tcl`` fails if fewer than a third of the tracks are
+reserved, if the bands are unevenly spaced, or if any M7 supply shape, via,
+wire or pin of the top lands on a band. Given the abstract, it also fails if
+an M7 obstruction or pin of the abstract reaches a band or an unreserved
+track is left open. The top has no abstract yet, so that part has not run.
 
 13. Vt mix
 ==========
@@ -716,12 +841,15 @@ The threshold flavours are used as follows.
 Vt   Use                                    Limit           Target
 ==== ====================================== =============== =========
 LVT  base, flops, clock buffers, ties
-RVT  paths with slack to spare
+RVT  not used
 SLVT only where a path needs it, mainly the 32% of cells at under 25%
      ACS loop                               each level
 ==== ====================================== =============== =========
 
-The SLVT share is measured at each level after placement and after routing.
+RVT cells are kept out of mapping and repair, so that repair can only step
+from LVT up to SLVT. The SLVT share is measured at each level after placement
+and after routing. The lane measured 0.6% after global routing and 0.4% after
+the ECO stage at commit c4d638c.
 
 14. Throughput
 ==============
@@ -770,3 +898,11 @@ clean checkout and runs the whole command. Targets that the command does not
 measure (capture spread, scan shift through each chain, four-state reset
 simulation, flat timing across the hierarchy and the floorplan targets) are
 covered by scripts of the project.
+
+The lane has had one full sign-off run, at commit c4d638c. It passed every
+check but three: one hold path in shift mode at FF (-0.28 ps), the mutant
+score (25 of 30 caught against 85%) and the missing run record. Among its
+figures are setup +31.9 ps at SS, clock skew 24.8 ps and insertion 202 ps,
+static IR drop 0.30% on VDD and 0.22% on VSS (estimate) and 9.29 mW at TT.
+The top has reached the clock-tree stage, and its global routing did not
+converge, so it has no GDS and no sign-off run. Neither level is signed off.
