@@ -37,12 +37,18 @@ Sign-off passed every check but three:
    record   runs/signoff.csv has no row for epm_lane
 
 The hold miss is a scan path in shift mode at FF, a short hop between two
-flops of detector 0. Every repair stage of the flow reads the functional SDC,
-whose case analysis holds ``scan_en`` at 0, so the SI pins carry no timed
-path there and no stage repairs hold in shift mode. A later ECO round with a
-5 ps margin (commit 6e19253) left the path at -0.44 ps for that reason. The
-fix is a hold repair with the shift SDC loaded, or a flow SDC that leaves
-``scan_en`` free, as the sign-off modes then hold it by case analysis. The mutant figure was raised
+flops of detector 0. The flow times the functional SDC with ``scan_en``
+left free, so it sees this path, but with the functional hold uncertainty of
+8 ps where shift mode has 10 ps: it read +1.56 ps. The ECO round (commit
+6e19253) asks repair_timing for a 5 ps margin, and repair_timing left this
+endpoint short of it:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 10 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Sign-off then read -0.44 ps. The mutant figure was raised
 to 26 of 30 by new checks (see ``ci_first.rst``). The record row is written
 by the sign-off run that closes the level.
 
