@@ -7,11 +7,12 @@ Batting-EPM integration notes
 =============================
 
 Batting-EPM is delivered as one hard macro, ``batting_epm``, placed once per
-quad, 128 times on the switch ASIC. It contains four copies of the hardened
-lane partition ``epm_lane`` and twelve SRAM macros of the ASAP7 kit. The
-macro takes its lane inputs from the quad's DSP on the south edge, its core
-clock and test pins on the north edge, and the register ring on the west and
-east edges. A third of its M7 tracks are left open for the switch's host bus.
+quad, 128 times on the switch ASIC. The macro is 399.168 x 126.9 um. It
+contains four copies of the hardened lane partition ``epm_lane``
+(90.72 x 83.7 um) and twelve SRAM macros of the ASAP7 kit. The macro takes
+its lane inputs from the quad's DSP on the south edge, its core clock and
+test pins on the north edge, and the register ring on the west and east
+edges. A third of its M7 tracks are left open for the switch's host bus.
 Ports, formats and registers are given in the Batting-EPM interface document,
 and the design in the Batting-EPM specification.
 
@@ -64,10 +65,12 @@ M7, so the lane abstract shows nothing above M6.
 
 An abstract writer turns each routing blockage into an obstruction. Written
 that way, the top's M7 obstruction would cover the reserved bands and close
-the very tracks that the host bus needs. The M7 obstructions of the top's
-abstract are therefore written from the band pattern of the specification,
-section 12.2. The abstract check (planned) fails the build if any M7
-obstruction, pin, wire or cut of the top overlaps a reserved band.
+the very tracks that the host bus needs. The abstract step therefore
+replaces the top's M7 obstruction with rectangles over the gaps between the
+bands only (specification, section 12.2). ``scripts/m7_reservation.tcl``
+fails if an M7 obstruction or pin of the abstract reaches a band or leaves
+an unreserved track open. The top has not been routed, so no top abstract
+has been written or checked yet.
 
 3. Lane pin order
 =================
@@ -76,17 +79,16 @@ Each lane's 40 data pins follow ascending bit order from west to east along
 the south edge, with the lane clock pin in the middle. The bit assignment is
 in the interface document, section 3, and the full row, reset and scan pins
 included, in the specification, section 8.4. The pins are on M5 at a 1.2 um
-pitch. The positions of the first estimate follow from the partition
-origins.
+pitch, on the M5 tracks. The partitions stand at a 101.088 um pitch, and
+the built positions on the macro's south edge are as follows.
 
 .. code-block:: text
 
-   pin i of lane n's row (i = 0 to 49)   x = 87.5 n + 8.75 + 1.2 i um, on the south edge
-   laneN_clk (i = 25)                    x = 87.5 n + 38.75 um
+   pin i of lane n's row (i = 0 to 49)   x = 101.088 n + 15.372 + 1.2 i um
+   laneN_clk (i = 25)                    x = 101.088 n + 45.372 um
 
 All four partitions are placed R0, so all lanes have the same order. The
-positions move when the outline is fixed at RTL freeze. The handed-over lane
-pin order then gives them, snapped to the M5 tracks.
+handed-over lane pin order gives every position.
 
 The DSP must change each data bit 250 to 450 ps after LCLKn rises at the
 block pin (specification, section 7). The block keeps its capture spread
@@ -103,17 +105,25 @@ for a lane partition. Drop above the M9 pins, in the chip's bumps and
 package, is outside that share.
 
 The top's IR-drop figure assumes bumps in a checkerboard of 38.4 um pitch,
-with 20 um pads centred between two straps of their rail (specification,
-section 9.4). The chip's feed must be at least as dense, or the figure does
-not hold. The power estimate of about 100 mW, 143 mA a rail, rests on
-estimated SRAM power and is replaced by the sign-off workload's measured
-power.
+with 20 um pads, each spanning the two M9 straps of its rail nearest its
+site (specification, section 9.4). Over the macro this gives 10 columns and
+3 rows, 15 VDD and 15 VSS bumps, whose feed points are listed in
+``signoff/batting_epm_bumps.toml``. The chip's feed must be at least as
+dense, or the figure does not hold.
+
+The power estimate of about 100 mW, 143 mA a rail, rests on estimated SRAM
+power. The lane's sign-off run measured 9.29 mW at TT for one lane, against
+the 15.0 mW estimated. The top's power has not been measured, so the
+estimate stands for the macro.
 
 5. Host-bus reservation
 =======================
 
-The top leaves the middle 77 of each 231 M7 tracks open, 23 bands of
-4.928 um across the 340 um outline, each band the full height of the macro.
+The top leaves the middle 77 of each 231 M7 tracks open, 27 bands of
+4.928 um across the 399.168 um outline, each band the full height of the
+macro. That is 2,079 of the macro's 6,237 M7 tracks. The top's own M7 supply
+pair lies 1.728 to 3.360 um into each 14.784 um period, west of its band,
+and one further pair lies at 395.264 to 396.896 um, east of the last band.
 The pattern and its coordinates are given in the specification, section
 12.2. M7 runs north and south in this kit, so the host bus crosses the quad
 from north to south. The following rules apply to the chip.
@@ -121,10 +131,13 @@ from north to south. The following rules apply to the chip.
 - The host bus must stay on M7 across the whole macro. M6 and M8 are
   obstructed everywhere over it, so layer changes must lie outside the
   outline.
-- The macro's x origin must lie on the chip's M7 track grid (a multiple of
-  0.064 um), so that the reserved tracks are chip tracks.
+- The macro's M7 tracks lie at 0.016 + 0.064 k um from its west edge, and
+  they must be chip tracks. On a chip grid of the same offset and pitch, the
+  x origin of a macro placed R0 must be a multiple of 0.064 um.
 - The pattern holds a whole number of periods, so it maps onto itself when
-  the macro is mirrored about a north-south axis.
+  the macro is mirrored about a north-south axis. The die width is a whole
+  number of track pitches, so the mirrored tracks move by half a pitch, and
+  a macro placed MY needs its x origin at an odd multiple of 0.032 um.
 - Inside the bands the host bus runs between the top's M6 wiring and its M8
   supply straps, and beside top M7 wires at each band edge. Chip-level
   extraction with the macro's GDS, not its abstract, shows that coupling.
@@ -133,7 +146,9 @@ from north to south. The following rules apply to the chip.
 =======================
 
 The clock pins and what the chip provides for each are listed below. The
-insertion figures are design targets, and the limits bind.
+insertion figures are design targets, and the limits bind. The lane's
+sign-off run measured 202 ps of LCLK insertion and 24.8 ps of skew. The
+top's trees have not yet been built as designed.
 
 ============= ===== ================= ================ =============================
 Pin           Clock Source            Insertion target Chip provides
