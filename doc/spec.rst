@@ -343,22 +343,22 @@ tracks share, and the die width to whole 14.784 um M7 periods (section
 
 .. code-block:: text
 
-   lane core        4,194 / 0.58                        = 7,232 um2
-   lane die         88.6 x 81.6 + 2 x 1.08, snapped    = 90.72 x 83.7 um
-   lane core area   88.56 x 81.54                       = 7,221 um2  (58.1%)
-   lane pitch       90.72 + 10, up to 0.432 um          = 101.088 um  (channel 10.368 um)
-   lane row         3 x 101.088 + 90.72                 = 393.984 um
-   die width        up to 27 M7 periods of 14.784 um    = 399.168 um
-   die height       83.7 + 42.0 + 1.0 = 126.7, up to 0.27 um = 126.9 um  (3.15:1)
-   strip            126.9 - 42.0 - 83.7                 = 1.2 um, a hard blockage under the SRAMs
+   lane core        4,194 / 0.58                             = 7,232 um2
+   lane die         88.6 x 81.6 + 2 x 1.08, snapped          = 90.72 x 83.7 um
+   lane core area   88.56 x 81.54                            = 7,221 um2 (58.1%)
+   lane pitch       90.72 + 10, up to 0.432 um               = 101.088 um (channel 10.368 um)
+   lane row         3 x 101.088 + 90.72                      = 393.984 um
+   die width        up to 27 M7 periods of 14.784 um         = 399.168 um
+   die height       83.7 + 42.0 + 1.0 = 126.7, up to 0.27 um = 126.9 um (3.15:1)
+   strip            126.9 - 42.0 - 83.7                      = 1.2 um, hard blockage under the SRAMs
 
-   band core        399.168 x 43.2 - 188 (hard blockage) = 17,056 um2
-   cells and SRAMs  2,730 + 5,618                       = 8,348 um2
-   band             8,348 / 17,056                      = 48.9%
+   band core        399.168 x 43.2 - 188 of hard blockage    = 17,056 um2
+   cells and SRAMs  2,730 + 5,618                            = 8,348 um2
+   band             8,348 / 17,056                           = 48.9%
 
 The figures of 4,194 um2 (lane) and 2,730 um2 (top, own cells) are measured
-on the scan-stage databases and include scan flops and port buffers. The
-planned and built figures compare as follows.
+on the scan-stage databases and include the scan flops. The planned and
+built figures compare as follows.
 
 ============================= ============== ====================
 Figure                        Planned        Built (measured)
@@ -384,8 +384,8 @@ The outline that would give 52% follows from the same figures.
    band core needed   8,348 / 0.52                      = 16,055 um2
    band height        (16,055 + 188) / 399.168          = 40.7 um, below the 43 um of SRAM and halo
    outline width      (16,055 + 188) / 43.2             = 376 um or less
-   25 M7 periods      369.6 um:  (369.6 x 43.2 - 188)   -> 52.9%
-   26 M7 periods      384.384 um                        -> 50.9%, still outside one point
+   25 M7 periods      (369.6 x 43.2 - 188), 369.6 um    -> 52.9%
+   26 M7 periods      (384.384 x 43.2 - 188), 384.4 um  -> 50.9%, outside one point
 
 A band height of 40.7 um cannot hold the SRAMs, so 52% needs an outline of
 25 M7 periods (369.6 um). The lane row then fits either with channels of
@@ -608,19 +608,17 @@ RCLK  595 ps          100 ps     250 ps           50 ps
 
 The measured trees are listed below. The lane figures come from the lane's
 sign-off run at commit c4d638c and are taken from the lane clock pin, which
-the top's ``laneN_clk`` pin meets directly below it. The top's figures come
-from its first clock-tree stage, built with the stock settings at the same
-commit, not with the trunk of section 10.3.
+lies at the same point of the south edge as the top's ``laneN_clk`` pin. The
+top's figures come from its first clock-tree stage, built with the stock
+settings at the same commit, not with the trunk of section 10.3.
 
-===== ====================== ========= =======================================
-Clock Insertion              Skew      Run
-===== ====================== ========= =======================================
-LCLKn 202 ps                 24.8 ps   lane sign-off, SS
-CCLK  181 to 342 ps          about     top, ``7_1_cts``, SS, stock tree
-                                       160 ps
-RCLK  not recorded           about     top, ``7_1_cts``, SS, stock tree
-                                       112 ps
-===== ====================== ========= =======================================
+===== =============== ============= ================================
+Clock Insertion       Skew          Run
+===== =============== ============= ================================
+LCLKn 202 ps          24.8 ps       lane sign-off
+CCLK  181 to 342 ps   about 160 ps  top, ``7_1_cts``, SS, stock tree
+RCLK  not recorded    about 112 ps  top, ``7_1_cts``, SS, stock tree
+===== =============== ============= ================================
 
 Both top trees miss their skew limits, and the top has not been routed or
 signed off.
