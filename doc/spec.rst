@@ -772,6 +772,10 @@ L = 200 ps and d = 20 ps as design values.
    setup slack  =  903.3 + 0.95 L - 24 - 25 - (450 + 1.05 d)  =  573 ps
    hold slack   =  250 + 0.95 d - (1.05 L + 3.4 + 8)          =  48 ps
 
+These are planned figures. The built lane has L of 234.5 to 237.7 ps at the
+capture flops and two delay cells in every d, and its measured hold slack is
+given in section 10.2.
+
 The partition's CCLK ports are registered at both ends. Of the 970 ps left
 after uncertainty, the top takes 400 ps on each side (clock to output, about
 60 um of buffered route and setup), and the lane keeps 570 ps between its
