@@ -34,6 +34,7 @@ report_stage 9_eco_before
 # The flow times the scan paths with the functional hold uncertainty of 8 ps,
 # where shift mode has 10 ps, so hold counts as missed below 5 ps.
 set hold_margin_ps 5
+set hold_buffer    BUFx2_ASAP7_75t_L
 set misses 0
 foreach corner $corners {
     set scene [sta::find_scene $corner]
@@ -62,6 +63,19 @@ if {$misses} {
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85
     repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_buffer_percent 10 -max_utilization 85
+
+    # repair_timing leaves a few endpoints short of the margin (RSZ-0064), so
+    # each of those gets a buffer of its own in front of the pin.
+    set short 0
+    foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin_ps} continue
+        if {[get_property $pin lib_pin_name] eq "CLK"} continue
+        incr short
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+            -buffer_name eco_hold_$short -net_name eco_hold_net_$short
+    }
+    puts "ECO: $short endpoints short of the hold margin buffered one by one"
 
     set changed {}
     foreach inst [$block getInsts] {
