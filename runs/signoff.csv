@@ -1,0 +1,17 @@
+name,figure,value
+epm_lane,bench_lane_checked_per_cycle,2.66667
+epm_lane,bench_traffic_end_ns,15355
+epm_lane,bench_traffic_start_ns,6675
+epm_lane,cell_area_um2,4644.49
+epm_lane,core_area_um2,7221.18
+epm_lane,die_area_um2,7593.26
+epm_lane,excepted_endpoints,932
+epm_lane,exceptions,34
+epm_lane,hold_slack_ns,0.002214
+epm_lane,max_delays_ns,2.803
+epm_lane,period_ns,0.90334
+epm_lane,power_mw,9.28692
+epm_lane,setup_slack_ns,0.03401
+epm_lane,synth_cells,25540
+epm_lane,timed_endpoints,22107
+epm_lane,wire_length_um,116924
