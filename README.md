@@ -14,39 +14,42 @@ placed four times) and the top `batting_epm` (tables, lane merge, ring).
 
 ![Routed lane partition epm_lane, M1 to M7](runs/epm_lane.png)
 
-The picture shows the routed lane partition (`make lane`, then
-`scripts/layout_picture.py`; see the table below for its run).
+The picture shows the routed lane partition as signed off in run 11, drawn by
+`scripts/layout_picture.py` from its GDS, M1 to M7.
 
 ## Status
 
-The design is not signed off. The lane partition has been taken to GDS and
-through a full sign-off run, which passed every check but one hold path of
-0.44 ps in shift mode and the record row. The top has been placed and its
-clock trees built with stock settings; its global routing did not converge,
-so it has no GDS and no sign-off run yet. The RTL is not frozen. Open items
-are listed in `signoff/pending` with their figures, and `runs/` keeps the
-run records.
+The design is not signed off as a whole. The lane partition `epm_lane` is:
+its full sign-off run gave SIGNOFF PASS (run 11 in `runs/`). That run read a
+layout made by the committed flow scripts, with the final ECO stage applied
+to the routed database of commit c4d638c in a folder of its own
+(`signoff run signoff/epm_lane.toml -D layout=...`), and a rebuild of the
+lane from a clean checkout has not been run since. The top has been placed
+and its clock trees built with stock settings; its global routing did not
+converge, so it has no GDS and no sign-off run yet. The RTL is not frozen.
+Open items are listed in `signoff/pending` with their figures, and `runs/`
+keeps the run records.
 
 The table below gives the specification's targets against measured results.
 Each figure names the commit and the run that gave it.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS with 5% OCV | slack >= 0 at 903.3 ps | +34.1 ps (lane) | 6e19253, `signoff run signoff/epm_lane.toml` on the ECO database, timing and layout checks | lane met; top open |
-| Lane clock, hold at SS and FF | slack >= 0 | -0.44 ps, shift mode at FF, one scan endpoint (lane) | 6e19253, same run | open |
-| Core clock, setup at SS | slack >= 0 at 1.0 ns | met inside the lane (worst of both clocks +34.1 ps); top placed at -1.0 ps, not routed | 6e19253 lane run; c4d638c top `6_place` | top open |
+| Lane clock, setup at SS with 5% OCV | slack >= 0 at 903.3 ps | +34.0 ps (lane) | fcffa0e, lane sign-off run 11 | lane met; top open |
+| Lane clock, hold at SS and FF | slack >= 0 | +2.2 ps, worst of both modes (lane) | fcffa0e, run 11 | lane met; top open |
+| Core clock, setup at SS | slack >= 0 at 1.0 ns | met inside the lane (worst of both clocks +34.0 ps); top placed at -1.0 ps, not routed | fcffa0e, run 11; c4d638c, top `6_place` | top open |
 | Throughput | >= 2.665 symbols a lane cycle | 2.6667 | 4cb6b82, bench run `workload` under `signoff --only bench` | met |
-| Lane size | about 26,000 cells | 25,540 synthesized (DETECTORS = 4) | c4d638c, same run; choice in `runs/detectors.rst` | met |
+| Lane size | about 26,000 cells | 25,540 synthesized (DETECTORS = 4) | fcffa0e, run 11; choice in `runs/detectors.rst` | met |
 | Top size | about 15,000 own cells | 16,473 synthesized | e4657a2, `make build/batting_epm/1_synth.v` | met (within the 1.5x bar) |
-| Lane clock tree | skew <= 100 ps, insertion <= 595 ps | 24.9 ps, 202 ps (lane alone) | 6e19253, sign-off `clocks` | lane met; flat open |
+| Lane clock tree | skew <= 100 ps, insertion <= 595 ps | 24.9 ps, 202 ps (lane alone) | 6e19253, sign-off `clocks`; passes again in run 11 | lane met; flat open |
 | Top clock trees | CCLK skew <= 80 ps, RCLK <= 100 ps | about 160 ps and 112 ps (stock trees, tree stage) | c4d638c, `7_1_cts` report | open |
 | Capture spread | <= 40 ps at SS and FF | 6.0 ps SS, 5.9 ps FF (lane alone, tree stage, placement wires) | c4d638c, `7_1_cts` report | flat routed figure open |
 | SLVT share | <= 32% of cells | 0.4% lane | c4d638c, `make check-slvt` | lane met; top open |
 | Starting utilization | 58% lane, 52% top band | 58.1% lane, 48.9% top band | b3b8ae4, `make check-utilization` on the placed lane and the top tree stage | lane met; top open |
-| Static IR drop | 0.5% lane, 2.5% top (3% in all) | 0.30% VDD, 0.22% VSS (lane, estimate) | c4d638c, sign-off `ir` | lane met; top open |
-| DRC, LVS | no error beyond a stock block's | lane pass | c4d638c, sign-off `drc`, `lvs` | lane met; top open |
-| Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | 4cb6b82, `signoff --only mutants` | met |
-| Coverage | 90% lines and branches | pass | 715e65b, `signoff --only coverage` | met |
+| Static IR drop | 0.5% lane, 2.5% top (3% in all) | 0.30% VDD, 0.22% VSS (lane, estimate) | c4d638c, sign-off `ir`; passes again in run 11 | lane met; top open |
+| DRC, LVS | no error beyond a stock block's | lane pass | fcffa0e, run 11 | lane met; top open |
+| Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | 6e19253, `make ci` on a clean clone; lane again in run 11 | met |
+| Coverage | 90% lines and branches | pass (top and lane) | 58fcfc1, `signoff --only coverage` on the top; fcffa0e, run 11 | met |
 
 ## Using it
 
