@@ -189,7 +189,8 @@ below.
      - minor
      - 2.5% for the top and 0.5% for a partition, with the bump pitch and
        pad width derived in the specification.
-     - ir check of the sign-off run (planned)
+     - ir check of the lane's sign-off run: 0.30% of 0.5%; the top's
+       (planned)
    * - M5
      - With only R0 and MY allowed, one SRAM of each column faces another
        SRAM's pinless edge and has no room for its hold buffers.

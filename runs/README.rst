@@ -2,9 +2,9 @@
 .. README.rst   Table of implementation runs
 .. ============================================================================
 
-===============
+================
 Batting-EPM runs
-===============
+================
 
 Every full or partial run of the flow that decided something is listed
 below, with the commit it ran at and the stage it reached. Timing is at SS

@@ -2,9 +2,9 @@
 .. lane_first_pass.rst   Lane partition from RTL to GDS and sign-off
 .. ============================================================================
 
-=====================================================
+====================================================
 Runs 3 to 5: lane partition to GDS and full sign-off
-=====================================================
+====================================================
 
 The lane partition was taken from RTL to GDS with ``make lane`` at commit
 c4d638c and then through a full ``signoff run signoff/epm_lane.toml``. The

@@ -2,9 +2,9 @@
 .. lane_hold_eco.rst   Last hold miss of the lane closed by the ECO stage
 .. ============================================================================
 
-====================================================
+======================================================
 Runs 10 and 11: the lane's last hold miss and sign-off
-====================================================
+======================================================
 
 After the first ECO round the lane's sign-off failed only on one hold path in
 shift mode at FF, -0.44 ps, from ``g_detector[0].u_detector.branch[13]`` to

@@ -2,9 +2,9 @@
 .. ring_node_slice.rst   Synthesis mismatch in the ring node's level writes
 .. ============================================================================
 
-==================================================
+============================================
 RTL run: synthesis mismatch in the ring node
-==================================================
+============================================
 
 The first mutant run of the top (RTL of commit e0b57d1, ``signoff run
 signoff/batting_epm.toml --only coverage,mutants``) stopped before drawing a
