@@ -14,6 +14,7 @@ violation count after detailed routing. Area is the standard-cell area
 without fill. A record of each run that decided something is in its own
 file. ``signoff.csv`` holds the lane's main figures as ``signoff run
 --record`` wrote them in the run before run 11, which compares against it.
+Run 11 gave SIGNOFF PASS for the lane.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record
@@ -28,5 +29,5 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 8         c4d638c   top      7_1_cts      +10.6   0      -15.4  n/a      n/a   3,257    ``top_first_pass.rst``
 9         c4d638c   top      7_2_grt      n/a     n/a    n/a    21,714   n/a   n/a      ``top_first_pass.rst``
 10        22510a1   lane     9_eco        +34.0   0      +4.2   0        0     4,644    ``lane_hold_eco.rst``
-11        fcffa0e  lane     sign-off     +34.0   0      +2.2   0        0     4,644    ``lane_hold_eco.rst``, SIGNOFF PASS
+11        fcffa0e   lane     sign-off     +34.0   0      +2.2   0        0     4,644    ``lane_hold_eco.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
