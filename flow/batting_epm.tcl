@@ -18,11 +18,15 @@ set hard_blocks      {epm_lane}
 # ------------------------------------------------------------------------------
 
 # The lanes stand in a row on the south edge with channels of at most 12 um.
-# The band above them is as tall as the SRAMs and their 1 um halo, and the die
-# width is a whole number of 14.784 um M7 periods (231 tracks).
+# The die width is a whole number of 14.784 um M7 periods (231 tracks).
 set lane_instances   {u_lane0 u_lane1 u_lane2 u_lane3}
 set channel_width    10.0
 set sram_halo        1.0
+
+# Over an SRAM column only M6 runs east to west, and about 630 nets cross the
+# middle of the band, against some 430 M6 tracks. A strip kept for routing
+# between the lanes and the SRAMs adds M2, M4 and M6 tracks along the band.
+set routing_strip    10.8
 set tap_halo         1.0
 set m7_period        14.784
 set target_util      0.52
@@ -84,6 +88,19 @@ set place_repair_timing 1
 # ------------------------------------------------------------------------------
 
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
+
+# CCLK runs from its north pin on a trunk that is balanced by its shape: a
+# root between the middle columns, a buffer between each pair of columns and
+# a tap over the centre of each lane, 21 um below the north edge. The tree
+# builder grows one tree from each tap, and the taps are then evened out by
+# delay buffers ahead of a tap (about 24 ps each at SS) and by the tap's size.
+set clock_trunk_port       core_clk
+set clock_trunk_buffer     BUFx12f_ASAP7_75t_L
+set clock_trunk_delay_cell BUFx2_ASAP7_75t_L
+set clock_trunk_delay_step 24.0
+set clock_trunk_depth      21.0
+set clock_tap_sizes        {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                            BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     24
 set clock_cluster_diameter 30

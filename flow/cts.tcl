@@ -63,10 +63,97 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock trunk
+# ------------------------------------------------------------------------------
+
+set tree_nets {}
+if {[info exists clock_trunk_port]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set lane_master [$block findInst [lindex $lane_instances 0]]
+    set lane_width [ord::dbu_to_microns [[$lane_master getMaster] getWidth]]
+    set columns [lsort -real [lmap name $lane_instances {
+        expr {[ord::dbu_to_microns [lindex [[$block findInst $name] getLocation] 0]] + $lane_width / 2.0}
+    }]]
+    set trunk_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - $clock_trunk_depth}]
+    set port_net [[$block findBTerm $clock_trunk_port] getNet]
+
+    # Sinks by nearest column
+    set column_sinks [dict create]
+    foreach iterm [$port_net getITerms] {
+        set x [ord::dbu_to_microns [lindex [[$iterm getInst] getLocation] 0]]
+        set nearest 0
+        for {set column 1} {$column < [llength $columns]} {incr column} {
+            if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} {
+                set nearest $column
+            }
+        }
+        dict lappend column_sinks $nearest $iterm
+    }
+
+    proc trunk_buffer {name x y input} {
+        global block dbu clock_trunk_buffer
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trunk_buffer] $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $output
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        return $output
+    }
+
+    # Columns first to last are split in halves down to one column a tap.
+    proc trunk_branch {first last input} {
+        global columns trunk_y clock_taps
+        set x [expr {([lindex $columns $first] + [lindex $columns $last]) / 2.0}]
+        if {$first == $last} {
+            dict set clock_taps $first [trunk_buffer cclk_tap_$first $x $trunk_y $input]
+            return
+        }
+        set output [trunk_buffer cclk_trunk_${first}_$last $x $trunk_y $input]
+        set middle [expr {($first + $last) / 2}]
+        trunk_branch $first $middle $output
+        trunk_branch [expr {$middle + 1}] $last $output
+    }
+
+    set clock_taps [dict create]
+    trunk_branch 0 [expr {[llength $columns] - 1}] $port_net
+    dict for {column sinks} $column_sinks {
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect [dict get $clock_taps $column]
+        }
+    }
+    dict for {column net} $clock_taps {
+        lappend tree_nets [$net getName]
+        puts [format "Clock tap %d at x %.1f um: %d sinks" $column [lindex $columns $column] [llength [dict get $column_sinks $column]]]
+    }
+
+    # Every other clock that reaches a cell of the top gets a tree of its own.
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm eq "NULL" || [$bterm getName] eq $clock_trunk_port} continue
+            set net [$bterm getNet]
+            foreach iterm [$net getITerms] {
+                if {![[[$iterm getInst] getMaster] isBlock]} {
+                    lappend tree_nets [$net getName]
+                    break
+                }
+            }
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis \
+set tree_args {}
+if {[llength $tree_nets]} {
+    set tree_args [list -clk_nets [lsort -unique $tree_nets]]
+}
+clock_tree_synthesis {*}$tree_args \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
@@ -160,6 +247,84 @@ dict for {inst net} $sram_clocks {
 set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Trunk balance
+# ------------------------------------------------------------------------------
+
+# Mean clock arrival at each column's flops
+proc column_means {} {
+    global clock_taps
+    set means {}
+    dict for {column net} $clock_taps {
+        set arrivals {}
+        set pending [list $net]
+        while {[llength $pending]} {
+            set pending [lassign $pending current]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+                } elseif {[string match BUF* $master] || [string match CKINV* $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} { lappend pending $output }
+                }
+            }
+        }
+        dict set means $column [expr {[tcl::mathop::+ {*}$arrivals] / max([llength $arrivals], 1)}]
+    }
+    return $means
+}
+
+if {[info exists clock_taps]} {
+    set means [column_means]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "Trunk as built: [join [lmap {column mean} $means {format "%d %.1f" $column $mean}] {, }] ps"
+
+    # Whole delay buffers first, one for each step that a column lags by
+    dict for {column mean} $means {
+        set count [expr {int(round(($latest - $mean) / $clock_trunk_delay_step))}]
+        set tap [$block findInst cclk_tap_$column]
+        lassign [$tap getLocation] x y
+        for {set element 0} {$element < $count} {incr element} {
+            set input [[$tap findITerm A] getNet]
+            insert_buffer -buffer_cell $clock_trunk_delay_cell -net [$input getName] \
+                -load_pins [list [get_pins cclk_tap_$column/A]] -buffer_name cclk_delay_${column}_$element \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + round(2 * $row_height * $dbu)}]]]
+        }
+    }
+    estimate_parasitics -placement
+
+    # Then the tap size of each column that still lags, in two passes since a
+    # tap's input load moves its neighbour a little
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set means [column_means]
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+        dict for {column mean} $means {
+            if {$target - $mean <= 1.0} continue
+            set tap [$block findInst cclk_tap_$column]
+            set best [[$tap getMaster] getName]
+            set best_error [expr {abs($target - $mean)}]
+            foreach size $clock_tap_sizes {
+                $tap swapMaster [[ord::get_db] findMaster $size]
+                estimate_parasitics -placement
+                set error [expr {abs($target - [dict get [column_means] $column])}]
+                if {$error < $best_error} {
+                    set best $size
+                    set best_error $error
+                }
+            }
+            $tap swapMaster [[ord::get_db] findMaster $best]
+            estimate_parasitics -placement
+        }
+    }
+    set means [column_means]
+    set values [dict values $means]
+    puts [format "Trunk balanced: %s ps, spread %.1f ps" [join [lmap {column mean} $means {format "%d %.1f" $column $mean}] {, }] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
 report_stage 7_1_cts_tree
 
 # ------------------------------------------------------------------------------
@@ -193,7 +358,8 @@ if {[dict size $lane_clocks]} {
         set best ""
         set best_cost 1e30
         foreach buffer [$block getInsts] {
-            if {![string match clkbuf* [$buffer getName]] || [[$buffer findITerm Y] getNet] eq "NULL"} continue
+            if {!([string match clkbuf* [$buffer getName]] || [string match cclk_* [$buffer getName]])} continue
+            if {[[$buffer findITerm Y] getNet] eq "NULL"} continue
             set output [get_pins [$buffer getName]/Y]
             set clocks [get_property $output clocks]
             if {[llength $clocks] != 1 || [get_name $clocks] ne "CCLK"} continue

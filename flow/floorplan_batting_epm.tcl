@@ -16,7 +16,7 @@ set sram_height [ord::dbu_to_microns [[$db findMaster fakeram_256x64] getHeight]
 # Lane origins sit on a 0.432 um grid, common to the sites and the M5 tracks,
 # so the top's pins land on the same tracks as the lane's.
 set lane_pitch [expr {ceil(($lane_width + $channel_width) / 0.432 - 1e-6) * 0.432}]
-set band_height [expr {$sram_height + $sram_halo}]
+set band_height [expr {$sram_height + $routing_strip}]
 if {[llength $die_size]} {
     lassign $die_size die_width die_height
 } else {
@@ -91,8 +91,9 @@ proc blockage {x0 y0 x1 y1 soft} {
     if {$soft} { $box setSoft }
 }
 
-# The strip between the SRAMs and the lanes is too short for taps. Its rows
-# are removed as well, since rails there would reach no strap.
+# The strip between the SRAMs and the lanes is too short for taps, so it is
+# kept for routing. Its rows are removed as well, since rails there would
+# reach no strap.
 set strip [expr {$sram_top - $lane_height}]
 if {$strip < 14.0} {
     foreach row [$block getRows] {
@@ -101,15 +102,7 @@ if {$strip < 14.0} {
             odb::dbRow_destroy $row
         }
     }
-}
-foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $sram_halo}]
-    set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $sram_halo}]
-    if {$strip < 14.0} {
-        blockage $x0 $lane_height $x1 $sram_top 0
-    }
+    blockage 0 $lane_height $die_width $sram_top 0
 }
 
 # Channels between lanes keep to routing and buffers, and the pin channel of

@@ -92,6 +92,26 @@ if {[llength $hard_blocks]} {
 pdngen
 global_connect
 
+# Straps that end past the die edge are cut back to it, because the global
+# router fails on a shape outside its grid.
+set die [[ord::get_db_block] getDieArea]
+foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set x0 [expr {max([$box xMin], [$die xMin])}]
+            set y0 [expr {max([$box yMin], [$die yMin])}]
+            set x1 [expr {min([$box xMax], [$die xMax])}]
+            set y1 [expr {min([$box yMax], [$die yMax])}]
+            if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
+            set layer [$box getTechLayer]
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
