@@ -105,6 +105,12 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75
 set clock_cluster_size     24
 set clock_cluster_diameter 30
 set setup_margin           10
+
+# The SRAMs need 50 ps of hold at every input. Clocked from the stage above
+# the leaves, about 55 ps early, they need few hold buffers, and their read
+# paths gain the same time. The table's read-modify-write runs from SRAM to
+# SRAM and does not move.
+set sram_clock_level       1
 set hold_margin            10
 
 # ------------------------------------------------------------------------------

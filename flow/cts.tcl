@@ -217,11 +217,30 @@ proc leaf_drivers {net} {
     return $found
 }
 
+# With sram_clock_level 1, the SRAM takes the buffer that drives the nearest
+# leaves instead, one stage earlier.
+proc leaf_parents {leaves} {
+    set found {}
+    foreach leaf $leaves {
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [lsearch -exact $found $inst] < 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 set leaves {}
 dict for {inst net} $sram_clocks {
     set root [$net getName]
     if {![dict exists $leaves $root]} {
-        dict set leaves $root [leaf_drivers $net]
+        set nodes [leaf_drivers $net]
+        for {set step 0} {$step < $sram_clock_level} {incr step} {
+            set nodes [leaf_parents $nodes]
+        }
+        dict set leaves $root $nodes
     }
     lassign [[$inst findITerm clk] getAvgXY] found x y
     set best ""

@@ -75,9 +75,12 @@ set srams [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts
     expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : ""}
 }] {^fakeram}]
 if {[llength $srams]} {
+    # The straps start 2 um inside each SRAM, because the offset counts from
+    # the macro's west edge in either orientation, and at 0.3 um the last
+    # strap of a mirrored SRAM lay over its pins.
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] \
         -halo {1.0 1.0 1.0 1.0}
-    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
     add_pdn_connect -grid sram -layers {M4 M5}
     add_pdn_connect -grid sram -layers {M5 M6}
 }
