@@ -27,6 +27,12 @@ set sram_halo        1.0
 # middle of the band, against some 430 M6 tracks. A strip kept for routing
 # between the lanes and the SRAMs adds M2, M4 and M6 tracks along the band.
 set routing_strip    10.8
+
+# The die height is a whole number of rows, and with the SRAMs flush with the
+# north edge it also puts their M4 pins on the 0.048 um M4 tracks. Off the
+# tracks by a quarter pitch, pins of five SRAMs stopped detailed routing
+# (DRT-0255). Both hold at multiples of 2.16 um.
+set die_height_step  2.16
 set tap_halo         1.0
 set m7_period        14.784
 set target_util      0.52

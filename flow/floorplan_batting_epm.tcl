@@ -22,7 +22,7 @@ if {[llength $die_size]} {
 } else {
     set needed [expr {3 * $lane_pitch + $lane_width}]
     set die_width  [expr {ceil($needed / $m7_period - 1e-6) * $m7_period}]
-    set die_height [expr {ceil(($lane_height + $band_height) / $row_height - 1e-6) * $row_height}]
+    set die_height [expr {ceil(($lane_height + $band_height) / $die_height_step - 1e-6) * $die_height_step}]
 }
 puts "Outline $die_width x $die_height um, lanes $lane_width x $lane_height um at a $lane_pitch um pitch"
 # Rows start one row above the south edge, because a rail on the die edge
