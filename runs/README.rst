@@ -30,4 +30,8 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 9         c4d638c   top      7_2_grt      n/a     n/a    n/a    21,714   n/a   n/a      ``top_first_pass.rst``
 10        22510a1   lane     9_eco        +34.0   0      +4.2   0        0     4,644    ``lane_hold_eco.rst``
 11        fcffa0e   lane     sign-off     +34.0   0      +2.2   0        0     4,644    ``lane_hold_eco.rst``
+12        eb1efb4   top      7_2_grt      +10.2   0      +8.4   0        n/a   3,066    ``top_route.rst``
+13        e425ba5   top      8_1_route    n/a     n/a    n/a    0        stop  3,033    ``top_route.rst``
+14        5220c3d   top      7_2_grt      -9.3    -9.3   -6.6   0        n/a   3,058    ``top_route.rst``
+15        5220c3d   top      9_eco        +12.2   0      +5.3   0        0     n/a      ``top_route.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================

@@ -23,10 +23,15 @@ The design is not signed off as a whole. The lane partition `epm_lane` is:
 its full sign-off run gave SIGNOFF PASS (run 11 in `runs/`). That run read a
 layout made by the committed flow scripts, with the final ECO stage applied
 to the routed database of commit c4d638c in a folder of its own
-(`signoff run signoff/epm_lane.toml -D layout=...`), and a rebuild of the
-lane from a clean checkout has not been run since. The top has been placed
-and its clock trees built with stock settings; its global routing did not
-converge, so it has no GDS and no sign-off run yet. The RTL is not frozen.
+(`signoff run signoff/epm_lane.toml -D layout=...`). A clean `make lane`
+at f429259 then rebuilt it from placement to the same ECO figures (+34.0 ps setup,
++4.2 ps hold at FF in the flow's report); sign-off has not been rerun on that
+rebuild. The top is routed to GDS with its LEF and Liberty views (run 15 at
+5220c3d: router DRC 0, WNS +12.2 ps SS, hold +5.3 ps FF in the flow's ECO
+report), with a designed CCLK trunk and a routing strip under the SRAMs
+(`runs/top_route.rst`). Its full sign-off run and the project's flat
+timing, capture spread and clock scripts have not run on it yet. The RTL is
+not frozen.
 Open items are listed in `signoff/pending` with their figures, and `runs/`
 keeps the run records.
 
@@ -42,10 +47,10 @@ Each figure names the commit and the run that gave it.
 | Lane size | about 26,000 cells | 25,540 synthesized (DETECTORS = 4) | fcffa0e, run 11; choice in `runs/detectors.rst` | met |
 | Top size | about 15,000 own cells | 16,473 synthesized | e4657a2, `make build/batting_epm/1_synth.v` | met (within the 1.5x bar) |
 | Lane clock tree | skew <= 100 ps, insertion <= 595 ps | 24.9 ps, 202 ps (lane alone) | 6e19253, sign-off `clocks`; passes again in run 11 | lane met; flat open |
-| Top clock trees | CCLK skew <= 80 ps, RCLK <= 100 ps | about 160 ps and 112 ps (stock trees, tree stage) | c4d638c, `7_1_cts` report | open |
+| Top clock trees | CCLK skew <= 80 ps, RCLK <= 100 ps | CCLK column means within 3.2 ps (trunk, tree stage, placement wires); flat routed skew not measured | 5220c3d, `7_1_cts` log | open |
 | Capture spread | <= 40 ps at SS and FF | 6.0 ps SS, 5.9 ps FF (lane alone, tree stage, placement wires) | c4d638c, `7_1_cts` report | flat routed figure open |
 | SLVT share | <= 32% of cells | 0.4% lane | c4d638c, `make check-slvt` | lane met; top open |
-| Starting utilization | 58% lane, 52% top band | 58.1% lane, 48.9% top band | b3b8ae4, `make check-utilization` on the placed lane and the top tree stage | lane met; top open |
+| Starting utilization | 58% lane, 52% top band | 58.1% lane, 49.8% top band | b3b8ae4 (lane), 5220c3d (top), `make check-utilization` | lane met; top open |
 | Static IR drop | 0.5% lane, 2.5% top (3% in all) | 0.30% VDD, 0.22% VSS (lane, estimate) | c4d638c, sign-off `ir`; passes again in run 11 | lane met; top open |
 | DRC, LVS | no error beyond a stock block's | lane pass | fcffa0e, run 11 | lane met; top open |
 | Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | 6e19253, `make ci` on a clean clone; lane again in run 11 | met |
