@@ -34,4 +34,5 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 13        e425ba5   top      8_1_route    n/a     n/a    n/a    0        stop  3,033    ``top_route.rst``
 14        5220c3d   top      7_2_grt      -9.3    -9.3   -6.6   0        n/a   3,058    ``top_route.rst``
 15        5220c3d   top      9_eco        +12.2   0      +5.3   0        0     n/a      ``top_route.rst``
+16        5220c3d   top      sign-off     +12.2   0      +3.3   0        0     3,059    ``top_signoff_first.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================

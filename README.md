@@ -29,7 +29,7 @@ at f429259 then rebuilt it from placement to the same ECO figures (+34.0 ps setu
 rebuild. The top is routed to GDS with its LEF and Liberty views (run 15 at
 5220c3d: router DRC 0, WNS +12.2 ps SS, hold +5.3 ps FF in the flow's ECO
 report), with a designed CCLK trunk and a routing strip under the SRAMs
-(`runs/top_route.rst`). Its full sign-off run and the project's flat
+(`runs/top_route.rst`). Its first full sign-off run (run 16) completed with SIGNOFF FAIL on ten checks, listed in `runs/top_signoff_first.rst`. The project's flat
 timing, capture spread and clock scripts have not run on it yet. The RTL is
 not frozen.
 Open items are listed in `signoff/pending` with their figures, and `runs/`
