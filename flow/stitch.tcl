@@ -93,6 +93,28 @@ dict for {domain ports} $scan_chains {
     set chains [expr {$count / 2}]
     set members $elements($domain)
     set total [llength $members]
+
+    # A lane whose scan input the RTL ties to a chain's port heads that chain.
+    array unset heads
+    set free {}
+    foreach member $members {
+        lassign $member inst si so
+        set head ""
+        if {[[$inst getMaster] isBlock]} {
+            set net [[$inst findITerm $si] getNet]
+            if {$net ne "NULL"} {
+                foreach bterm [$net getBTerms] {
+                    if {[lsearch -exact $ports [$bterm getName]] % 2 == 0} { set head [$bterm getName] }
+                }
+            }
+        }
+        if {$head ne ""} {
+            set heads($head) $member
+        } else {
+            lappend free $member
+        }
+    }
+    set members $free
     if {$total > $chains * $scan_max_length} {
         stage_fail "$total scan flops on $domain exceed $chains chains of $scan_max_length"
     }
@@ -102,7 +124,7 @@ dict for {domain ports} $scan_chains {
     set ordered [lsort -integer -index 0 [lmap member $members {
         concat [centre [lindex $member 0]] [list $member]
     }]]
-    set size [expr {int(ceil(double($total) / $chains))}]
+    set size [expr {int(ceil(double([llength $members]) / $chains))}]
     for {set chain 0} {$chain < $chains} {incr chain} {
         set band [lrange $ordered [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
         set band [lsort -integer -index 1 $band]
@@ -131,6 +153,10 @@ dict for {domain ports} $scan_chains {
         set last [lindex $sequence end]
         if {[string match SDFH* [[[lindex $last 0] getMaster] getName]] && [first_stage [lindex $last 0]]} {
             set sequence [linsert [lrange $sequence 0 end-1] 0 $last]
+        }
+
+        if {[info exists heads([lindex $ports [expr {2 * $chain}]])]} {
+            set sequence [linsert $sequence 0 $heads([lindex $ports [expr {2 * $chain}]])]
         }
 
         set scan_in  [$block findBTerm [lindex $ports [expr {2 * $chain}]]]

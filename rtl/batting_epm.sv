@@ -91,6 +91,9 @@ module batting_epm (
     logic [3:0]                  stat_abort;
     logic [3:0][31:0]            stat_data;
 
+    // Each lane's CCLK chain heads the top chain of the same number: the
+    // RTL ties its scan input to that chain's port, and the flow stitches
+    // the chain on from the lane's scan output.
     epm_lane u_lane0 (
         .lane_clk      (lane0_clk),
         .lane_rst_n    (lane0_rst_n),
@@ -111,7 +114,7 @@ module batting_epm (
         .stat_valid    (stat_valid[0]),
         .stat_abort    (stat_abort[0]),
         .stat_data     (stat_data[0]),
-        .core_scan_in  (1'b0),
+        .core_scan_in  (scan_in[0]),
         .core_scan_out ()
     );
 
@@ -135,7 +138,7 @@ module batting_epm (
         .stat_valid    (stat_valid[1]),
         .stat_abort    (stat_abort[1]),
         .stat_data     (stat_data[1]),
-        .core_scan_in  (1'b0),
+        .core_scan_in  (scan_in[1]),
         .core_scan_out ()
     );
 
@@ -159,7 +162,7 @@ module batting_epm (
         .stat_valid    (stat_valid[2]),
         .stat_abort    (stat_abort[2]),
         .stat_data     (stat_data[2]),
-        .core_scan_in  (1'b0),
+        .core_scan_in  (scan_in[2]),
         .core_scan_out ()
     );
 
@@ -183,7 +186,7 @@ module batting_epm (
         .stat_valid    (stat_valid[3]),
         .stat_abort    (stat_abort[3]),
         .stat_data     (stat_data[3]),
-        .core_scan_in  (1'b0),
+        .core_scan_in  (scan_in[3]),
         .core_scan_out ()
     );
 
