@@ -17,19 +17,26 @@ set sram_height [ord::dbu_to_microns [[$db findMaster fakeram_256x64] getHeight]
 # so the top's pins land on the same tracks as the lane's.
 set lane_pitch [expr {ceil(($lane_width + $channel_width) / 0.432 - 1e-6) * 0.432}]
 set band_height [expr {$sram_height + $routing_strip}]
+
+# The lanes stand one row above the south edge, on the first row of the core,
+# so that each top port on the edge reaches its lane pin by a routed stub.
+# Pins that overlapped on the edge left those nets without a wire, and
+# without parasitics.
+set lane_y $row_height
 if {[llength $die_size]} {
     lassign $die_size die_width die_height
 } else {
     set needed [expr {3 * $lane_pitch + $lane_width}]
     set die_width  [expr {ceil($needed / $m7_period - 1e-6) * $m7_period}]
-    set die_height [expr {ceil(($lane_height + $band_height) / $die_height_step - 1e-6) * $die_height_step}]
+    set die_height [expr {ceil(($lane_y + $lane_height + $band_height) / $die_height_step - 1e-6) * $die_height_step}]
 }
 puts "Outline $die_width x $die_height um, lanes $lane_width x $lane_height um at a $lane_pitch um pitch"
-# Rows start one row above the south edge, because a rail on the die edge
-# loses its vias (PDN-0195) and the channels' lowest rails are then open.
+# Rows start one row above the south edge and end one row below the north
+# edge, because a rail on the die edge loses its vias (PDN-0195) and, cut
+# back to the die, half its width (M2.W.1 at the north edge).
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list 0 $row_height $die_width $die_height]
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------------------------
@@ -43,7 +50,7 @@ foreach name $lane_instances {
     set x [expr {$lane * $lane_pitch}]
     set inst [$block findInst $name]
     $inst setOrient R0
-    $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] 0
+    $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($lane_y * [$block getDbUnitsPerMicron])}]
     $inst setPlacementStatus FIRM
     dict set lane_origin $lane $x
 }
@@ -94,22 +101,23 @@ proc blockage {x0 y0 x1 y1 soft} {
 # The strip between the SRAMs and the lanes is too short for taps, so it is
 # kept for routing. Its rows are removed as well, since rails there would
 # reach no strap.
-set strip [expr {$sram_top - $lane_height}]
+set lane_top [expr {$lane_y + $lane_height}]
+set strip [expr {$sram_top - $lane_top}]
 if {$strip < 14.0} {
     foreach row [$block getRows] {
         set y [ord::dbu_to_microns [[$row getBBox] yMin]]
-        if {$y >= $lane_height - 1e-3 && $y < $sram_top - 1e-3} {
+        if {$y >= $lane_top - 1e-3 && $y < $sram_top - 1e-3} {
             odb::dbRow_destroy $row
         }
     }
-    blockage 0 $lane_height $die_width $sram_top 0
+    blockage 0 $lane_top $die_width $sram_top 0
 }
 
 # Channels between lanes keep to routing and buffers, and the pin channel of
 # each column keeps room for the spacing SRAM's hold buffers.
 dict for {lane x} $lane_origin {
     if {$lane < 3} {
-        blockage [expr {$x + $lane_width}] 0 [expr {$x + $lane_pitch}] $lane_height 1
+        blockage [expr {$x + $lane_width}] 0 [expr {$x + $lane_pitch}] $lane_top 1
     }
     set channel_x [expr {$x + $lane_width - 8.36 - $pin_channel_width}]
     blockage $channel_x $sram_top [expr {$channel_x + $pin_channel_width}] $die_height 1
@@ -157,9 +165,40 @@ place_pin_row [concat scan_en [ports_by_bit scan_in*]] north \
 place_pin_row [ports_by_bit scan_out*] north \
     [expr {[dict get $lane_origin 2] + $gap_centre}] $core_pin_pitch $pin_layer_ns
 
-# West and east: the ring within the band height.
-set band_centre [expr {($lane_height + $die_height) / 2.0}]
-place_pin_row [concat ring_clk ring_rst_n [ports_by_bit ring_in_data*] ring_in_frame] west \
+# West and east: the ring within the band height, on M6 between the supply
+# straps. The power grid lays an M6 pair (0.288 um wide, 0.096 apart) every
+# 5.4 um at an offset of 0.513 um, counted from the core's south edge one row
+# up, so a pin keeps 0.1 um clear of the band that the pair takes. Pins on
+# the straps shorted three ring ports to VDD and VSS.
+set m6_pair_low  [expr {0.513 - 0.1}]
+set m6_pair_high [expr {$row_height + 0.513 + 2 * 0.288 + 0.096 + 0.1}]
+proc clear_of_m6_straps {y} {
+    global m6_pair_low m6_pair_high
+    set phase [expr {fmod($y, 5.4)}]
+    return [expr {$phase + 0.016 < $m6_pair_low || $phase - 0.016 > $m6_pair_high}]
+}
+
+# Pins at the pitch from the centre outwards in both directions, skipping
+# track positions on a strap, in ascending order along the edge.
+proc place_ring_pins {names side centre pitch layer} {
+    set count [llength $names]
+    set places {}
+    set up   [snap_track $centre $layer]
+    set down [expr {$up - $pitch}]
+    while {[llength $places] < $count} {
+        if {[clear_of_m6_straps $up]} { lappend places $up }
+        set up [expr {$up + $pitch}]
+        if {[llength $places] < $count} {
+            if {[clear_of_m6_straps $down]} { lappend places $down }
+            set down [expr {$down - $pitch}]
+        }
+    }
+    foreach name $names y [lsort -real $places] {
+        place_edge_pin $name $side $y $layer
+    }
+}
+set band_centre [expr {($lane_y + $lane_height + $die_height) / 2.0}]
+place_ring_pins [concat ring_clk ring_rst_n [ports_by_bit ring_in_data*] ring_in_frame] west \
     $band_centre $ring_pin_pitch $pin_layer_ew
-place_pin_row [concat [ports_by_bit ring_out_data*] ring_out_frame] east \
+place_ring_pins [concat [ports_by_bit ring_out_data*] ring_out_frame] east \
     $band_centre $ring_pin_pitch $pin_layer_ew

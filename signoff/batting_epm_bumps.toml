@@ -2,309 +2,309 @@
 # batting_epm_bumps.toml   Bump feed points, written by flow/bumps.tcl
 # ==============================================================================
 
-# 15 VDD and 15 VSS pads of 20 um at a 38.4 um checkerboard pitch on a 399.168 x 136.620 um die
+# 15 VDD and 15 VSS pads of 20 um at a 38.4 um checkerboard pitch on a 399.168 x 138.240 um die
 [power]
 sources.VDD = [
-    ["M9", 26.400, 21.910],
-    ["M9", 26.400, 25.910],
-    ["M9", 26.400, 29.910],
-    ["M9", 26.400, 33.910],
-    ["M9", 26.400, 37.910],
-    ["M9", 36.000, 21.910],
-    ["M9", 36.000, 25.910],
-    ["M9", 36.000, 29.910],
-    ["M9", 36.000, 33.910],
-    ["M9", 36.000, 37.910],
-    ["M9", 103.200, 21.910],
-    ["M9", 103.200, 25.910],
-    ["M9", 103.200, 29.910],
-    ["M9", 103.200, 33.910],
-    ["M9", 103.200, 37.910],
-    ["M9", 112.800, 21.910],
-    ["M9", 112.800, 25.910],
-    ["M9", 112.800, 29.910],
-    ["M9", 112.800, 33.910],
-    ["M9", 112.800, 37.910],
-    ["M9", 180.000, 21.910],
-    ["M9", 180.000, 25.910],
-    ["M9", 180.000, 29.910],
-    ["M9", 180.000, 33.910],
-    ["M9", 180.000, 37.910],
-    ["M9", 189.600, 21.910],
-    ["M9", 189.600, 25.910],
-    ["M9", 189.600, 29.910],
-    ["M9", 189.600, 33.910],
-    ["M9", 189.600, 37.910],
-    ["M9", 256.800, 21.910],
-    ["M9", 256.800, 25.910],
-    ["M9", 256.800, 29.910],
-    ["M9", 256.800, 33.910],
-    ["M9", 256.800, 37.910],
-    ["M9", 266.400, 21.910],
-    ["M9", 266.400, 25.910],
-    ["M9", 266.400, 29.910],
-    ["M9", 266.400, 33.910],
-    ["M9", 266.400, 37.910],
-    ["M9", 333.600, 21.910],
-    ["M9", 333.600, 25.910],
-    ["M9", 333.600, 29.910],
-    ["M9", 333.600, 33.910],
-    ["M9", 333.600, 37.910],
-    ["M9", 343.200, 21.910],
-    ["M9", 343.200, 25.910],
-    ["M9", 343.200, 29.910],
-    ["M9", 343.200, 33.910],
-    ["M9", 343.200, 37.910],
-    ["M9", 64.800, 60.310],
-    ["M9", 64.800, 64.310],
-    ["M9", 64.800, 68.310],
-    ["M9", 64.800, 72.310],
-    ["M9", 64.800, 76.310],
-    ["M9", 74.400, 60.310],
-    ["M9", 74.400, 64.310],
-    ["M9", 74.400, 68.310],
-    ["M9", 74.400, 72.310],
-    ["M9", 74.400, 76.310],
-    ["M9", 141.600, 60.310],
-    ["M9", 141.600, 64.310],
-    ["M9", 141.600, 68.310],
-    ["M9", 141.600, 72.310],
-    ["M9", 141.600, 76.310],
-    ["M9", 151.200, 60.310],
-    ["M9", 151.200, 64.310],
-    ["M9", 151.200, 68.310],
-    ["M9", 151.200, 72.310],
-    ["M9", 151.200, 76.310],
-    ["M9", 218.400, 60.310],
-    ["M9", 218.400, 64.310],
-    ["M9", 218.400, 68.310],
-    ["M9", 218.400, 72.310],
-    ["M9", 218.400, 76.310],
-    ["M9", 228.000, 60.310],
-    ["M9", 228.000, 64.310],
-    ["M9", 228.000, 68.310],
-    ["M9", 228.000, 72.310],
-    ["M9", 228.000, 76.310],
-    ["M9", 295.200, 60.310],
-    ["M9", 295.200, 64.310],
-    ["M9", 295.200, 68.310],
-    ["M9", 295.200, 72.310],
-    ["M9", 295.200, 76.310],
-    ["M9", 304.800, 60.310],
-    ["M9", 304.800, 64.310],
-    ["M9", 304.800, 68.310],
-    ["M9", 304.800, 72.310],
-    ["M9", 304.800, 76.310],
-    ["M9", 372.000, 60.310],
-    ["M9", 372.000, 64.310],
-    ["M9", 372.000, 68.310],
-    ["M9", 372.000, 72.310],
-    ["M9", 372.000, 76.310],
-    ["M9", 381.600, 60.310],
-    ["M9", 381.600, 64.310],
-    ["M9", 381.600, 68.310],
-    ["M9", 381.600, 72.310],
-    ["M9", 381.600, 76.310],
-    ["M9", 26.400, 98.710],
-    ["M9", 26.400, 102.710],
-    ["M9", 26.400, 106.710],
-    ["M9", 26.400, 110.710],
-    ["M9", 26.400, 114.710],
-    ["M9", 36.000, 98.710],
-    ["M9", 36.000, 102.710],
-    ["M9", 36.000, 106.710],
-    ["M9", 36.000, 110.710],
-    ["M9", 36.000, 114.710],
-    ["M9", 103.200, 98.710],
-    ["M9", 103.200, 102.710],
-    ["M9", 103.200, 106.710],
-    ["M9", 103.200, 110.710],
-    ["M9", 103.200, 114.710],
-    ["M9", 112.800, 98.710],
-    ["M9", 112.800, 102.710],
-    ["M9", 112.800, 106.710],
-    ["M9", 112.800, 110.710],
-    ["M9", 112.800, 114.710],
-    ["M9", 180.000, 98.710],
-    ["M9", 180.000, 102.710],
-    ["M9", 180.000, 106.710],
-    ["M9", 180.000, 110.710],
-    ["M9", 180.000, 114.710],
-    ["M9", 189.600, 98.710],
-    ["M9", 189.600, 102.710],
-    ["M9", 189.600, 106.710],
-    ["M9", 189.600, 110.710],
-    ["M9", 189.600, 114.710],
-    ["M9", 256.800, 98.710],
-    ["M9", 256.800, 102.710],
-    ["M9", 256.800, 106.710],
-    ["M9", 256.800, 110.710],
-    ["M9", 256.800, 114.710],
-    ["M9", 266.400, 98.710],
-    ["M9", 266.400, 102.710],
-    ["M9", 266.400, 106.710],
-    ["M9", 266.400, 110.710],
-    ["M9", 266.400, 114.710],
-    ["M9", 333.600, 98.710],
-    ["M9", 333.600, 102.710],
-    ["M9", 333.600, 106.710],
-    ["M9", 333.600, 110.710],
-    ["M9", 333.600, 114.710],
-    ["M9", 343.200, 98.710],
-    ["M9", 343.200, 102.710],
-    ["M9", 343.200, 106.710],
-    ["M9", 343.200, 110.710],
-    ["M9", 343.200, 114.710],
+    ["M9", 26.400, 22.720],
+    ["M9", 26.400, 26.720],
+    ["M9", 26.400, 30.720],
+    ["M9", 26.400, 34.720],
+    ["M9", 26.400, 38.720],
+    ["M9", 36.000, 22.720],
+    ["M9", 36.000, 26.720],
+    ["M9", 36.000, 30.720],
+    ["M9", 36.000, 34.720],
+    ["M9", 36.000, 38.720],
+    ["M9", 103.200, 22.720],
+    ["M9", 103.200, 26.720],
+    ["M9", 103.200, 30.720],
+    ["M9", 103.200, 34.720],
+    ["M9", 103.200, 38.720],
+    ["M9", 112.800, 22.720],
+    ["M9", 112.800, 26.720],
+    ["M9", 112.800, 30.720],
+    ["M9", 112.800, 34.720],
+    ["M9", 112.800, 38.720],
+    ["M9", 180.000, 22.720],
+    ["M9", 180.000, 26.720],
+    ["M9", 180.000, 30.720],
+    ["M9", 180.000, 34.720],
+    ["M9", 180.000, 38.720],
+    ["M9", 189.600, 22.720],
+    ["M9", 189.600, 26.720],
+    ["M9", 189.600, 30.720],
+    ["M9", 189.600, 34.720],
+    ["M9", 189.600, 38.720],
+    ["M9", 256.800, 22.720],
+    ["M9", 256.800, 26.720],
+    ["M9", 256.800, 30.720],
+    ["M9", 256.800, 34.720],
+    ["M9", 256.800, 38.720],
+    ["M9", 266.400, 22.720],
+    ["M9", 266.400, 26.720],
+    ["M9", 266.400, 30.720],
+    ["M9", 266.400, 34.720],
+    ["M9", 266.400, 38.720],
+    ["M9", 333.600, 22.720],
+    ["M9", 333.600, 26.720],
+    ["M9", 333.600, 30.720],
+    ["M9", 333.600, 34.720],
+    ["M9", 333.600, 38.720],
+    ["M9", 343.200, 22.720],
+    ["M9", 343.200, 26.720],
+    ["M9", 343.200, 30.720],
+    ["M9", 343.200, 34.720],
+    ["M9", 343.200, 38.720],
+    ["M9", 64.800, 61.120],
+    ["M9", 64.800, 65.120],
+    ["M9", 64.800, 69.120],
+    ["M9", 64.800, 73.120],
+    ["M9", 64.800, 77.120],
+    ["M9", 74.400, 61.120],
+    ["M9", 74.400, 65.120],
+    ["M9", 74.400, 69.120],
+    ["M9", 74.400, 73.120],
+    ["M9", 74.400, 77.120],
+    ["M9", 141.600, 61.120],
+    ["M9", 141.600, 65.120],
+    ["M9", 141.600, 69.120],
+    ["M9", 141.600, 73.120],
+    ["M9", 141.600, 77.120],
+    ["M9", 151.200, 61.120],
+    ["M9", 151.200, 65.120],
+    ["M9", 151.200, 69.120],
+    ["M9", 151.200, 73.120],
+    ["M9", 151.200, 77.120],
+    ["M9", 218.400, 61.120],
+    ["M9", 218.400, 65.120],
+    ["M9", 218.400, 69.120],
+    ["M9", 218.400, 73.120],
+    ["M9", 218.400, 77.120],
+    ["M9", 228.000, 61.120],
+    ["M9", 228.000, 65.120],
+    ["M9", 228.000, 69.120],
+    ["M9", 228.000, 73.120],
+    ["M9", 228.000, 77.120],
+    ["M9", 295.200, 61.120],
+    ["M9", 295.200, 65.120],
+    ["M9", 295.200, 69.120],
+    ["M9", 295.200, 73.120],
+    ["M9", 295.200, 77.120],
+    ["M9", 304.800, 61.120],
+    ["M9", 304.800, 65.120],
+    ["M9", 304.800, 69.120],
+    ["M9", 304.800, 73.120],
+    ["M9", 304.800, 77.120],
+    ["M9", 372.000, 61.120],
+    ["M9", 372.000, 65.120],
+    ["M9", 372.000, 69.120],
+    ["M9", 372.000, 73.120],
+    ["M9", 372.000, 77.120],
+    ["M9", 381.600, 61.120],
+    ["M9", 381.600, 65.120],
+    ["M9", 381.600, 69.120],
+    ["M9", 381.600, 73.120],
+    ["M9", 381.600, 77.120],
+    ["M9", 26.400, 99.520],
+    ["M9", 26.400, 103.520],
+    ["M9", 26.400, 107.520],
+    ["M9", 26.400, 111.520],
+    ["M9", 26.400, 115.520],
+    ["M9", 36.000, 99.520],
+    ["M9", 36.000, 103.520],
+    ["M9", 36.000, 107.520],
+    ["M9", 36.000, 111.520],
+    ["M9", 36.000, 115.520],
+    ["M9", 103.200, 99.520],
+    ["M9", 103.200, 103.520],
+    ["M9", 103.200, 107.520],
+    ["M9", 103.200, 111.520],
+    ["M9", 103.200, 115.520],
+    ["M9", 112.800, 99.520],
+    ["M9", 112.800, 103.520],
+    ["M9", 112.800, 107.520],
+    ["M9", 112.800, 111.520],
+    ["M9", 112.800, 115.520],
+    ["M9", 180.000, 99.520],
+    ["M9", 180.000, 103.520],
+    ["M9", 180.000, 107.520],
+    ["M9", 180.000, 111.520],
+    ["M9", 180.000, 115.520],
+    ["M9", 189.600, 99.520],
+    ["M9", 189.600, 103.520],
+    ["M9", 189.600, 107.520],
+    ["M9", 189.600, 111.520],
+    ["M9", 189.600, 115.520],
+    ["M9", 256.800, 99.520],
+    ["M9", 256.800, 103.520],
+    ["M9", 256.800, 107.520],
+    ["M9", 256.800, 111.520],
+    ["M9", 256.800, 115.520],
+    ["M9", 266.400, 99.520],
+    ["M9", 266.400, 103.520],
+    ["M9", 266.400, 107.520],
+    ["M9", 266.400, 111.520],
+    ["M9", 266.400, 115.520],
+    ["M9", 333.600, 99.520],
+    ["M9", 333.600, 103.520],
+    ["M9", 333.600, 107.520],
+    ["M9", 333.600, 111.520],
+    ["M9", 333.600, 115.520],
+    ["M9", 343.200, 99.520],
+    ["M9", 343.200, 103.520],
+    ["M9", 343.200, 107.520],
+    ["M9", 343.200, 111.520],
+    ["M9", 343.200, 115.520],
 ]
 sources.VSS = [
-    ["M9", 61.600, 21.910],
-    ["M9", 61.600, 25.910],
-    ["M9", 61.600, 29.910],
-    ["M9", 61.600, 33.910],
-    ["M9", 61.600, 37.910],
-    ["M9", 71.200, 21.910],
-    ["M9", 71.200, 25.910],
-    ["M9", 71.200, 29.910],
-    ["M9", 71.200, 33.910],
-    ["M9", 71.200, 37.910],
-    ["M9", 138.400, 21.910],
-    ["M9", 138.400, 25.910],
-    ["M9", 138.400, 29.910],
-    ["M9", 138.400, 33.910],
-    ["M9", 138.400, 37.910],
-    ["M9", 148.000, 21.910],
-    ["M9", 148.000, 25.910],
-    ["M9", 148.000, 29.910],
-    ["M9", 148.000, 33.910],
-    ["M9", 148.000, 37.910],
-    ["M9", 215.200, 21.910],
-    ["M9", 215.200, 25.910],
-    ["M9", 215.200, 29.910],
-    ["M9", 215.200, 33.910],
-    ["M9", 215.200, 37.910],
-    ["M9", 224.800, 21.910],
-    ["M9", 224.800, 25.910],
-    ["M9", 224.800, 29.910],
-    ["M9", 224.800, 33.910],
-    ["M9", 224.800, 37.910],
-    ["M9", 292.000, 21.910],
-    ["M9", 292.000, 25.910],
-    ["M9", 292.000, 29.910],
-    ["M9", 292.000, 33.910],
-    ["M9", 292.000, 37.910],
-    ["M9", 301.600, 21.910],
-    ["M9", 301.600, 25.910],
-    ["M9", 301.600, 29.910],
-    ["M9", 301.600, 33.910],
-    ["M9", 301.600, 37.910],
-    ["M9", 368.800, 21.910],
-    ["M9", 368.800, 25.910],
-    ["M9", 368.800, 29.910],
-    ["M9", 368.800, 33.910],
-    ["M9", 368.800, 37.910],
-    ["M9", 378.400, 21.910],
-    ["M9", 378.400, 25.910],
-    ["M9", 378.400, 29.910],
-    ["M9", 378.400, 33.910],
-    ["M9", 378.400, 37.910],
-    ["M9", 23.200, 60.310],
-    ["M9", 23.200, 64.310],
-    ["M9", 23.200, 68.310],
-    ["M9", 23.200, 72.310],
-    ["M9", 23.200, 76.310],
-    ["M9", 32.800, 60.310],
-    ["M9", 32.800, 64.310],
-    ["M9", 32.800, 68.310],
-    ["M9", 32.800, 72.310],
-    ["M9", 32.800, 76.310],
-    ["M9", 100.000, 60.310],
-    ["M9", 100.000, 64.310],
-    ["M9", 100.000, 68.310],
-    ["M9", 100.000, 72.310],
-    ["M9", 100.000, 76.310],
-    ["M9", 109.600, 60.310],
-    ["M9", 109.600, 64.310],
-    ["M9", 109.600, 68.310],
-    ["M9", 109.600, 72.310],
-    ["M9", 109.600, 76.310],
-    ["M9", 176.800, 60.310],
-    ["M9", 176.800, 64.310],
-    ["M9", 176.800, 68.310],
-    ["M9", 176.800, 72.310],
-    ["M9", 176.800, 76.310],
-    ["M9", 186.400, 60.310],
-    ["M9", 186.400, 64.310],
-    ["M9", 186.400, 68.310],
-    ["M9", 186.400, 72.310],
-    ["M9", 186.400, 76.310],
-    ["M9", 253.600, 60.310],
-    ["M9", 253.600, 64.310],
-    ["M9", 253.600, 68.310],
-    ["M9", 253.600, 72.310],
-    ["M9", 253.600, 76.310],
-    ["M9", 263.200, 60.310],
-    ["M9", 263.200, 64.310],
-    ["M9", 263.200, 68.310],
-    ["M9", 263.200, 72.310],
-    ["M9", 263.200, 76.310],
-    ["M9", 330.400, 60.310],
-    ["M9", 330.400, 64.310],
-    ["M9", 330.400, 68.310],
-    ["M9", 330.400, 72.310],
-    ["M9", 330.400, 76.310],
-    ["M9", 340.000, 60.310],
-    ["M9", 340.000, 64.310],
-    ["M9", 340.000, 68.310],
-    ["M9", 340.000, 72.310],
-    ["M9", 340.000, 76.310],
-    ["M9", 61.600, 98.710],
-    ["M9", 61.600, 102.710],
-    ["M9", 61.600, 106.710],
-    ["M9", 61.600, 110.710],
-    ["M9", 61.600, 114.710],
-    ["M9", 71.200, 98.710],
-    ["M9", 71.200, 102.710],
-    ["M9", 71.200, 106.710],
-    ["M9", 71.200, 110.710],
-    ["M9", 71.200, 114.710],
-    ["M9", 138.400, 98.710],
-    ["M9", 138.400, 102.710],
-    ["M9", 138.400, 106.710],
-    ["M9", 138.400, 110.710],
-    ["M9", 138.400, 114.710],
-    ["M9", 148.000, 98.710],
-    ["M9", 148.000, 102.710],
-    ["M9", 148.000, 106.710],
-    ["M9", 148.000, 110.710],
-    ["M9", 148.000, 114.710],
-    ["M9", 215.200, 98.710],
-    ["M9", 215.200, 102.710],
-    ["M9", 215.200, 106.710],
-    ["M9", 215.200, 110.710],
-    ["M9", 215.200, 114.710],
-    ["M9", 224.800, 98.710],
-    ["M9", 224.800, 102.710],
-    ["M9", 224.800, 106.710],
-    ["M9", 224.800, 110.710],
-    ["M9", 224.800, 114.710],
-    ["M9", 292.000, 98.710],
-    ["M9", 292.000, 102.710],
-    ["M9", 292.000, 106.710],
-    ["M9", 292.000, 110.710],
-    ["M9", 292.000, 114.710],
-    ["M9", 301.600, 98.710],
-    ["M9", 301.600, 102.710],
-    ["M9", 301.600, 106.710],
-    ["M9", 301.600, 110.710],
-    ["M9", 301.600, 114.710],
-    ["M9", 368.800, 98.710],
-    ["M9", 368.800, 102.710],
-    ["M9", 368.800, 106.710],
-    ["M9", 368.800, 110.710],
-    ["M9", 368.800, 114.710],
-    ["M9", 378.400, 98.710],
-    ["M9", 378.400, 102.710],
-    ["M9", 378.400, 106.710],
-    ["M9", 378.400, 110.710],
-    ["M9", 378.400, 114.710],
+    ["M9", 61.600, 22.720],
+    ["M9", 61.600, 26.720],
+    ["M9", 61.600, 30.720],
+    ["M9", 61.600, 34.720],
+    ["M9", 61.600, 38.720],
+    ["M9", 71.200, 22.720],
+    ["M9", 71.200, 26.720],
+    ["M9", 71.200, 30.720],
+    ["M9", 71.200, 34.720],
+    ["M9", 71.200, 38.720],
+    ["M9", 138.400, 22.720],
+    ["M9", 138.400, 26.720],
+    ["M9", 138.400, 30.720],
+    ["M9", 138.400, 34.720],
+    ["M9", 138.400, 38.720],
+    ["M9", 148.000, 22.720],
+    ["M9", 148.000, 26.720],
+    ["M9", 148.000, 30.720],
+    ["M9", 148.000, 34.720],
+    ["M9", 148.000, 38.720],
+    ["M9", 215.200, 22.720],
+    ["M9", 215.200, 26.720],
+    ["M9", 215.200, 30.720],
+    ["M9", 215.200, 34.720],
+    ["M9", 215.200, 38.720],
+    ["M9", 224.800, 22.720],
+    ["M9", 224.800, 26.720],
+    ["M9", 224.800, 30.720],
+    ["M9", 224.800, 34.720],
+    ["M9", 224.800, 38.720],
+    ["M9", 292.000, 22.720],
+    ["M9", 292.000, 26.720],
+    ["M9", 292.000, 30.720],
+    ["M9", 292.000, 34.720],
+    ["M9", 292.000, 38.720],
+    ["M9", 301.600, 22.720],
+    ["M9", 301.600, 26.720],
+    ["M9", 301.600, 30.720],
+    ["M9", 301.600, 34.720],
+    ["M9", 301.600, 38.720],
+    ["M9", 368.800, 22.720],
+    ["M9", 368.800, 26.720],
+    ["M9", 368.800, 30.720],
+    ["M9", 368.800, 34.720],
+    ["M9", 368.800, 38.720],
+    ["M9", 378.400, 22.720],
+    ["M9", 378.400, 26.720],
+    ["M9", 378.400, 30.720],
+    ["M9", 378.400, 34.720],
+    ["M9", 378.400, 38.720],
+    ["M9", 23.200, 61.120],
+    ["M9", 23.200, 65.120],
+    ["M9", 23.200, 69.120],
+    ["M9", 23.200, 73.120],
+    ["M9", 23.200, 77.120],
+    ["M9", 32.800, 61.120],
+    ["M9", 32.800, 65.120],
+    ["M9", 32.800, 69.120],
+    ["M9", 32.800, 73.120],
+    ["M9", 32.800, 77.120],
+    ["M9", 100.000, 61.120],
+    ["M9", 100.000, 65.120],
+    ["M9", 100.000, 69.120],
+    ["M9", 100.000, 73.120],
+    ["M9", 100.000, 77.120],
+    ["M9", 109.600, 61.120],
+    ["M9", 109.600, 65.120],
+    ["M9", 109.600, 69.120],
+    ["M9", 109.600, 73.120],
+    ["M9", 109.600, 77.120],
+    ["M9", 176.800, 61.120],
+    ["M9", 176.800, 65.120],
+    ["M9", 176.800, 69.120],
+    ["M9", 176.800, 73.120],
+    ["M9", 176.800, 77.120],
+    ["M9", 186.400, 61.120],
+    ["M9", 186.400, 65.120],
+    ["M9", 186.400, 69.120],
+    ["M9", 186.400, 73.120],
+    ["M9", 186.400, 77.120],
+    ["M9", 253.600, 61.120],
+    ["M9", 253.600, 65.120],
+    ["M9", 253.600, 69.120],
+    ["M9", 253.600, 73.120],
+    ["M9", 253.600, 77.120],
+    ["M9", 263.200, 61.120],
+    ["M9", 263.200, 65.120],
+    ["M9", 263.200, 69.120],
+    ["M9", 263.200, 73.120],
+    ["M9", 263.200, 77.120],
+    ["M9", 330.400, 61.120],
+    ["M9", 330.400, 65.120],
+    ["M9", 330.400, 69.120],
+    ["M9", 330.400, 73.120],
+    ["M9", 330.400, 77.120],
+    ["M9", 340.000, 61.120],
+    ["M9", 340.000, 65.120],
+    ["M9", 340.000, 69.120],
+    ["M9", 340.000, 73.120],
+    ["M9", 340.000, 77.120],
+    ["M9", 61.600, 99.520],
+    ["M9", 61.600, 103.520],
+    ["M9", 61.600, 107.520],
+    ["M9", 61.600, 111.520],
+    ["M9", 61.600, 115.520],
+    ["M9", 71.200, 99.520],
+    ["M9", 71.200, 103.520],
+    ["M9", 71.200, 107.520],
+    ["M9", 71.200, 111.520],
+    ["M9", 71.200, 115.520],
+    ["M9", 138.400, 99.520],
+    ["M9", 138.400, 103.520],
+    ["M9", 138.400, 107.520],
+    ["M9", 138.400, 111.520],
+    ["M9", 138.400, 115.520],
+    ["M9", 148.000, 99.520],
+    ["M9", 148.000, 103.520],
+    ["M9", 148.000, 107.520],
+    ["M9", 148.000, 111.520],
+    ["M9", 148.000, 115.520],
+    ["M9", 215.200, 99.520],
+    ["M9", 215.200, 103.520],
+    ["M9", 215.200, 107.520],
+    ["M9", 215.200, 111.520],
+    ["M9", 215.200, 115.520],
+    ["M9", 224.800, 99.520],
+    ["M9", 224.800, 103.520],
+    ["M9", 224.800, 107.520],
+    ["M9", 224.800, 111.520],
+    ["M9", 224.800, 115.520],
+    ["M9", 292.000, 99.520],
+    ["M9", 292.000, 103.520],
+    ["M9", 292.000, 107.520],
+    ["M9", 292.000, 111.520],
+    ["M9", 292.000, 115.520],
+    ["M9", 301.600, 99.520],
+    ["M9", 301.600, 103.520],
+    ["M9", 301.600, 107.520],
+    ["M9", 301.600, 111.520],
+    ["M9", 301.600, 115.520],
+    ["M9", 368.800, 99.520],
+    ["M9", 368.800, 103.520],
+    ["M9", 368.800, 107.520],
+    ["M9", 368.800, 111.520],
+    ["M9", 368.800, 115.520],
+    ["M9", 378.400, 99.520],
+    ["M9", 378.400, 103.520],
+    ["M9", 378.400, 107.520],
+    ["M9", 378.400, 111.520],
+    ["M9", 378.400, 115.520],
 ]
