@@ -108,8 +108,15 @@ set clock_trunk_depth      21.0
 set clock_tap_sizes        {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                             BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size     24
-set clock_cluster_diameter 30
+set clock_cluster_size     12
+set clock_cluster_diameter 15
+
+# The tree builder's obstruction-aware mode projected every sink of the band
+# onto one line at the top of its region (sink region height 0), so clusters
+# ran the full 40 um height of the band and leaf slews reached 133 ps at SS
+# with placement parasitics. Without it, and with clusters of 12 within 15 um,
+# the worst leaf read 47 ps.
+set clock_tree_options     {-no_obstruction_aware}
 set setup_margin           10
 
 # The SRAMs need 50 ps of hold at every input. Clocked from the stage above

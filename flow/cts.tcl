@@ -150,8 +150,11 @@ if {[info exists clock_trunk_port]} {
 # ------------------------------------------------------------------------------
 
 set tree_args {}
+if {[info exists clock_tree_options]} {
+    set tree_args $clock_tree_options
+}
 if {[llength $tree_nets]} {
-    set tree_args [list -clk_nets [lsort -unique $tree_nets]]
+    lappend tree_args -clk_nets [lsort -unique $tree_nets]
 }
 clock_tree_synthesis {*}$tree_args \
     -root_buf $clock_root_buffer \

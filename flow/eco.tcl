@@ -42,6 +42,16 @@ foreach corner $corners {
     if {$corner eq "ss" && [sta::worst_slack_scene $scene max] < 0} { incr misses }
 }
 
+# A pin within 10% of its slew or capacitance limit also calls for a round,
+# since sign-off's extraction read up to 4% more slew than the flow's on the
+# top's placement buffers (0.3318 ns against 0.32).
+set electrical_margin 10
+set slew_room [sta::max_slew_check_slack_limit]
+set cap_room  [sta::max_capacitance_check_slack_limit]
+puts [format "ECO: worst slew room %.1f%%, capacitance room %.1f%% of the limit" [expr {100 * $slew_room}] [expr {100 * $cap_room}]]
+set electrical [expr {100 * min($slew_room, $cap_room) < $electrical_margin}]
+if {$electrical} { incr misses }
+
 # ------------------------------------------------------------------------------
 # Repair round
 # ------------------------------------------------------------------------------
@@ -61,6 +71,9 @@ if {$misses} {
     remove_fillers
     set before [cell_state]
     global_route -start_incremental
+    if {$electrical} {
+        repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization 85
+    }
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85
     repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_buffer_percent 10 -max_utilization 85
 
