@@ -39,7 +39,8 @@ all: lane top
 # ------------------------------------------------------------------------------
 
 # Every stage reads the kit, the level's settings and its functional SDC. A
-# top stage also reads the lane's views, so a new lane view redoes the top.
+# top stage also reads the lane's views by content, so a new lane view redoes
+# the top, and a lane rebuilt to the same views does not.
 LANE_VIEW_FILES := $(LANE)/epm_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE)/epm_lane_$(corner).lib)
 
 # LANE_MAKE= builds the top on the lane's views and GDS as they stand, without
@@ -47,7 +48,7 @@ LANE_VIEW_FILES := $(LANE)/epm_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE)
 LANE_MAKE ?= yes
 lane_targets = $(if $(LANE_MAKE),$(1))
 level_inputs = flow/common.tcl flow/kit.tcl flow/$(1).tcl sdc/$(1).sdc /opt/signoff/sdc.tcl \
-               $(if $(filter batting_epm,$(1)),$(LANE_VIEW_FILES:%=%.stamp))
+               $(if $(filter batting_epm,$(1)),$(LANE_VIEW_FILES))
 level_env    = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) CORNERS="$(CORNERS)" \
                THREADS=$(THREADS) TOOLS="$(TOOLS)"
 
