@@ -41,6 +41,22 @@ proc net_of {block iterm_or_bterm} {
     return $net
 }
 
+# Port behind a net, through buffers, or "" if a logic cell drives it.
+proc port_behind {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -94,19 +110,17 @@ dict for {domain ports} $scan_chains {
     set members $elements($domain)
     set total [llength $members]
 
-    # A lane whose scan input the RTL ties to a chain's port heads that chain.
+    # A lane whose scan input the RTL ties to a chain's port heads that chain,
+    # and keeps that connection. Timing-driven placement may have buffered
+    # the port's net, so the port is traced back through buffers.
     array unset heads
     set free {}
     foreach member $members {
         lassign $member inst si so
         set head ""
         if {[[$inst getMaster] isBlock]} {
-            set net [[$inst findITerm $si] getNet]
-            if {$net ne "NULL"} {
-                foreach bterm [$net getBTerms] {
-                    if {[lsearch -exact $ports [$bterm getName]] % 2 == 0} { set head [$bterm getName] }
-                }
-            }
+            set port [port_behind [[$inst findITerm $si] getNet]]
+            if {$port ne "" && [lsearch -exact $ports $port] % 2 == 0} { set head $port }
         }
         if {$head ne ""} {
             set heads($head) $member
@@ -164,6 +178,10 @@ dict for {domain ports} $scan_chains {
         set previous [net_of $block $scan_in]
         foreach member $sequence {
             lassign $member inst si so
+            if {[info exists heads([$scan_in getName])] && $member eq $heads([$scan_in getName])} {
+                set previous [net_of $block [$inst findITerm $so]]
+                continue
+            }
             set si_pin [$inst findITerm $si]
             if {[$si_pin getNet] ne "NULL"} { $si_pin disconnect }
             $si_pin connect $previous

@@ -270,27 +270,33 @@ module ring_node
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         logic shadow_hit;
 
+        // The shadow levels are a plain register of each lane's block, not
+        // an element of an unpacked array: written a field at a time, the
+        // array was inferred as a memory, whose flops lost their RTL names.
+        logic [111:0] shadow_levels_q;
+        assign shadow_levels[lane] = shadow_levels_q;
+
         assign shadow_hit = write_strobe && (address[7:3] == SHADOW_LANE0 + 5'(lane));
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                shadow_levels[lane] <= LEVELS_RESET;
+                shadow_levels_q     <= LEVELS_RESET;
                 shadow_ctrl[lane]   <= CONTROL_RESET;
                 active_levels[lane] <= LEVELS_RESET;
                 active_ctrl[lane]   <= CONTROL_RESET;
             end else begin
                 if (shadow_hit && address[2:0] == 3'd0)
-                    shadow_levels[lane][27:0] <= level_field(write_value);
+                    shadow_levels_q[27:0] <= level_field(write_value);
                 if (shadow_hit && address[2:0] == 3'd1)
-                    shadow_levels[lane][55:28] <= level_field(write_value);
+                    shadow_levels_q[55:28] <= level_field(write_value);
                 if (shadow_hit && address[2:0] == 3'd2)
-                    shadow_levels[lane][83:56] <= level_field(write_value);
+                    shadow_levels_q[83:56] <= level_field(write_value);
                 if (shadow_hit && address[2:0] == 3'd3)
-                    shadow_levels[lane][111:84] <= level_field(write_value);
+                    shadow_levels_q[111:84] <= level_field(write_value);
                 if (shadow_hit && address[2:0] == 3'd4)
                     shadow_ctrl[lane] <= {write_value[6:4], write_value[0]};
                 if (write_apply && write_value[lane]) begin
-                    active_levels[lane] <= shadow_levels[lane];
+                    active_levels[lane] <= shadow_levels_q;
                     active_ctrl[lane]   <= shadow_ctrl[lane];
                 end
             end
