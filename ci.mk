@@ -16,19 +16,19 @@ ci:
 	@echo "ci: every landing check passed"
 
 # ------------------------------------------------------------------------------
-# Testbench and mutants, each level
+# Testbench, mutants and coverage (from RTL freeze on), each level
 # ------------------------------------------------------------------------------
 
 ci-function-top:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/batting_epm.toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+	signoff run signoff/batting_epm.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	    --out $(CI_DIR)/function_top > $(CI_DIR)/function_top.log 2>&1 \
 	    || { cat $(CI_DIR)/function_top.log; exit 1; }
 	@cat $(CI_DIR)/function_top.log
 
 ci-function-lane:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/epm_lane.toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+	signoff run signoff/epm_lane.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	    --out $(CI_DIR)/function_lane > $(CI_DIR)/function_lane.log 2>&1 \
 	    || { cat $(CI_DIR)/function_lane.log; exit 1; }
 	@cat $(CI_DIR)/function_lane.log

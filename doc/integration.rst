@@ -7,12 +7,12 @@ Batting-EPM integration notes
 =============================
 
 Batting-EPM is delivered as one hard macro, ``batting_epm``, placed once per
-quad, 128 times on the switch ASIC. The macro is 399.168 x 126.9 um. It
-contains four copies of the hardened lane partition ``epm_lane``
-(90.72 x 83.7 um) and twelve SRAM macros of the ASAP7 kit. The macro takes
-its lane inputs from the quad's DSP on the south edge, its core clock and
-test pins on the north edge, and the register ring on the west and east
-edges. A third of its M7 tracks are left open for the switch's host bus.
+quad, 128 times on the switch ASIC. The macro is 399.168 x 138.24 um
+(55,181 um2), an outline fixed at RTL freeze. It contains four copies of the
+hardened lane partition ``epm_lane`` (90.72 x 83.7 um) and twelve SRAM
+macros of the ASAP7 kit. The macro takes its lane inputs from the quad's DSP
+on the south edge, its core clock and test pins on the north edge, and the
+register ring on the west and east edges. A third of its M7 tracks are left open for the switch's host bus.
 Ports, formats and registers are given in the Batting-EPM interface document,
 and the design in the Batting-EPM specification.
 
@@ -69,8 +69,8 @@ the very tracks that the host bus needs. The abstract step therefore
 replaces the top's M7 obstruction with rectangles over the gaps between the
 bands only (specification, section 12.2). ``scripts/m7_reservation.tcl``
 fails if an M7 obstruction or pin of the abstract reaches a band or leaves
-an unreserved track open. The top has not been routed, so no top abstract
-has been written or checked yet.
+an unreserved track open. The top's abstract of commit 5220c3d has been
+written, and that check has not yet run on it.
 
 3. Lane pin order
 =================
@@ -106,14 +106,14 @@ package, is outside that share.
 
 The top's IR-drop figure assumes bumps in a checkerboard of 38.4 um pitch,
 with 20 um pads, each spanning the two M9 straps of its rail nearest its
-site (specification, section 9.4). Over the macro this gives 10 columns and
-3 rows, 15 VDD and 15 VSS bumps, whose feed points are listed in
-``signoff/batting_epm_bumps.toml``. The chip's feed must be at least as
-dense, or the figure does not hold.
+site (specification, section 9.4). Over the 399.168 x 138.24 um macro this
+gives 10 columns and 3 rows, 15 VDD and 15 VSS bumps, centred on the macro.
+Their feed points are listed in ``signoff/batting_epm_bumps.toml``. The
+chip's feed must be at least as dense, or the figure does not hold.
 
 The power estimate of about 100 mW, 143 mA a rail, rests on estimated SRAM
 power. The lane's sign-off run measured 9.29 mW at TT for one lane, against
-the 15.0 mW estimated. The top's power has not been measured, so the
+the 15.0 mW estimated. No measured power of the top is recorded yet, so the
 estimate stands for the macro.
 
 5. Host-bus reservation
@@ -147,8 +147,11 @@ from north to south. The following rules apply to the chip.
 
 The clock pins and what the chip provides for each are listed below. The
 insertion figures are design targets, and the limits bind. The lane's
-sign-off run measured 202 ps of LCLK insertion and 24.8 ps of skew. The
-top's trees have not yet been built as designed.
+sign-off run measured 202 ps of LCLK insertion and 24.8 ps of skew. At the
+top, CCLK runs on a balanced trunk with one tap a lane column
+(specification, section 10.3). Its mean arrival at the top's flops is about
+295 ps at SS at the tree stage, with placement parasitics. The routed
+figures of both top trees come from sign-off and are not yet recorded.
 
 ============= ===== ================= ================ =============================
 Pin           Clock Source            Insertion target Chip provides
@@ -202,8 +205,8 @@ Group  Ports                                           Clock      Chains
 ====== =============================================== ========== ======================================
 lane n ``laneN_scan_in[3:0]``, ``laneN_scan_out[3:0]`` LCLKn      four, passed through to the lane's
                                                                   ``lane_scan_in`` and ``lane_scan_out``
-top    ``scan_in[7:0]``, ``scan_out[7:0]``             CCLK, RCLK eight, each lane's CCLK chain forming
-                                                                  one segment of a top CCLK chain
+top    ``scan_in[7:0]``, ``scan_out[7:0]``             CCLK, RCLK eight; lane n's CCLK chain heads
+                                                                  top chain n (n = 0 to 3)
 ====== =============================================== ========== ======================================
 
 In shift mode ``scan_en`` is 1 and all clock pins run at up to 100 MHz. In

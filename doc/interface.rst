@@ -43,7 +43,9 @@ Port                      Dir   Width  Clock     Function
 ========================= ===== ====== ========= ==========================================
 
 Scan outputs are driven low in the RTL. The flow stitches the chains and
-connects them to the scan ports. In functional mode ``scan_en`` must be 0.
+connects them to the scan ports. Chains 0 to 3 of ``scan_in`` begin in the
+RTL itself: ``scan_in[n]`` drives lane n's ``core_scan_in``, so each lane's
+CCLK chain heads top chain n. In functional mode ``scan_en`` must be 0.
 
 2. Lane partition ports
 =======================

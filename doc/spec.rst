@@ -286,29 +286,39 @@ stitches the chains.
 8.1 Outline and regions
 -----------------------
 
-The outline is a rectangle of 3.15:1. The four lane partitions sit in a row
-along the south edge, and the SRAMs and top logic fill a band along the north
-edge. The regions as built by the floorplan stage are listed below, with
-the specification's starting utilization and the measured one.
+The outline is a rectangle of 399.168 x 138.24 um (55,181 um2, 2.89:1). The
+four lane partitions sit in a row along the south edge, and the SRAMs and top
+logic fill a band along the north edge. A routing strip runs the full width
+between the two. The regions as built by the floorplan stage are listed
+below, with the specification's starting utilization and the measured one.
 
 ================ ============================= ========================================= ====== ========
 Region           Size (um)                     Contents                                  Target Measured
 ================ ============================= ========================================= ====== ========
-die              399.168 x 126.9
+die              399.168 x 138.24
 lane partition n 90.72 x 83.7 at x = 101.088 n one lane, pins on the south side in the   58%    58.1%
-                                               lane pin order
-channels         3 x (10.368 x 83.7)           routing and top buffers only
-east margin      5.184 x 83.7                  east of lane 3, routing and top buffers
-north band       399.168 x 43.2                12 SRAMs flush with the north edge, table 52%    48.9%
-                                               engines, merge, ring
+                 and y = 0.27                  lane pin order
+channels         3 x (10.368 x 83.97)          routing and top buffers only
+east margin      5.184 x 83.97                 east of lane 3, routing and top buffers
+routing strip    399.168 x 12.27 at y = 83.97  routing only, hard blockage without rows
+north band       399.168 x 42.0 at y = 96.24   12 SRAMs flush with the north edge, table 52%    50.1%
+                                               engines, merge, ring; rows end 0.27 um
+                                               below the north edge
 ================ ============================= ========================================= ====== ========
 
 All four partitions are placed R0, because a mirrored copy would reverse its
-lane's pin order. The lane's utilization is its cell area over its core. The
+lane's pin order. The partitions stand one row (0.27 um) above the south
+edge, on the first row of the core, so that each top port on the edge meets
+its lane pin through a short routed stub. With the pins overlapping on the
+edge, 200 such nets had no wire and so no parasitics (run 16 in ``runs/``).
+The rows end one row below the north edge for the same reason as they start
+one row above the south edge: a rail on the die edge, cut back to the die,
+keeps half its width (M2.W.1 in run 16). The lane's utilization is its cell area over its core. The
 band's utilization is the area of the top's cells and SRAMs over the core
 less the partition row, the channels and the hard blockages (taps, fill and
-decap left out). Both figures are read from the scan-stage database by
-``scripts/utilization.tcl``. The band misses its 52% (section 8.2).
+decap left out), so the routing strip does not count. Both figures are read
+from the scan-stage database by ``scripts/utilization.tcl``. The band misses
+its 52% (section 8.2).
 
 8.2 Sizes from the cell areas
 -----------------------------
@@ -339,7 +349,15 @@ the same arithmetic, with scan flops counted as their ``SDFH`` twins. The
 lane takes 58% at a height-to-width ratio of 0.92 with a 1.08 um core margin.
 The lane pitch is rounded up to the 0.432 um grid that the sites and the M5
 tracks share, and the die width to whole 14.784 um M7 periods (section
-12.2). The die height is rounded up to whole 0.27 um rows.
+12.2).
+
+The die height holds the lane, the SRAMs and a routing strip of at least
+10.8 um (section 8.3), rounded up to a multiple of 2.16 um. That step is a
+whole number of 0.27 um rows and of 0.048 um M4 pitches. With the SRAMs flush
+with the north edge, it puts their M4 pin centres on the M4 tracks (offset
+0.012 um). At 136.62 um, a quarter pitch off, detailed routing stopped with
+DRT-0255 at 30 pins of five SRAMs. At 138.24 um it ends with 0 violations
+(commit 5220c3d, ``8_1_route`` log).
 
 .. code-block:: text
 
@@ -349,16 +367,19 @@ tracks share, and the die width to whole 14.784 um M7 periods (section
    lane pitch       90.72 + 10, up to 0.432 um               = 101.088 um (channel 10.368 um)
    lane row         3 x 101.088 + 90.72                      = 393.984 um
    die width        up to 27 M7 periods of 14.784 um         = 399.168 um
-   die height       83.7 + 42.0 + 1.0 = 126.7, up to 0.27 um = 126.9 um (3.15:1)
-   strip            126.9 - 42.0 - 83.7                      = 1.2 um, hard blockage under the SRAMs
+   die height       0.27 + 83.7 + 42.0 + 10.8 = 136.77,
+                    up to 2.16 um                            = 138.24 um (2.89:1)
+   strip            138.24 - 42.0 - 83.7 - 0.27              = 12.27 um, hard blockage, no rows
 
-   band core        399.168 x 43.2 - 188 of hard blockage    = 17,056 um2
+   band core        399.168 x (42.0 - 0.27)                  = 16,657 um2
    cells and SRAMs  2,730 + 5,618                            = 8,348 um2
-   band             8,348 / 17,056                           = 48.9%
+   band             8,348 / 16,657                           = 50.1%
 
 The figures of 4,194 um2 (lane) and 2,730 um2 (top, own cells) are measured
-on the scan-stage databases and include the scan flops. The planned and
-built figures compare as follows.
+on the scan-stage databases and include the scan flops. The band figure is
+that of ``make check-utilization-batting_epm`` on the scan stage of the
+floorplan of commit 4ee261e (8,348.4 of 16,657.3 um2). The planned and built figures compare as
+follows.
 
 ============================= ============== ====================
 Figure                        Planned        Built (measured)
@@ -369,37 +390,41 @@ top cell area, scan included  1,800 um2      2,730 um2
 DETECTORS                     4              4
 lane partition                77.5 x 71 um   90.72 x 83.7 um
 channels                      10 um          10.368 um
-die                           340 x 114 um   399.168 x 126.9 um
-band utilization              52%            48.9%
+strip under the SRAMs         1 um halo      12.27 um, full width
+die                           340 x 114 um   399.168 x 138.24 um
+band utilization              52%            50.1%
 ============================= ============== ====================
 
-The band's starting utilization of 48.9% misses the specification's 52% by
+The band's starting utilization of 50.1% misses the specification's 52% by
 more than the one point that the utilization check allows, and this miss is
-open. The outline is fixed by the SRAM height (42 um) and by the width of the
-lane row, not by the top's logic, so the larger top does not close the gap.
-The outline that would give 52% follows from the same figures.
+open. The band is as tall as the SRAMs (42.0 um) and as wide as the die,
+which the lane row sets. The routing strip is a hard blockage and lies
+outside the band's core. Neither the larger top nor the strip therefore
+closes the gap. The outline that would give 52% follows from the same
+figures.
 
 .. code-block:: text
 
    band core needed   8,348 / 0.52                      = 16,055 um2
-   band height        (16,055 + 188) / 399.168          = 40.7 um, below the 43 um of SRAM and halo
-   outline width      (16,055 + 188) / 43.2             = 376 um or less
-   25 M7 periods      (369.6 x 43.2 - 188), 369.6 um    -> 52.9%
-   26 M7 periods      (384.384 x 43.2 - 188), 384.4 um  -> 50.9%, outside one point
+   band width         16,055 / 41.73                    = 384.7 um
+   26 M7 periods      384.384 x 41.73 = 16,040 um2      -> 52.0%
+   25 M7 periods      369.6 x 41.73   = 15,423 um2      -> 54.1%, outside one point
 
-A band height of 40.7 um cannot hold the SRAMs, so 52% needs an outline of
-25 M7 periods (369.6 um). The lane row then fits either with channels of
-about 2.2 um or with lanes about 84.6 um wide and 90 um tall at the present
-channels, which makes the die about 2.8:1. Either change moves the lane
-outline or the channels, and neither has been built.
+52% therefore needs an outline of 26 M7 periods (384.384 um), one period
+narrower than built. The lane row then fits either with channels of
+6.912 um (a 97.632 um pitch) or with lanes about 88.3 um wide and 86.1 um
+tall at the present channels, which makes the die about 384.4 x 140.4 um
+(2.74:1). Either change moves the lane outline or the channels, and neither
+has been built.
 
 8.3 North band
 --------------
 
 Each lane's three SRAMs and its ``table_engine`` sit directly above that
-lane, so the event, configuration and status buses run straight north. The
-SRAMs keep R0 or MY, so their M4 pins face west or east. The order within
-each column, from the partition's west edge, is given below.
+lane, so the event, configuration and status buses run straight north across
+the routing strip. The SRAMs keep R0 or MY, so their M4 pins face west or
+east. The order within each column, from the partition's west edge, is given
+below.
 
 ============ ================ ========== =========== ==============================
 Item         x in column (um) Width (um) Orientation Faces
@@ -411,16 +436,26 @@ pin channel  77.36 to 82.36   5.0                    spacing SRAM's hold buffers
 spacing SRAM 82.36 to 90.72   8.36       R0          pin channel (pins west)
 ============ ================ ========== =========== ==============================
 
-An SRAM input driven from a flop needs about five hold buffers to meet
-the SRAM's 50 ps hold at all corners (section 11.3). The engine gap and the
-pin channel hold them. The engine gap lies
-over the centre of its partition, where the lane's north pins are.
-``ring_node`` and ``ring_bridge`` sit in lane 0's engine gap, at the west end
-of the band. The ring output is driven from there over a buffered route to
+On a leaf clock, an SRAM input driven from a flop needs about five hold
+buffers to meet the SRAM's 50 ps hold at all corners (section 11.3). The
+SRAM clock pins are therefore taken one stage above the leaves (section
+10.3), and the engine gap and the pin channel hold the few buffers that
+remain. The engine gap lies over the centre of its partition, where the
+lane's north pins are. ``ring_node`` and ``ring_bridge`` sit in lane 0's
+engine gap, at the west end of the band. The ring output is driven from there over a buffered route to
 the east pins. The band over the middle channel holds the CCLK root and the
 snapshot and alarm registers, beside the core pins. It is only 10.368 um
 wide between the SRAMs of lanes 1 and 2, so the rest of ``lane_merge`` is
 placed in the engine gaps of those two lanes, about 40 um away.
+
+Over an SRAM column only M6 runs east and west, and about 630 nets cross the
+middle of the band against some 430 M6 tracks. A routing strip of 12.27 um
+is therefore kept between the partition row and the SRAMs, over the full
+width of the die, and adds M2, M4 and M6 tracks along the band. It is a hard
+placement blockage and has no rows. Without it, global routing of the
+126.9 um outline ended a three-iteration test with 19,384 overflow. With it,
+global routing of the top ends with an overflow of 0 (commit 5220c3d,
+``7_2_grt`` log).
 
 8.4 Pins
 --------
@@ -458,11 +493,35 @@ The blockages are listed below.
 =========================== ==== =========================================
 Area                        Kind Reason
 =========================== ==== =========================================
-strip under the SRAMs       hard Narrower than 14 um, too short for taps.
+routing strip, full width   hard Kept for routing along the band, no rows.
 channels between partitions soft Kept for routing and the top's buffers.
 pin channel of each column  soft Kept for the spacing SRAM's hold buffers.
 SRAM halo, 1 um             hard Grid halo of the macros.
 =========================== ==== =========================================
+
+8.6 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at the commit that carries this section, and the outline
+is fixed with it. The outline comes from the synthesized and placed areas of
+that RTL (section 8.2), as listed below.
+
+============== ========================= =============================================
+Figure         Value                     Set by
+============== ========================= =============================================
+die            399.168 x 138.24 um       width and height below
+die area       55,181 um2, 2.89:1
+lane partition 90.72 x 83.7 um           4,194 um2 of cells with scan at 58%
+die width      399.168 um, 27 M7 periods lane row of 393.984 um with 10.368 um channels,
+                                         up to whole 14.784 um periods
+die height     138.24 um                 one row, lane, 42.0 um SRAMs and the
+                                         10.8 um strip,
+                                         up to 2.16 um steps
+============== ========================= =============================================
+
+A later change to the RTL needs a written reason from a report, a review or
+a failing test. The band's utilization miss of section 8.2 stays open with
+the outline.
 
 9. Power grid
 =============
@@ -482,8 +541,9 @@ lane  M6             straps, which are also the supply pins       0.288 5.4
 top   M1, M2, M6     as in the lane, in the band and the channels
 top   M5             straps, 18 pairs a lane column, one pair in  0.12  5.616
                      the middle of each SRAM pin channel
-top   M5             straps over the SRAMs, joined to their M4    0.12  5.4
-                     supply bars
+top   M5             straps over the SRAMs from 2.0 um inside the 0.12  5.4
+                     macro's west edge, joined to their M4 supply
+                     bars
 top   M7             one pair in each M7 period, clear of the     0.544 14.784
                      reserved band, joined to the lanes' M6 pins
 top   M8             straps                                       1.6   9.6
@@ -492,7 +552,13 @@ top   M9             straps, supply pins and bump landing         1.6   9.6
 
 The top's M5 pitch is the lane pitch divided by 18 (101.088 / 18), so the
 straps repeat with the lane columns. Rows in a channel that no M5 strap
-crosses are left unconnected.
+crosses are left unconnected. The routing strip has no rows and so no rails.
+
+The offset of the SRAM straps counts from the macro's west edge in either
+orientation. At 0.3 um the last strap over a mirrored pattern SRAM lay over
+its pins, so the straps start 2.0 um inside each SRAM. Straps that the grid
+generator runs past the die edge are cut back to it, because the global
+router fails on a shape outside its grid.
 
 The M7 pairs are requested at an offset of 2.0 um in each 14.784 um period.
 In the built grid the VSS strap lies 1.728 to 2.272 um and the VDD strap
@@ -526,12 +592,13 @@ total (rounded up)                                         100
 
 The SRAM figures of 3 mW per 256x64 and 2 mW per 256x32 at CCLK are
 estimates, and so is everything that rests on them here. At 0.70 V the
-total is 143 mA on each rail, or 2.82 A/mm2 over the 399.168 x 126.9 um die.
+total is 143 mA on each rail, or 2.59 A/mm2 over the 399.168 x 138.24 um die
+(55,181 um2).
 
 The lane's sign-off run at commit c4d638c measured 9.29 mW at TT on the
-workload, against the 15.0 mW estimated here. The top has no measured power
-yet, so the bump array and the top's IR-drop budget still rest on the
-100 mW estimate, which is the higher figure.
+workload, against the 15.0 mW estimated here. No measured power of the top is
+recorded yet, so the bump array and the top's IR-drop budget still rest on
+the 100 mW estimate, which is the higher figure.
 
 9.3 IR-drop budget
 ------------------
@@ -553,7 +620,8 @@ lane partition, from its M6 pins to its cells              0.5%  3.5 mV
 
 The lane's sign-off run at commit c4d638c measured a static drop of 0.30% on
 VDD and 0.22% on VSS, within its 0.5%. Sign-off reports both as estimates.
-The top's drop has not been measured.
+The top's first sign-off run (run 16 in ``runs/``, commit 5220c3d) measured
+2.53% on VDD against its 2.5%, also an estimate, and this miss is open.
 
 9.4 Bumps
 ---------
@@ -570,24 +638,29 @@ evenly with current density J and fed at a contact of radius a.
 
    drop = (R J / 2) (b2 ln(b / a) - (b2 - a2) / 2)
 
-   R = 2.4 ohm/sq, J = 2.82e-6 A/um2
-   p = 38.4 um:  A = 2,949 um2, b = 30.6 um, a = 7 um   ->  3.2 mV = 0.45%
-   p = 50 um:    A = 5,000 um2, b = 39.9 um, a = 7 um   ->  6.8 mV = 0.97%
+   R = 2.4 ohm/sq, J = 2.59e-6 A/um2
+   p = 38.4 um:  A = 2,949 um2, b = 30.6 um, a = 7 um   ->  2.9 mV = 0.42%
+   p = 50 um:    A = 5,000 um2, b = 39.9 um, a = 7 um   ->  6.2 mV = 0.89%
 
 The bump pitch is therefore 38.4 um (four M9 strap pitches), which keeps the
 spreading drop within its 1.0% with room for the model's error. A 50 um
-pitch would leave none. Each pad is 20 um wide and spans the two straps of
-its rail nearest its site, so that 20 um of both straps lie under it. These
-two strap lengths, 9.6 um apart, act as a contact of about 7 um radius.
+pitch would leave almost none. Each pad is 20 um wide and spans the two
+straps of its rail nearest its site, so that 20 um of both straps lie under
+it. These two strap lengths, 9.6 um apart, act as a contact of about 7 um
+radius.
 
-On the 399.168 x 126.9 um die the array has 10 columns and 3 rows, centred
-on the die (first site at x = 26.784 um, y = 25.05 um). Its 30 sites give 15
+On the 399.168 x 138.24 um die the array has 10 columns and 3 rows, centred
+on the die (first site at x = 26.784 um, y = 30.72 um). Its 30 sites give 15
 VDD and 15 VSS bumps, about 9.5 mA a bump. For the IR-drop check each bump
 is a set of source points on its rail's two M9 straps, 4 um apart over the
 pad's height. ``flow/bumps.tcl`` writes these points from the straps of the
-power-grid database into ``signoff/batting_epm_bumps.toml``. The array is an
-assumption of this design, and the chip's feed must be at least as dense
-(integration notes, section 4).
+power-grid database into ``signoff/batting_epm_bumps.toml``. The committed
+points were written on the 136.62 um outline of commit eb1efb4, with the
+same 15 VDD and 15 VSS pads on the same straps, but with the first row at
+y = 29.91 um, 0.81 um south of the sites above. They must be written again
+from the present power-grid database. The array is an assumption of this
+design, and the chip's feed must be at least as dense (integration notes,
+section 4).
 
 10. Clock trees
 ===============
@@ -609,19 +682,21 @@ RCLK  595 ps          100 ps     250 ps           50 ps
 The measured trees are listed below. The lane figures come from the lane's
 sign-off run at commit c4d638c and are taken from the lane clock pin, which
 lies at the same point of the south edge as the top's ``laneN_clk`` pin. The
-top's figures come from its first clock-tree stage, built with the stock
-settings at the same commit, not with the trunk of section 10.3.
+top's figures are the flow's own, at the tree stage with placement
+parasitics (commit 5220c3d, ``7_1_cts`` log), for the CCLK trunk of section
+10.3.
 
-===== =============== ============= ================================
-Clock Insertion       Skew          Run
-===== =============== ============= ================================
-LCLKn 202 ps          24.8 ps       lane sign-off
-CCLK  181 to 342 ps   about 160 ps  top, ``7_1_cts``, SS, stock tree
-RCLK  not recorded    about 112 ps  top, ``7_1_cts``, SS, stock tree
-===== =============== ============= ================================
+===== ======================== ============================ =================================
+Clock Insertion                Skew                         Run
+===== ======================== ============================ =================================
+LCLKn 202 ps                   24.8 ps                      lane sign-off
+CCLK  293.7 to 296.9 ps,       column means within 3.2 ps,  top, ``7_1_cts``, SS, placement
+      column means at SS       flop spread not recorded     parasitics
+RCLK  not recorded             not recorded                 top, ``7_1_cts``, stock tree
+===== ======================== ============================ =================================
 
-Both top trees miss their skew limits, and the top has not been routed or
-signed off.
+Routed insertion and skew of the top come from sign-off and are not yet
+recorded here.
 
 10.2 Lane clock
 ---------------
@@ -667,21 +742,58 @@ and 2.2 ps at FF.
 10.3 Core clock
 ---------------
 
-The CCLK tree runs from the north pin along the band to each lane column, at
-equal delay, and serves that column's engine, its SRAMs and the lane's
-``core_clk`` pin. The trunk to the lane pin is balanced against the lane's
-internal CCLK latency, read from the routed lane's timing view (written one
-corner a session). The latency of a view from an earlier stage is too short
-and hides hold misses at the top.
+CCLK leaves the north pin on a trunk of ``BUFx12f`` buffers placed 21 um
+below the north edge (y = 117.24 um). A root between the middle columns
+feeds one buffer between each pair of columns, and each of these feeds a tap
+over the centre of a lane. The trunk is thus balanced by its shape. The tree
+builder then grows one tree from each tap (``clock_tree_synthesis
+-clk_nets``), which serves that column's engine, its SRAMs and the lane's
+``core_clk`` pin. After the trees are built, the taps are evened out by
+``BUFx2`` delay cells ahead of a tap (about 24 ps each at SS) and by the
+choice of tap size. The taps and the mean clock arrival at each column's
+flops are listed below, at SS with placement parasitics (commit 5220c3d,
+``7_1_cts`` log).
+
+====== ========== ===== ============= ============= ======================
+Column Tap x (um) Sinks Mean as built Mean balanced Lane ``core_clk`` node
+====== ========== ===== ============= ============= ======================
+0      45.4       336   267.4 ps      294.6 ps      163.7 ps, tap
+1      146.4      1,228 270.3 ps      293.7 ps      166.1 ps, tap
+2      247.5      317   285.6 ps      294.6 ps      174.8 ps, first buffer
+3      348.6      407   262.0 ps      296.9 ps      168.4 ps, tap
+====== ========== ===== ============= ============= ======================
+
+The balanced column means lie within 3.2 ps. The spread over single flops
+is not recorded at this stage.
+
+Each lane's ``core_clk`` pin is hung on the node of its column whose arrival,
+plus the lane's own CCLK latency, meets the mean arrival at the top's flops.
+The latency is read from the routed lane's timing view (written one corner a
+session). The latency of a view from an earlier stage is too short and hides
+hold misses at the top.
 
 .. code-block:: text
 
-   trunk to lane core_clk pin  =  top register insertion - lane internal latency
-                               =  280 - 120 = 160 ps   (120 ps is a planned figure)
+   mean CCLK arrival at the top's flops     294.5 ps   column means weighted by sinks
+   less lane internal latency             - 120.0 ps   core_clk, lane SS view
+   node target                            = 174.5 ps
+   nodes chosen                             163.7 to 174.8 ps
 
-The SRAM clock pins are left off the tree while it is built and are then
-hung on the register tree's leaves. Built as macros on a tree of their own,
-they would be clocked well before the engine's flops.
+The lanes' CCLK flops therefore arrive up to 10.8 ps ahead of the top's
+mean.
+
+The SRAM clock pins are left off the tree while it is built. They are then
+hung on the buffer one stage above the nearest leaves, about 55 ps ahead of
+the flops, because the SRAM inputs need 50 ps of hold. The hold buffers
+inserted at the tree stage fell from 4,247 with the stock tree on the
+126.9 um outline to 629. Paths from flops into the SRAMs lose those 55 ps at
+setup, and paths out of the SRAMs gain them. The table's read-modify-write
+path runs from SRAM to SRAM and does not move.
+
+At the tree stage the flow reports a WNS of +15.2 ps at SS and hold slack of
++16.3 ps at SS and -3.7 ps at FF, before later repair. After global routing
+it reports a WNS of -9.3 ps at SS and hold slack of -6.6 ps at FF
+(``7_2_grt`` report). Final figures come from the ECO stage and sign-off.
 
 10.4 Ring clock
 ---------------
@@ -832,7 +944,8 @@ that cover only the gaps between the M7 routing blockages of the floorplan.
 reserved, if the bands are unevenly spaced, or if any M7 supply shape, via,
 wire or pin of the top lands on a band. Given the abstract, it also fails if
 an M7 obstruction or pin of the abstract reaches a band or an unreserved
-track is left open. The top has no abstract yet, so that part has not run.
+track is left open. That part has not yet run on the top's abstract of
+commit 5220c3d.
 
 13. Vt mix
 ==========
@@ -901,10 +1014,12 @@ measure (capture spread, scan shift through each chain, four-state reset
 simulation, flat timing across the hierarchy and the floorplan targets) are
 covered by scripts of the project.
 
-The lane has had one full sign-off run, at commit c4d638c. It passed every
-check but three: one hold path in shift mode at FF (-0.28 ps), the mutant
+The lane's first full sign-off run, at commit c4d638c, passed every check
+but three: one hold path in shift mode at FF (-0.28 ps), the mutant
 score (25 of 30 caught against 85%) and the missing run record. Among its
 figures are setup +31.9 ps at SS, clock skew 24.8 ps and insertion 202 ps,
 static IR drop 0.30% on VDD and 0.22% on VSS (estimate) and 9.29 mW at TT.
-The top has reached the clock-tree stage, and its global routing did not
-converge, so it has no GDS and no sign-off run. Neither level is signed off.
+After a hold ECO the lane's run 11 (commit fcffa0e) gave SIGNOFF PASS. The
+top is routed to GDS at commit 5220c3d with no router violations, and its
+first full sign-off run (run 16) ended with SIGNOFF FAIL on ten checks. The
+design is not signed off as a whole.

@@ -30,8 +30,11 @@ rebuild. The top is routed to GDS with its LEF and Liberty views (run 15 at
 5220c3d: router DRC 0, WNS +12.2 ps SS, hold +5.3 ps FF in the flow's ECO
 report), with a designed CCLK trunk and a routing strip under the SRAMs
 (`runs/top_route.rst`). Its first full sign-off run (run 16) completed with SIGNOFF FAIL on ten checks, listed in `runs/top_signoff_first.rst`. The project's flat
-timing, capture spread and clock scripts have not run on it yet. The RTL is
-not frozen.
+timing, capture spread and clock scripts have not run on it yet. The RTL is frozen, and the outline with it:
+399.168 x 138.24 um, a die area of 55,181 um2 (2.89:1), derived from the
+synthesized and placed areas in section 8 of the specification (8.2 and
+8.6). A later RTL change needs a written reason from a report, a review or a
+failing test. Coverage runs in CI from the freeze on.
 Open items are listed in `signoff/pending` with their figures, and `runs/`
 keeps the run records.
 
@@ -50,7 +53,7 @@ Each figure names the commit and the run that gave it.
 | Top clock trees | CCLK skew <= 80 ps, RCLK <= 100 ps | CCLK column means within 3.2 ps (trunk, tree stage, placement wires); flat routed skew not measured | 5220c3d, `7_1_cts` log | open |
 | Capture spread | <= 40 ps at SS and FF | 6.0 ps SS, 5.9 ps FF (lane alone, tree stage, placement wires) | c4d638c, `7_1_cts` report | flat routed figure open |
 | SLVT share | <= 32% of cells | 0.4% lane | c4d638c, `make check-slvt` | lane met; top open |
-| Starting utilization | 58% lane, 52% top band | 58.1% lane, 49.8% top band | b3b8ae4 (lane), 5220c3d (top), `make check-utilization` | lane met; top open |
+| Starting utilization | 58% lane, 52% top band | 58.1% lane, 50.1% top band | b3b8ae4 (lane), 4ee261e (top), `make check-utilization` | lane met; top open |
 | Static IR drop | 0.5% lane, 2.5% top (3% in all) | 0.30% VDD, 0.22% VSS (lane, estimate) | c4d638c, sign-off `ir`; passes again in run 11 | lane met; top open |
 | DRC, LVS | no error beyond a stock block's | lane pass | fcffa0e, run 11 | lane met; top open |
 | Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | 6e19253, `make ci` on a clean clone; lane again in run 11 | met |
@@ -65,7 +68,7 @@ for every check below. Only SIGNOFF PASS counts as signed off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, model tests, testbench and mutants at both levels, lane through global placement with its floorplan check, early sign-off of both levels |
+| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels, lane through global placement with its floorplan check, early sign-off of both levels |
 | `make lane` | the lane from RTL to GDS, with its abstract and timing views |
 | `make top` | the top from RTL to GDS on the lane's views |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's own checks |
