@@ -35,22 +35,35 @@ report_stage 9_eco_before
 # where shift mode has 10 ps, so hold counts as missed below 5 ps.
 set hold_margin_ps 5
 set hold_buffer    BUFx2_ASAP7_75t_L
-set misses 0
-foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_margin_ps} { incr misses }
-    if {$corner eq "ss" && [sta::worst_slack_scene $scene max] < 0} { incr misses }
-}
 
 # A pin within 10% of its slew or capacitance limit also calls for a round,
 # since sign-off's extraction read up to 4% more slew than the flow's on the
 # top's placement buffers (0.3318 ns against 0.32).
 set electrical_margin 10
-set slew_room [sta::max_slew_check_slack_limit]
-set cap_room  [sta::max_capacitance_check_slack_limit]
-puts [format "ECO: worst slew room %.1f%%, capacitance room %.1f%% of the limit" [expr {100 * $slew_room}] [expr {100 * $cap_room}]]
-set electrical [expr {100 * min($slew_room, $cap_room) < $electrical_margin}]
-if {$electrical} { incr misses }
+
+# Misses with the margins above, or, with margins of 0, only what fails.
+proc eco_misses {{hold_ps 5} {electrical_pct 10}} {
+    global corners electrical
+    set misses 0
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_ps} { incr misses }
+        if {$corner eq "ss" && [sta::worst_slack_scene $scene max] < 0} { incr misses }
+    }
+    set slew_room [sta::max_slew_check_slack_limit]
+    set cap_room  [sta::max_capacitance_check_slack_limit]
+    puts [format "ECO: worst slew room %.1f%%, capacitance room %.1f%% of the limit" [expr {100 * $slew_room}] [expr {100 * $cap_room}]]
+    set electrical [expr {100 * min($slew_room, $cap_room) < $electrical_pct}]
+    if {$electrical} { incr misses }
+    return $misses
+}
+set misses [eco_misses $hold_margin_ps $electrical_margin]
+
+# A round's rerouting moves the parasitics, so a second round follows where
+# the first left a real miss (slack below 0 or a pin over its limit). The
+# top's first round left one scan path at -6.7 ps of hold at FF after
+# rerouting 2,380 nets.
+set eco_rounds 2
 
 # ------------------------------------------------------------------------------
 # Repair round
@@ -67,7 +80,14 @@ proc cell_state {} {
     return $state
 }
 
-if {$misses} {
+set round 0
+if {!$misses} {
+    puts "ECO: no setup or hold miss, database unchanged"
+    save_stage 9_eco
+}
+while {$misses && $round < $eco_rounds} {
+    incr round
+    puts "ECO: round $round"
     remove_fillers
     set before [cell_state]
     global_route -start_incremental
@@ -80,13 +100,14 @@ if {$misses} {
     # repair_timing leaves a few endpoints short of the margin (RSZ-0064), so
     # each of those gets a buffer of its own in front of the pin.
     set short 0
+    set tag [expr {$round > 1 ? "${round}_" : ""}]
     foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
         set slack [get_property $pin slack_min]
         if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin_ps} continue
         if {[get_property $pin lib_pin_name] eq "CLK"} continue
         incr short
         insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
-            -buffer_name eco_hold_$short -net_name eco_hold_net_$short
+            -buffer_name eco_hold_$tag$short -net_name eco_hold_net_$tag$short
     }
     puts "ECO: $short endpoints short of the hold margin buffered one by one"
 
@@ -143,8 +164,8 @@ if {$misses} {
     check_placement -verbose
     save_stage 9_eco
     extract 9_eco
-} else {
-    puts "ECO: no setup or hold miss, database unchanged"
-    save_stage 9_eco
+    if {$round < $eco_rounds} {
+        set misses [eco_misses 0 0]
+    }
 }
 report_stage 9_eco
