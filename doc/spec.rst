@@ -297,20 +297,31 @@ Region           Size (um)                     Contents                         
 ================ ============================= ========================================= ====== ========
 die              399.168 x 138.24
 lane partition n 90.72 x 83.7 at x = 101.088 n one lane, pins on the south side in the   58%    58.1%
-                 and y = 0.27                  lane pin order
-channels         3 x (10.368 x 83.97)          routing and top buffers only
-east margin      5.184 x 83.97                 east of lane 3, routing and top buffers
-routing strip    399.168 x 12.27 at y = 83.97  routing only, hard blockage without rows
+                 and y = 1.62                  lane pin order
+port buffer row  399.168 x 0.27 at y = 0.27    the top's buffers between the south
+                                               ports and the lane pins
+channels         3 x (10.368 x 85.32)          routing and top buffers only
+east margin      5.184 x 85.32                 east of lane 3, routing and top buffers
+routing strip    399.168 x 10.92 at y = 85.32  routing only, hard blockage without rows
 north band       399.168 x 42.0 at y = 96.24   12 SRAMs flush with the north edge, table 52%    50.1%
                                                engines, merge, ring; rows end 0.27 um
                                                below the north edge
 ================ ============================= ========================================= ====== ========
 
 All four partitions are placed R0, because a mirrored copy would reverse its
-lane's pin order. The partitions stand one row (0.27 um) above the south
-edge, on the first row of the core, so that each top port on the edge meets
-its lane pin through a short routed stub. With the pins overlapping on the
-edge, 200 such nets had no wire and so no parasitics (run 16 in ``runs/``).
+lane's pin order. The partitions stand six rows (1.62 um) above the south
+edge. The first row of the core, under the partitions, holds a buffer of
+the top's own for each south port other than the lane clocks, between the
+port and its lane pin. The rows between it and the partitions lie within
+the 1 um tap halo, where the tap stage removes rows; with the partitions
+two rows up, that halo removed the buffer row and the buffers went into the
+channels. Sign-off wants a buffer at every port that switches
+and reads a lane pin as logic, although the lane buffers its own ports.
+With the ports and the lane pins overlapping on the edge, 200 such nets
+had no wire and so no parasitics (run 16 in ``runs/``); with the
+partitions one row up and no buffer, 198 ports failed the electrical check
+for want of a buffer (run 19). The lane clocks keep a direct net, since
+each lane's tree starts at its clock pin.
 The rows end one row below the north edge for the same reason as they start
 one row above the south edge: a rail on the die edge, cut back to the die,
 keeps half its width (M2.W.1 in run 16). The lane's utilization is its cell area over its core. The
@@ -367,9 +378,9 @@ DRT-0255 at 30 pins of five SRAMs. At 138.24 um it ends with 0 violations
    lane pitch       90.72 + 10, up to 0.432 um               = 101.088 um (channel 10.368 um)
    lane row         3 x 101.088 + 90.72                      = 393.984 um
    die width        up to 27 M7 periods of 14.784 um         = 399.168 um
-   die height       0.27 + 83.7 + 42.0 + 10.8 = 136.77,
+   die height       1.62 + 83.7 + 42.0 + 10.8 = 138.12,
                     up to 2.16 um                            = 138.24 um (2.89:1)
-   strip            138.24 - 42.0 - 83.7 - 0.27              = 12.27 um, hard blockage, no rows
+   strip            138.24 - 42.0 - 83.7 - 1.62              = 10.92 um, hard blockage, no rows
 
    band core        399.168 x (42.0 - 0.27)                  = 16,657 um2
    cells and SRAMs  2,730 + 5,618                            = 8,348 um2
@@ -390,7 +401,7 @@ top cell area, scan included  1,800 um2      2,730 um2
 DETECTORS                     4              4
 lane partition                77.5 x 71 um   90.72 x 83.7 um
 channels                      10 um          10.368 um
-strip under the SRAMs         1 um halo      12.27 um, full width
+strip under the SRAMs         1 um halo      10.92 um, full width
 die                           340 x 114 um   399.168 x 138.24 um
 band utilization              52%            50.1%
 ============================= ============== ====================
@@ -449,7 +460,7 @@ wide between the SRAMs of lanes 1 and 2, so the rest of ``lane_merge`` is
 placed in the engine gaps of those two lanes, about 40 um away.
 
 Over an SRAM column only M6 runs east and west, and about 630 nets cross the
-middle of the band against some 430 M6 tracks. A routing strip of 12.27 um
+middle of the band against some 430 M6 tracks. A routing strip of 10.92 um
 is therefore kept between the partition row and the SRAMs, over the full
 width of the die, and adds M2, M4 and M6 tracks along the band. It is a hard
 placement blockage and has no rows. Without it, global routing of the
@@ -514,7 +525,7 @@ die area       55,181 um2, 2.89:1
 lane partition 90.72 x 83.7 um           4,194 um2 of cells with scan at 58%
 die width      399.168 um, 27 M7 periods lane row of 393.984 um with 10.368 um channels,
                                          up to whole 14.784 um periods
-die height     138.24 um                 one row, lane, 42.0 um SRAMs and the
+die height     138.24 um                 six rows, lane, 42.0 um SRAMs and the
                                          10.8 um strip,
                                          up to 2.16 um steps
 ============== ========================= =============================================

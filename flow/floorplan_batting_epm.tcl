@@ -18,11 +18,14 @@ set sram_height [ord::dbu_to_microns [[$db findMaster fakeram_256x64] getHeight]
 set lane_pitch [expr {ceil(($lane_width + $channel_width) / 0.432 - 1e-6) * 0.432}]
 set band_height [expr {$sram_height + $routing_strip}]
 
-# The lanes stand one row above the south edge, on the first row of the core,
-# so that each top port on the edge reaches its lane pin by a routed stub.
-# Pins that overlapped on the edge left those nets without a wire, and
-# without parasitics.
-set lane_y $row_height
+# The first row of the core, under the lanes, holds the buffers between the
+# south ports and the lane pins (Port buffers below), and each port reaches
+# its buffer by a routed stub. Pins that overlapped on the edge left those
+# nets without a wire, and without parasitics. The lanes stand clear of
+# that row by the tap halo, within which the tap stage removes rows (at two
+# rows up, the buffers went into the channels, up to 45 um from their
+# pins): six rows above the south edge.
+set lane_y [expr {$row_height * ceil((2 * $row_height + $tap_halo) / $row_height - 1e-6)}]
 if {[llength $die_size]} {
     lassign $die_size die_width die_height
 } else {
@@ -202,3 +205,58 @@ place_ring_pins [concat ring_clk ring_rst_n [ports_by_bit ring_in_data*] ring_in
     $band_centre $ring_pin_pitch $pin_layer_ew
 place_ring_pins [concat [ports_by_bit ring_out_data*] ring_out_frame] east \
     $band_centre $ring_pin_pitch $pin_layer_ew
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# A top port that meets only lane pins gets a buffer of the top's own
+# between them, because sign-off wants a buffer at each port that switches
+# and reads a lane pin as logic (198 ports failed electrical). The lane's
+# own ports are buffered inside it. Clock ports keep their net, since each
+# lane's tree starts at its clock pin, and so does the scan enable, which
+# the scan stage joins to every scan flop. The buffers are left to
+# placement, which puts each south one in the row under its lane. Kept from
+# repair (dont_touch), they stopped the placer's buffering of scan_en
+# (RSZ-3006).
+set port_input_buffer  BUFx2_ASAP7_75t_L
+set port_output_buffer BUFx4_ASAP7_75t_L
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
+    if {[$bterm getName] eq $scan_enable} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set pins [$net getITerms]
+    if {![llength $pins]} continue
+    set blocks_only 1
+    foreach iterm $pins {
+        if {![[[$iterm getInst] getMaster] isBlock]} { set blocks_only 0 }
+    }
+    if {!$blocks_only} continue
+    incr port_buffers
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set master [$db findMaster [expr {$output ? $port_output_buffer : $port_input_buffer}]]
+    set inst  [odb::dbInst_create $block $master port_buffer_$port_buffers]
+    set inner [odb::dbNet_create $block port_net_$port_buffers]
+    if {$output} {
+        $bterm disconnect
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $inner
+        $bterm connect $inner
+    } else {
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $inner
+    }
+}
+puts "Port buffers: $port_buffers"
