@@ -117,6 +117,10 @@ set clock_cluster_diameter 15
 # with placement parasitics. Without it, and with clusters of 12 within 15 um,
 # the worst leaf read 47 ps.
 set clock_tree_options     {-no_obstruction_aware}
+
+# A register that the tree builder hangs on an inner tree net gets a leaf
+# buffer of its own (flow/cts.tcl).
+set clock_stray_buffer     BUFx4_ASAP7_75t_L
 set setup_margin           10
 
 # The SRAMs need 50 ps of hold at every input. Clocked from the stage above

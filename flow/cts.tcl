@@ -263,6 +263,48 @@ dict for {inst net} $sram_clocks {
 }
 
 # ------------------------------------------------------------------------------
+# Registers on inner tree nets
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs a few registers on a buffer that also drives clock
+# buffers. Such a register is clocked a stage early and, far from that
+# buffer, with a slow edge: at the top, u_engine2.u_pattern.ce read 100 ps
+# of clock slew at TT, 44 um from its driver. Where a level names
+# clock_stray_buffer, each such register gets a buffer of its own beside it.
+if {[info exists clock_stray_buffer]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set strays 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set clk [$inst findITerm CLK]
+        if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+        if {[string match clkbuf* [$inst getName]] || [string match cclk_* [$inst getName]]} continue
+        set net [$clk getNet]
+        set inner 0
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[$iterm isInputSignal] && ([string match clkbuf* $name] || [string match cclk_* $name])} {
+                set inner 1
+                break
+            }
+        }
+        if {!$inner} continue
+        incr strays
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_stray_buffer] clkbuf_stray_$strays]
+        set leaf [odb::dbNet_create $block clknet_stray_$strays]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf
+        $clk disconnect
+        $clk connect $leaf
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    puts "Registers on inner tree nets given a buffer of their own: $strays"
+}
+
+# ------------------------------------------------------------------------------
 # Constraints with the tree
 # ------------------------------------------------------------------------------
 
