@@ -35,4 +35,7 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 14        5220c3d   top      7_2_grt      -9.3    -9.3   -6.6   0        n/a   3,058    ``top_route.rst``
 15        5220c3d   top      9_eco        +12.2   0      +5.3   0        0     n/a      ``top_route.rst``
 16        5220c3d   top      sign-off     +12.2   0      +3.3   0        0     3,059    ``top_signoff_first.rst``
+17        f2cb190   top      7_1_cts      n/a     n/a    n/a    n/a      n/a   n/a      ``top_clock_tree.rst``
+18        d27cce2   top      9_eco        +15.1   0      -6.7   0        0     3,156    ``top_signoff_second.rst``
+19        d27cce2   top      sign-off     +15.1   0      -8.7   0        0     3,158    ``top_signoff_second.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
