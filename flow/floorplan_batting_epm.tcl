@@ -245,11 +245,17 @@ foreach bterm [$block getBTerms] {
     set master [$db findMaster [expr {$output ? $port_output_buffer : $port_input_buffer}]]
     set inst  [odb::dbInst_create $block $master port_buffer_$port_buffers]
     set inner [odb::dbNet_create $block port_net_$port_buffers]
+    # The port keeps its own net, which carries its name: moved to the new
+    # net, an output port left the lane driving a net of the port's name,
+    # and the written netlist joined the two (a loop through each lane
+    # scan output, run 21).
     if {$output} {
-        $bterm disconnect
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $inner
-        $bterm connect $inner
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$inst findITerm A] connect $inner
+        [$inst findITerm Y] connect $net
     } else {
         foreach iterm $pins {
             $iterm disconnect

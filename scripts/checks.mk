@@ -66,6 +66,7 @@ FLAT_ENV = TOP=$(TOP_MODULE) LANE=$(LANE_MODULE) NETLISTS="$(NETLISTS)" CLOCKS=$
            PARASITICS="$(LANE_MODULE) $(call wires_of,$(LANE_MODULE)), $(TOP_MODULE) $(call wires_of,$(TOP_MODULE))$(if $(spef_note),$(comma) $(spef_note))"
 
 $(CHECKS)/flat_%.spef: $(NETLISTS)
+	@mkdir -p $(@D)
 	@python3 scripts/stitch_spef.py --top $(call level_spef,$(TOP_MODULE),$*) \
 	    $(foreach lane,$(LANE_INSTANCES),--block $(lane)=$(call level_spef,$(LANE_MODULE),$*)) --out $@ \
 	    > $(CHECKS)/flat_$*_spef.log 2>&1 || { tail -3 $(CHECKS)/flat_$*_spef.log; exit 1; }
