@@ -16,8 +16,8 @@ plan's reset and abstract rules.
 
 Covering runs name the testbench run, the check or the flow report that
 shows the fix. All twelve testbench runs pass on the RTL under the sign-off
-bench check at both levels (commit 715e65b). Those marked planned have not
-run yet.
+bench check at both levels (commit 715e65b). A row whose covering run has
+not passed says so.
 
 1. Serious faults
 =================
@@ -65,8 +65,9 @@ below.
        contents leaves them unknown.
      - serious
      - The SRAM wrappers carry a model in which a write replaces the word.
-     - bench run tables on RTL; on both netlists in gate simulation
-       (planned)
+     - bench run tables on RTL; on both netlists in gate simulation:
+       the sign-off check gatesim passed 24 of 24 runs on the lane (run 22
+       in ``runs/``) and on the top (run 19)
    * - R5
      - A status read of a lane whose reset is asserted before it answers
        leaves ``ring_bridge`` waiting, and each later indirect read hangs. A
@@ -145,8 +146,10 @@ below.
      - serious
      - The abstract obstructs M7 only over the unreserved tracks, and the
        power via stacks from M8 down are kept off the reserved tracks.
-     - check-m7-abstract on the top's abstract (planned, the abstract is
-       not written yet)
+     - check-m7-abstract on the top's abstract: written by make (runs 15,
+       18 and 20), but the check cannot run on a routed database
+       (``odb::dbWireShapeItr`` is not in this OpenROAD's Tcl), so the fix
+       is not yet covered
 
 2. Minor faults
 ===============
@@ -189,8 +192,9 @@ below.
      - minor
      - 2.5% for the top and 0.5% for a partition, with the bump pitch and
        pad width derived in the specification.
-     - ir check of the lane's sign-off run: 0.30% of 0.5%; the top's
-       (planned)
+     - ir check of the lane's sign-off run: 0.30% of 0.5% (run 22); of
+       the top's: 2.21% on VDD and 1.91% on VSS of 2.5% (run 19), both
+       estimates
    * - M5
      - With only R0 and MY allowed, one SRAM of each column faces another
        SRAM's pinless edge and has no room for its hold buffers.

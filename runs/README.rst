@@ -14,7 +14,8 @@ violation count after detailed routing. Area is the standard-cell area
 without fill. A record of each run that decided something is in its own
 file. ``signoff.csv`` holds the lane's main figures as ``signoff run
 --record`` wrote them in the run before run 11, which compares against it.
-Run 11 gave SIGNOFF PASS for the lane.
+Run 11 gave SIGNOFF PASS for the lane, and run 22 again on its rebuild.
+The top's row was written by run 21.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record
@@ -38,4 +39,7 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 17        f2cb190   top      7_1_cts      n/a     n/a    n/a    n/a      n/a   n/a      ``top_clock_tree.rst``
 18        d27cce2   top      9_eco        +15.1   0      -6.7   0        0     3,156    ``top_signoff_second.rst``
 19        d27cce2   top      sign-off     +15.1   0      -8.7   0        0     3,158    ``top_signoff_second.rst``
+20        0f7b1a7   top      9_eco        +16.3   0      +5.2   0        0     n/a      ``top_signoff_third.rst``
+21        0f7b1a7   top      sign-off     +16.3   0      +3.2   0        0     3,198    ``top_signoff_third.rst``
+22        0f7b1a7   lane     sign-off     +34.0   0      +2.2   0        0     4,644    ``top_signoff_third.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================

@@ -24,8 +24,10 @@ view.set_config("text-visible", "false")
 for properties in view.each_layer():
     properties.visible = properties.source_layer < 80
 
-view.zoom_fit()
-box = view.box()
+# The picture takes the top cell's aspect, since the view's own box is
+# that of its default window.
+box = view.active_cellview().cell.dbbox()
+view.zoom_box(box)
 height = max(200, int(width * box.height() / box.width()))
 view.save_image(out, width, height)
 print(f"layout_picture: {out} {width}x{height} from {gds}")

@@ -14,27 +14,47 @@ placed four times) and the top `batting_epm` (tables, lane merge, ring).
 
 ![Routed lane partition epm_lane, M1 to M7](runs/epm_lane.png)
 
-The picture shows the routed lane partition as signed off in run 11, drawn by
-`scripts/layout_picture.py` from its GDS, M1 to M7.
+![Routed top batting_epm, M1 to M7](runs/batting_epm.png)
+
+The pictures show the routed lane partition as signed off in run 11 and the
+routed top of run 20, drawn by `scripts/layout_picture.py` from their GDS,
+M1 to M7.
 
 ## Status
 
-The design is not signed off as a whole. The lane partition `epm_lane` is:
-its full sign-off run gave SIGNOFF PASS (run 11 in `runs/`). That run read a
-layout made by the committed flow scripts, with the final ECO stage applied
-to the routed database of commit c4d638c in a folder of its own
-(`signoff run signoff/epm_lane.toml -D layout=...`). A clean `make lane`
-at f429259 then rebuilt it from placement to the same ECO figures (+34.0 ps setup,
-+4.2 ps hold at FF in the flow's report); sign-off has not been rerun on that
-rebuild. The top is routed to GDS with its LEF and Liberty views (run 15 at
-5220c3d: router DRC 0, WNS +12.2 ps SS, hold +5.3 ps FF in the flow's ECO
-report), with a designed CCLK trunk and a routing strip under the SRAMs
-(`runs/top_route.rst`). Its first full sign-off run (run 16) completed with SIGNOFF FAIL on ten checks, listed in `runs/top_signoff_first.rst`. The project's flat
-timing, capture spread and clock scripts have not run on it yet. The RTL is frozen, and the outline with it:
-399.168 x 138.24 um, a die area of 55,181 um2 (2.89:1), derived from the
-synthesized and placed areas in section 8 of the specification (8.2 and
-8.6). A later RTL change needs a written reason from a report, a review or a
-failing test. Coverage runs in CI from the freeze on.
+The design is not signed off as a whole. The RTL is frozen, and the outline
+with it: 399.168 x 138.24 um, a die area of 55,181 um2 (2.89:1), derived
+from the synthesized and placed areas in section 8 of the specification
+(8.2 and 8.6). A later RTL change needs a written reason from a report, a
+review or a failing test. Coverage runs in CI from the freeze on.
+
+Lane partition `epm_lane`: signed off. Rebuilt by `make lane` at 0f7b1a7,
+its full sign-off run gave SIGNOFF PASS with 27 checks passed (run 22 in
+`runs/`), with the same figures as run 11 and the record check passing.
+
+Top `batting_epm`: run 19 (commit d27cce2) was a full sign-off run of the
+routed top in both modes. It passed 25 checks, among them equiv, rtl,
+routing, lvs, drc and ir, and failed electrical, slack, clocks, levels and
+record (`runs/top_signoff_second.rst`). The fixes that followed (a buffer of
+the top's own at each port before a lane pin, a second ECO round, leaf
+buffers for registers on inner tree nets) were built in run 20 (0f7b1a7)
+and signed off in run 21 (`runs/top_signoff_third.rst`): SIGNOFF FAIL with
+21 checks passed, slack among them (setup +16.3 ps, hold +3.2 ps), and
+drc, lvs, routing, levels and the port buffers. The output port buffers
+left a loop through each lane scan output in the written netlist, which
+fails structure, equiv and rtl and stops the netlist simulations (gatesim,
+power, ir). Commit b68e412 fixes that code and has not been built through
+routing. Clock-pin slew (69.5 ps against 60 at TT on five pins) and three
+slew pins remain open. The top is therefore not signed off.
+
+The project's own flat timing, capture spread, clock, scan shift and M7
+scripts (`make checks`) ran on runs 20 and 22: flat timing passes in both
+modes (setup +16.3 ps at SS, hold +4.4 ps at FF in func and +2.4 ps in
+shift), and the capture spread is 4.4 ps at SS and 4.6 ps at FF against 40
+(`runs/capture_spread.rpt`). Flat CCLK misses its tree limits (skew 128 ps
+against 80, insertion 392 ps against 350 at SS), the band utilization is
+50.4% against 52%, and the M7 reservation script stops on a routed
+database. Results are in `runs/top_signoff_third.rst`.
 Open items are listed in `signoff/pending` with their figures, and `runs/`
 keeps the run records.
 
@@ -43,21 +63,22 @@ Each figure names the commit and the run that gave it.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS with 5% OCV | slack >= 0 at 903.3 ps | +34.0 ps (lane) | fcffa0e, lane sign-off run 11 | lane met; top open |
-| Lane clock, hold at SS and FF | slack >= 0 | +2.2 ps, worst of both modes (lane) | fcffa0e, run 11 | lane met; top open |
-| Core clock, setup at SS | slack >= 0 at 1.0 ns | met inside the lane (worst of both clocks +34.0 ps); top placed at -1.0 ps, not routed | fcffa0e, run 11; c4d638c, top `6_place` | top open |
-| Throughput | >= 2.665 symbols a lane cycle | 2.6667 | 4cb6b82, bench run `workload` under `signoff --only bench` | met |
-| Lane size | about 26,000 cells | 25,540 synthesized (DETECTORS = 4) | fcffa0e, run 11; choice in `runs/detectors.rst` | met |
-| Top size | about 15,000 own cells | 16,473 synthesized | e4657a2, `make build/batting_epm/1_synth.v` | met (within the 1.5x bar) |
-| Lane clock tree | skew <= 100 ps, insertion <= 595 ps | 24.9 ps, 202 ps (lane alone) | 6e19253, sign-off `clocks`; passes again in run 11 | lane met; flat open |
-| Top clock trees | CCLK skew <= 80 ps, RCLK <= 100 ps | CCLK column means within 3.2 ps (trunk, tree stage, placement wires); flat routed skew not measured | 5220c3d, `7_1_cts` log | open |
-| Capture spread | <= 40 ps at SS and FF | 6.0 ps SS, 5.9 ps FF (lane alone, tree stage, placement wires) | c4d638c, `7_1_cts` report | flat routed figure open |
-| SLVT share | <= 32% of cells | 0.4% lane | c4d638c, `make check-slvt` | lane met; top open |
-| Starting utilization | 58% lane, 52% top band | 58.1% lane, 50.1% top band | b3b8ae4 (lane), 4ee261e (top), `make check-utilization` | lane met; top open |
-| Static IR drop | 0.5% lane, 2.5% top (3% in all) | 0.30% VDD, 0.22% VSS (lane, estimate) | c4d638c, sign-off `ir`; passes again in run 11 | lane met; top open |
-| DRC, LVS | no error beyond a stock block's | lane pass | fcffa0e, run 11 | lane met; top open |
-| Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | 6e19253, `make ci` on a clean clone; lane again in run 11 | met |
-| Coverage | 90% lines and branches | pass (top and lane) | 58fcfc1, `signoff --only coverage` on the top; fcffa0e, run 11 | met |
+| Lane clock, setup at SS with 5% OCV | slack >= 0 at 903.3 ps | lane +34.0 ps; top +16.3 ps (worst of all its clocks, lanes by their views); flat +16.3 ps | 0f7b1a7: lane run 22, top run 21, flat `make checks` on run 20 | lane met; top met |
+| Lane clock, hold at SS and FF | slack >= 0 | lane +2.2 ps; top +3.2 ps, worst of both modes and three corners | 0f7b1a7: runs 22 and 21 | lane met; top met |
+| Core clock, setup at SS | slack >= 0 at 1.0 ns | inside the top's worst +16.3 ps (all clocks); inside the lane +34.0 ps | 0f7b1a7: runs 21 and 22 | met |
+| Throughput | >= 2.665 symbols a lane cycle | 2.6667 | 0f7b1a7, bench under runs 21 and 22 | met |
+| Lane size | about 26,000 cells | 25,540 synthesized (DETECTORS = 4) | 0f7b1a7, run 22; choice in `runs/detectors.rst` | met |
+| Top size | about 15,000 own cells | 17,146 synthesized | d27cce2, run 19 (`size` passes within the 1.5x bar) | met |
+| Lane clock tree | skew <= 100 ps, insertion <= 595 ps | 24.9 ps, 202 ps (lane alone) | 0f7b1a7, run 22 `clocks` | met (flat below) |
+| Top clock trees | CCLK skew <= 80 ps, insertion <= 350 ps; RCLK <= 100 ps, <= 595 ps; clock-pin slew <= 60 ps at TT | flat at SS: CCLK 128 ps skew, 392 ps insertion; RCLK 73 ps, 373 ps; clock-pin slew 69.5 ps at TT on 5 pins | 0f7b1a7, `make checks` on runs 20 and 22; run 21 | RCLK met; CCLK and slew open |
+| Lane clock trees, flat | skew <= 100 ps, insertion <= 595 ps | 25 ps, 233 ps at SS, each lane | 0f7b1a7, `make checks` on runs 20 and 22 | met |
+| Capture spread | <= 40 ps at SS and FF | worst lane 4.4 ps SS, 4.6 ps FF (flat, routed and extracted, both levels) | 0f7b1a7, `make checks` on runs 20 and 22 | met |
+| SLVT share | <= 32% of cells | 0.6% lane, 0.9% top | 0f7b1a7, runs 22 and 20, `make checks` | met |
+| Starting utilization | 58% lane, 52% top band | 58.1% lane, 50.4% top band | 0f7b1a7, `make checks` on the scan stages | lane met; top open |
+| Static IR drop | 0.5% lane, 2.5% top (3% in all) | lane 0.30%; top 2.21% VDD, 1.91% VSS (estimates) | 0f7b1a7, run 22; d27cce2, run 19 | met (run 21 could not run it) |
+| DRC, LVS | no error beyond a stock block's | lane pass; top pass | 0f7b1a7, run 22; d27cce2, run 19 ; top again in run 21 | met |
+| Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | d27cce2, run 19; 0f7b1a7, run 22 | met |
+| Coverage | 90% lines and branches | top 100% and 99.6%; lane 100% and 99.4% | d27cce2, run 19; 0f7b1a7, run 22 | met |
 
 ## Using it
 
