@@ -146,10 +146,9 @@ below.
      - serious
      - The abstract obstructs M7 only over the unreserved tracks, and the
        power via stacks from M8 down are kept off the reserved tracks.
-     - check-m7-abstract on the top's abstract: written by make (runs 15,
-       18 and 20), but the check cannot run on a routed database
-       (``odb::dbWireShapeItr`` is not in this OpenROAD's Tcl), so the fix
-       is not yet covered
+     - check-m7 and check-m7-abstract on the routed top of run 20 and its
+       abstract: no supply, via, wire or pin on the 27 bands, and the
+       abstract obstructs only the 4,158 other M7 tracks
 
 2. Minor faults
 ===============

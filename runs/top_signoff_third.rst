@@ -87,13 +87,18 @@ capture spread      worst lane 4.4 ps at SS, 4.6 ps at FF against 40, PASS
 SLVT share          lane 0.6%, top 0.9% against 32%, PASS
 utilization         lane 58.1%, top band 50.4% against 52%, FAIL
 channels            10.368 um against 12, PASS
-M7 reservation      stops on the routed database: ``invalid command name
-                    "odb::dbWireShapeItr"``, FAIL (cannot run), and so does the
-                    abstract check
+M7 reservation      first stopped on the routed database (``invalid command
+                    name "odb::dbWireShapeItr"``). Read path by path, it then
+                    read 451,085 shapes of 22,042 routed nets, 647 on M7 or its
+                    vias, none on the 27 bands, PASS; the abstract obstructs
+                    only the 4,158 other tracks, PASS. A routed M7 wire on a
+                    band (``tests/cases/checks/top_wire.def``) fails it.
 clock trees, flat   SS: CCLK skew 128 ps and insertion 392 ps against 80 and 350,
                     FAIL; LCLKn 25 and 233 ps, RCLK 73 and 373 ps, within limits
-clock trees FF,     SCAN_ROWS
-scan shift
+clock trees, flat   FF: CCLK skew 90 ps and insertion 254 ps against 80 and 350,
+                    FAIL; LCLKn 24 and 142 ps, RCLK 62 and 261 ps
+scan shift          lane: 5 chains, 5,447 flops shifted at 10 ns, PASS; top: not
+                    finished when these records were written
 =================== ===========================================================
 
 

@@ -220,5 +220,6 @@ check-negative: $(SCAN_MODELS)
 	$(call check_fails,UTILIZATION,LAYOUT=$(CASES)/lane_dense.def TARGET_PCT=58 $(CHECK_OR) scripts/utilization.tcl,utilization,70.0% .* target 58%)
 	$(call check_fails,CHANNELS,LAYOUT=$(CASES)/top_wide.def $(CASE_LEFS) $(CHECK_OR) scripts/channels.tcl,channels,u_lane0-u_lane1 15.000 um)
 	$(call check_fails,M7_RESERVATION,LAYOUT=$(CASES)/top_strap.def $(CASE_LEFS) $(CHECK_OR) scripts/m7_reservation.tcl,m7,VDD supply strap)
+	$(call check_fails,M7_RESERVATION,LAYOUT=$(CASES)/top_wire.def $(CASE_LEFS) $(CHECK_OR) scripts/m7_reservation.tcl,m7_wire,stray_signal wire)
 	$(call check_fails,M7_RESERVATION,LAYOUT=$(CASES)/top_wide.def $(CASE_LEFS) ABSTRACT=$(CASES)/top_closed.lef \
 	    $(CHECK_OR) scripts/m7_reservation.tcl,m7_abstract,abstract covers reserved tracks)

@@ -108,6 +108,9 @@ proc touches_m7 {sbox} {
 }
 
 set landed {}
+set wired_nets 0
+set wire_shapes 0
+set m7_shapes 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
@@ -119,20 +122,33 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
+    # The wire is read path by path: this OpenROAD's Tcl has no
+    # dbWireShapeItr, on which this check stopped at the routed top.
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    incr wired_nets
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        incr wire_shapes
+        set shape [odb::dbWirePathShape_shape_get $piece]
         set layer [$shape getTechLayer]
         if {[$shape isVia]} {
             set via [$shape getTechVia]
             if {$via eq "NULL"} continue
             if {[$via getBottomLayer] ne $m7 && [$via getTopLayer] ne $m7} continue
         } elseif {$layer ne $m7} continue
+        incr m7_shapes
         if {[on_band [$shape xMin] [$shape xMax]]} {
             lappend landed "[$net getName] wire at x [microns [$shape xMin]]"
         }
+      }
     }
+}
+puts "Wires: $wired_nets routed nets, $wire_shapes shapes read, $m7_shapes on M7 or its vias"
+if {$wired_nets > 0 && $wire_shapes == 0} {
+    lappend faults "no shape read from $wired_nets routed nets"
 }
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {

@@ -53,8 +53,10 @@ modes (setup +16.3 ps at SS, hold +4.4 ps at FF in func and +2.4 ps in
 shift), and the capture spread is 4.4 ps at SS and 4.6 ps at FF against 40
 (`runs/capture_spread.rpt`). Flat CCLK misses its tree limits (skew 128 ps
 against 80, insertion 392 ps against 350 at SS), the band utilization is
-50.4% against 52%, and the M7 reservation script stops on a routed
-database. Results are in `runs/top_signoff_third.rst`.
+50.4% against 52%. The M7 reservation holds on the routed top and its
+abstract, and the lane's chains shift intact; the top's scan shift had not
+finished when the records were written. Results are in
+`runs/top_signoff_third.rst`.
 Open items are listed in `signoff/pending` with their figures, and `runs/`
 keeps the run records.
 
@@ -70,7 +72,7 @@ Each figure names the commit and the run that gave it.
 | Lane size | about 26,000 cells | 25,540 synthesized (DETECTORS = 4) | 0f7b1a7, run 22; choice in `runs/detectors.rst` | met |
 | Top size | about 15,000 own cells | 17,146 synthesized | d27cce2, run 19 (`size` passes within the 1.5x bar) | met |
 | Lane clock tree | skew <= 100 ps, insertion <= 595 ps | 24.9 ps, 202 ps (lane alone) | 0f7b1a7, run 22 `clocks` | met (flat below) |
-| Top clock trees | CCLK skew <= 80 ps, insertion <= 350 ps; RCLK <= 100 ps, <= 595 ps; clock-pin slew <= 60 ps at TT | flat at SS: CCLK 128 ps skew, 392 ps insertion; RCLK 73 ps, 373 ps; clock-pin slew 69.5 ps at TT on 5 pins | 0f7b1a7, `make checks` on runs 20 and 22; run 21 | RCLK met; CCLK and slew open |
+| Top clock trees | CCLK skew <= 80 ps, insertion <= 350 ps; RCLK <= 100 ps, <= 595 ps; clock-pin slew <= 60 ps at TT | flat: CCLK 128 ps skew, 392 ps insertion at SS (90 and 254 ps at FF); RCLK 73 ps, 373 ps at SS; clock-pin slew 69.5 ps at TT on 5 pins | 0f7b1a7, `make checks` on runs 20 and 22; run 21 | RCLK met; CCLK and slew open |
 | Lane clock trees, flat | skew <= 100 ps, insertion <= 595 ps | 25 ps, 233 ps at SS, each lane | 0f7b1a7, `make checks` on runs 20 and 22 | met |
 | Capture spread | <= 40 ps at SS and FF | worst lane 4.4 ps SS, 4.6 ps FF (flat, routed and extracted, both levels) | 0f7b1a7, `make checks` on runs 20 and 22 | met |
 | SLVT share | <= 32% of cells | 0.6% lane, 0.9% top | 0f7b1a7, runs 22 and 20, `make checks` | met |
