@@ -4,6 +4,42 @@
 
 set ::clock_tree_built 1
 source flow/common.tcl
+
+# ------------------------------------------------------------------------------
+# Clock-pin slew at the typical corner, in a session of its own
+# ------------------------------------------------------------------------------
+
+# Sign-off judges clock-pin slew at the typical corner alone, so the stage
+# runs this script once more with ECO_CLOCK_SLEW set and only that corner
+# loaded, on a saved stage and its extraction (proc clock_slew_pins below).
+# Each register clock pin above LIMIT_PS is written to OUT as: pin, slew in
+# ps, driving instance.
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+    load_stage $::env(ECO_CLOCK_SLEW)
+    read_spef $build_dir/$::env(ECO_CLOCK_SLEW).spef
+    set count 0
+    set over  0
+    set out [open $::env(OUT) w]
+    foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} continue
+        incr count
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $::env(LIMIT_PS)} continue
+        incr over
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            stage_fail "clock pin [get_full_name $pin] has [llength $driver] drivers"
+        }
+        puts $out [list [get_full_name $pin] [format %.1f $slew] [get_full_name [get_cells -of_objects $driver]]]
+    }
+    close $out
+    if {!$count} {
+        stage_fail "no register clock pins found"
+    }
+    puts [format "Clock pins: %d registers, %d above %.1f ps at %s" $count $over $::env(LIMIT_PS) $::env(CORNERS)]
+    exit 0
+}
+
 source flow/report.tcl
 source flow/fillers.tcl
 load_stage 8_2_fill
@@ -41,9 +77,103 @@ set hold_buffer    BUFx2_ASAP7_75t_L
 # top's placement buffers (0.3318 ns against 0.32).
 set electrical_margin 10
 
+# Sign-off's clock-pin slew limit at the typical corner on ASAP7, and the
+# cell libraries' default_max_transition, which the SDC leaves as it is.
+set clock_slew_limit_ps 60
+set slew_limit_ps       320
+
+# Buffer sizes by drive strength. A buffer that is stepped up takes the first
+# size with at least twice its drive, or the largest above it.
+set buffer_sizes {2 BUFx2 3 BUFx3 4 BUFx4 4 BUFx4f 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10
+                  12 BUFx12 12 BUFx12f 16 BUFx16f 24 BUFx24}
+proc stronger_buffer {master} {
+    global buffer_sizes
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> base suffix]} { return "" }
+    set drive 0
+    foreach {size name} $buffer_sizes {
+        if {$name eq $base} { set drive $size }
+    }
+    set choice ""
+    foreach {size name} $buffer_sizes {
+        if {$size <= $drive} continue
+        set choice $name
+        if {$size >= 2 * $drive} break
+    }
+    return [expr {$drive && $choice ne "" ? "$choice$suffix" : ""}]
+}
+
+# Buffers whose output net reaches, at its driver or at a cell's input, the
+# slew limit less the margin on the extracted parasitics (a lane's pins carry
+# no limit in its timing view). Once the incremental route has
+# begun, repair_design sees global-route parasitics, on which run 20's
+# place3700/Y (a BUFx2 driving two lane pins up to 184 um away) stood under
+# its limit, while the extraction and sign-off read 327 ps against 320.
+proc slow_buffers {margin_pct} {
+    global slew_limit_ps hard_blocks
+    set limit [expr {$slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
+    set found {}
+    foreach inst [get_cells -filter "ref_name =~ BUF*"] {
+        set out [get_pins -of_objects $inst -filter "direction == output"]
+        set worst 0
+        foreach pin [concat $out [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]] {
+            if {[lsearch -exact $hard_blocks [get_property [get_cells -of_objects $pin] ref_name]] >= 0} continue
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
+        if {$worst > $limit} { dict set found [get_full_name $inst] $worst }
+    }
+    return $found
+}
+
+# Register clock pins above sign-off's clock slew limit less the margin, at
+# the typical corner, as {pin slew driver}, measured by this script in a
+# session of its own on the saved stage and its extraction.
+proc clock_slew_pins {stage margin_pct} {
+    global build_dir clock_slew_limit_ps
+    set saved $::env(CORNERS)
+    set ::env(CORNERS)        tt
+    set ::env(ECO_CLOCK_SLEW) $stage
+    set ::env(LIMIT_PS)       [expr {$clock_slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
+    set ::env(OUT)            $build_dir/${stage}_clock_slew.txt
+    set code [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+        flow/eco.tcl > $build_dir/${stage}_clock_slew.log 2>@1} result]
+    set ::env(CORNERS) $saved
+    unset ::env(ECO_CLOCK_SLEW)
+    if {$code} {
+        stage_fail "clock slew session on $stage failed ($result); see ${stage}_clock_slew.log"
+    }
+    set stream [open $::env(OUT)]
+    set pins [split [string trim [read $stream]] \n]
+    close $stream
+    return $pins
+}
+
+# Clock drivers to step up: the driver of each pin over the limit, or, where
+# that is already the largest buffer, the driver ahead of it.
+proc clock_upsizes {pins} {
+    set found {}
+    foreach line $pins {
+        lassign $line pin slew driver
+        set inst [get_cells $driver]
+        set master [get_property $inst ref_name]
+        if {[stronger_buffer $master] eq ""} {
+            set in [get_pins -of_objects $inst -filter "direction == input"]
+            set inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $in] -filter "direction == output"]]
+            set master [get_property $inst ref_name]
+        }
+        set bigger [stronger_buffer $master]
+        if {$bigger eq ""} {
+            puts "ECO: no larger buffer for [get_full_name $inst] ($master) ahead of $pin"
+            continue
+        }
+        dict set found [get_full_name $inst] $bigger
+    }
+    return $found
+}
+
 # Misses with the margins above, or, with margins of 0, only what fails.
-proc eco_misses {{hold_ps 5} {electrical_pct 10}} {
-    global corners electrical
+proc eco_misses {stage {hold_ps 5} {electrical_pct 10}} {
+    global corners electrical upsizes
     set misses 0
     foreach corner $corners {
         set scene [sta::find_scene $corner]
@@ -55,9 +185,22 @@ proc eco_misses {{hold_ps 5} {electrical_pct 10}} {
     puts [format "ECO: worst slew room %.1f%%, capacitance room %.1f%% of the limit" [expr {100 * $slew_room}] [expr {100 * $cap_room}]]
     set electrical [expr {100 * min($slew_room, $cap_room) < $electrical_pct}]
     if {$electrical} { incr misses }
+
+    set upsizes {}
+    dict for {inst slew} [slow_buffers $electrical_pct] {
+        set bigger [stronger_buffer [get_property [get_cells $inst] ref_name]]
+        if {$bigger ne ""} { dict set upsizes $inst $bigger }
+        puts [format "ECO: %s output net at %.1f ps of slew at SS" $inst $slew]
+    }
+    set clock_pins [clock_slew_pins $stage $electrical_pct]
+    foreach line $clock_pins {
+        puts "ECO: clock pin [lindex $line 0] at [lindex $line 1] ps of slew at TT, from [lindex $line 2]"
+    }
+    set upsizes [dict merge $upsizes [clock_upsizes $clock_pins]]
+    if {[llength $clock_pins]} { incr misses }
     return $misses
 }
-set misses [eco_misses $hold_margin_ps $electrical_margin]
+set misses [eco_misses 8_2_fill $hold_margin_ps $electrical_margin]
 
 # A round's rerouting moves the parasitics, so a second round follows where
 # the first left a real miss (slack below 0 or a pin over its limit). The
@@ -91,6 +234,10 @@ while {$misses && $round < $eco_rounds} {
     remove_fillers
     set before [cell_state]
     global_route -start_incremental
+    dict for {inst bigger} $upsizes {
+        puts "ECO: [get_property [get_cells $inst] ref_name] $inst stepped up to $bigger"
+        replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
+    }
     if {$electrical} {
         repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization 85
     }
@@ -165,7 +312,7 @@ while {$misses && $round < $eco_rounds} {
     save_stage 9_eco
     extract 9_eco
     if {$round < $eco_rounds} {
-        set misses [eco_misses 0 0]
+        set misses [eco_misses 9_eco 0 0]
     }
 }
 report_stage 9_eco
