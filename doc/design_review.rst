@@ -67,7 +67,7 @@ below.
      - The SRAM wrappers carry a model in which a write replaces the word.
      - bench run tables on RTL; on both netlists in gate simulation:
        the sign-off check gatesim passed 24 of 24 runs on the lane (run 22
-       in ``runs/``) and on the top (run 19)
+       in ``runs/``) and on the top (runs 19 and 24)
    * - R5
      - A status read of a lane whose reset is asserted before it answers
        leaves ``ring_bridge`` waiting, and each later indirect read hangs. A
@@ -146,8 +146,8 @@ below.
      - serious
      - The abstract obstructs M7 only over the unreserved tracks, and the
        power via stacks from M8 down are kept off the reserved tracks.
-     - check-m7 and check-m7-abstract on the routed top of run 20 and its
-       abstract: no supply, via, wire or pin on the 27 bands, and the
+     - check-m7 and check-m7-abstract on the routed tops of runs 20 and 23
+       and their abstracts: no supply, via, wire or pin on the 27 bands, and the
        abstract obstructs only the 4,158 other M7 tracks
 
 2. Minor faults
@@ -192,7 +192,7 @@ below.
      - 2.5% for the top and 0.5% for a partition, with the bump pitch and
        pad width derived in the specification.
      - ir check of the lane's sign-off run: 0.30% of 0.5% (run 22); of
-       the top's: 2.21% on VDD and 1.91% on VSS of 2.5% (run 19), both
+       the top's: 2.25% on VDD and 2.09% on VSS of 2.5% (run 24), both
        estimates
    * - M5
      - With only R0 and MY allowed, one SRAM of each column faces another

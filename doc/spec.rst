@@ -607,9 +607,13 @@ total is 143 mA on each rail, or 2.59 A/mm2 over the 399.168 x 138.24 um die
 (55,181 um2).
 
 The lane's sign-off run at commit c4d638c measured 9.29 mW at TT on the
-workload, against the 15.0 mW estimated here. No measured power of the top is
-recorded yet, so the bump array and the top's IR-drop budget still rest on
-the 100 mW estimate, which is the higher figure.
+workload, against the 15.0 mW estimated here. The top's sign-off run 24
+(``runs/top_signoff_fourth.rst``) measured 104.8 mW at TT: the four lanes
+at 9.29 mW each, 33.9 mW of the SRAMs' own Liberty power, the 28 mW above
+for the same SRAMs, and 5.8 mW in the top's own cells. The SRAMs count twice
+in that figure; without the Liberty share it is 71.0 mW. The bump array and
+the top's IR-drop budget rest on the 100 mW estimate, and sign-off's IR check
+passed on run 24 with its own power figures.
 
 9.3 IR-drop budget
 ------------------

@@ -15,7 +15,8 @@ without fill. A record of each run that decided something is in its own
 file. ``signoff.csv`` holds the lane's main figures as ``signoff run
 --record`` wrote them in the run before run 11, which compares against it.
 Run 11 gave SIGNOFF PASS for the lane, and run 22 again on its rebuild.
-The top's row was written by run 21.
+The top's row was written by run 24, which gave SIGNOFF PASS for the top.
+Run 25 ran on uncommitted changes over fd668c1 that its record lists.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record
@@ -42,4 +43,7 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 20        0f7b1a7   top      9_eco        +16.3   0      +5.2   0        0     n/a      ``top_signoff_third.rst``
 21        0f7b1a7   top      sign-off     +16.3   0      +3.2   0        0     3,198    ``top_signoff_third.rst``
 22        0f7b1a7   lane     sign-off     +34.0   0      +2.2   0        0     4,644    ``top_signoff_third.rst``
+23        951f8bc   top      9_eco        +16.4   0      +3.9   0        0     n/a      ``top_signoff_fourth.rst``
+24        951f8bc   top      sign-off     +16.4   0      +3.5   0        0     3,199    ``top_signoff_fourth.rst``
+25        fd668c1+  top      9_eco (stop) n/a     n/a    n/a    0        760   n/a      ``top_signoff_fourth.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================

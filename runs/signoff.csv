@@ -2,18 +2,19 @@ name,figure,value
 batting_epm,bench_lane_checked_per_cycle,2.66667
 batting_epm,bench_traffic_end_ns,15355
 batting_epm,bench_traffic_start_ns,6675
-batting_epm,cell_area_um2,3198.05
+batting_epm,cell_area_um2,3199.1
 batting_epm,core_area_um2,54965.4
 batting_epm,die_area_um2,55181
 batting_epm,excepted_endpoints,1264
 batting_epm,exceptions,32
-batting_epm,hold_slack_ns,0.00316
+batting_epm,hold_slack_ns,0.003545
 batting_epm,max_delays_ns,11.903
 batting_epm,period_ns,0.90334
-batting_epm,setup_slack_ns,0.016257
+batting_epm,power_mw,104.84
+batting_epm,setup_slack_ns,0.016385
 batting_epm,synth_cells,17146
 batting_epm,timed_endpoints,17432
-batting_epm,wire_length_um,258825
+batting_epm,wire_length_um,258642
 epm_lane,bench_lane_checked_per_cycle,2.66667
 epm_lane,bench_traffic_end_ns,15355
 epm_lane,bench_traffic_start_ns,6675

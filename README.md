@@ -17,70 +17,62 @@ placed four times) and the top `batting_epm` (tables, lane merge, ring).
 ![Routed top batting_epm, M1 to M7](runs/batting_epm.png)
 
 The pictures show the routed lane partition as signed off in run 11 and the
-routed top of run 20, drawn by `scripts/layout_picture.py` from their GDS,
-M1 to M7.
+routed top of run 23, signed off in run 24, drawn by
+`scripts/layout_picture.py` from their GDS, M1 to M7.
 
 ## Status
 
-The design is not signed off as a whole. The RTL is frozen, and the outline
-with it: 399.168 x 138.24 um, a die area of 55,181 um2 (2.89:1), derived
-from the synthesized and placed areas in section 8 of the specification
-(8.2 and 8.6). A later RTL change needs a written reason from a report, a
-review or a failing test. Coverage runs in CI from the freeze on.
+The RTL is frozen, and the outline with it: 399.168 x 138.24 um, a die area
+of 55,181 um2 (2.89:1), derived from the synthesized and placed areas in
+section 8 of the specification (8.2 and 8.6). A later RTL change needs a
+written reason from a report, a review or a failing test. Coverage runs in
+CI from the freeze on.
 
 Lane partition `epm_lane`: signed off. Rebuilt by `make lane` at 0f7b1a7,
 its full sign-off run gave SIGNOFF PASS with 27 checks passed (run 22 in
-`runs/`), with the same figures as run 11 and the record check passing.
+`runs/`). The lane's flow scripts changed after that only in the ECO stage
+(951f8bc), whose new steps find nothing to do on the lane.
 
-Top `batting_epm`: run 19 (commit d27cce2) was a full sign-off run of the
-routed top in both modes. It passed 25 checks, among them equiv, rtl,
-routing, lvs, drc and ir, and failed electrical, slack, clocks, levels and
-record (`runs/top_signoff_second.rst`). The fixes that followed (a buffer of
-the top's own at each port before a lane pin, a second ECO round, leaf
-buffers for registers on inner tree nets) were built in run 20 (0f7b1a7)
-and signed off in run 21 (`runs/top_signoff_third.rst`): SIGNOFF FAIL with
-21 checks passed, slack among them (setup +16.3 ps, hold +3.2 ps), and
-drc, lvs, routing, levels and the port buffers. The output port buffers
-left a loop through each lane scan output in the written netlist, which
-fails structure, equiv and rtl and stops the netlist simulations (gatesim,
-power, ir). Commit b68e412 fixes that code and has not been built through
-routing. Clock-pin slew (69.5 ps against 60 at TT on five pins) and three
-slew pins remain open. The top is therefore not signed off.
+Top `batting_epm`: signed off. Run 23 built it with `make` (stages to fill
+at b68e412, the ECO stage at 951f8bc), and run 24, the full sign-off run of
+both modes, gave SIGNOFF PASS with 29 checks passed: setup +16.4 ps, hold
++3.5 ps, and structure, equiv, rtl, electrical, clocks, gatesim, ir, drc and
+lvs among them (`runs/top_signoff_fourth.rst`).
 
-The project's own flat timing, capture spread, clock, scan shift and M7
-scripts (`make checks`) ran on runs 20 and 22: flat timing passes in both
-modes (setup +16.3 ps at SS, hold +4.4 ps at FF in func and +2.4 ps in
-shift), and the capture spread is 4.4 ps at SS and 4.6 ps at FF against 40
-(`runs/capture_spread.rpt`). Flat CCLK misses its tree limits (skew 128 ps
-against 80, insertion 392 ps against 350 at SS), the band utilization is
-50.4% against 52%. The M7 reservation holds on the routed top and its
-abstract, and the lane's chains shift intact; the top's scan shift had not
-finished when the records were written. Results are in
-`runs/top_signoff_third.rst`.
-Open items are listed in `signoff/pending` with their figures, and `runs/`
-keeps the run records.
+The project's own scripts (`make checks`) on runs 23 and 22: flat timing
+passes in both modes (setup +16.4 ps at SS; hold +3.9 ps at FF in func and
++2.4 ps in shift), the capture spread is at most 4.4 ps at SS and 4.6 ps at
+FF against 40 (`runs/capture_spread.rpt`), the top's 24 chains and the
+lane's 5 shift intact, and the M7 reservation holds on the routed top and
+its abstract. Two of the specification's targets are open: the flat CCLK
+tree (skew 127 ps against 80, insertion 391 ps against 350 at SS) and the
+top band's utilization (50.4% against 52%). Two weaknesses that sign-off
+does not count are open too: 25 lane input pins above 320 ps of slew, and
+SRAM clock pins at up to 214 ps of slew at TT. Open items are listed in
+`signoff/pending` with their figures, and `runs/` keeps the run records.
 
 The table below gives the specification's targets against measured results.
 Each figure names the commit and the run that gave it.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane clock, setup at SS with 5% OCV | slack >= 0 at 903.3 ps | lane +34.0 ps; top +16.3 ps (worst of all its clocks, lanes by their views); flat +16.3 ps | 0f7b1a7: lane run 22, top run 21, flat `make checks` on run 20 | lane met; top met |
-| Lane clock, hold at SS and FF | slack >= 0 | lane +2.2 ps; top +3.2 ps, worst of both modes and three corners | 0f7b1a7: runs 22 and 21 | lane met; top met |
-| Core clock, setup at SS | slack >= 0 at 1.0 ns | inside the top's worst +16.3 ps (all clocks); inside the lane +34.0 ps | 0f7b1a7: runs 21 and 22 | met |
-| Throughput | >= 2.665 symbols a lane cycle | 2.6667 | 0f7b1a7, bench under runs 21 and 22 | met |
+| Lane clock, setup at SS with 5% OCV | slack >= 0 at 903.3 ps | lane +34.0 ps; top +16.4 ps (worst of all its clocks, lanes by their views); flat +16.4 ps | lane 0f7b1a7, run 22; top b68e412 and 951f8bc, run 24; flat `make checks` on runs 23 and 22 | met |
+| Lane clock, hold at SS and FF | slack >= 0 | lane +2.2 ps; top +3.5 ps, worst of both modes and three corners; flat +2.4 ps | runs 22 and 24; flat on runs 23 and 22 | met |
+| Core clock, setup at SS | slack >= 0 at 1.0 ns | inside the top's worst +16.4 ps (all clocks); inside the lane +34.0 ps | runs 24 and 22 | met |
+| Throughput | >= 2.665 symbols a lane cycle | 2.6667 | bench under runs 24 and 22 | met |
 | Lane size | about 26,000 cells | 25,540 synthesized (DETECTORS = 4) | 0f7b1a7, run 22; choice in `runs/detectors.rst` | met |
-| Top size | about 15,000 own cells | 17,146 synthesized | d27cce2, run 19 (`size` passes within the 1.5x bar) | met |
+| Top size | about 15,000 own cells | 17,144 cells, buffers and ties aside | run 24 (`size` passes within the 1.5x bar) | met |
 | Lane clock tree | skew <= 100 ps, insertion <= 595 ps | 24.9 ps, 202 ps (lane alone) | 0f7b1a7, run 22 `clocks` | met (flat below) |
-| Top clock trees | CCLK skew <= 80 ps, insertion <= 350 ps; RCLK <= 100 ps, <= 595 ps; clock-pin slew <= 60 ps at TT | flat: CCLK 128 ps skew, 392 ps insertion at SS (90 and 254 ps at FF); RCLK 73 ps, 373 ps at SS; clock-pin slew 69.5 ps at TT on 5 pins | 0f7b1a7, `make checks` on runs 20 and 22; run 21 | RCLK met; CCLK and slew open |
-| Lane clock trees, flat | skew <= 100 ps, insertion <= 595 ps | 25 ps, 233 ps at SS, each lane | 0f7b1a7, `make checks` on runs 20 and 22 | met |
-| Capture spread | <= 40 ps at SS and FF | worst lane 4.4 ps SS, 4.6 ps FF (flat, routed and extracted, both levels) | 0f7b1a7, `make checks` on runs 20 and 22 | met |
-| SLVT share | <= 32% of cells | 0.6% lane, 0.9% top | 0f7b1a7, runs 22 and 20, `make checks` | met |
-| Starting utilization | 58% lane, 52% top band | 58.1% lane, 50.4% top band | 0f7b1a7, `make checks` on the scan stages | lane met; top open |
-| Static IR drop | 0.5% lane, 2.5% top (3% in all) | lane 0.30%; top 2.21% VDD, 1.91% VSS (estimates) | 0f7b1a7, run 22; d27cce2, run 19 | met (run 21 could not run it) |
-| DRC, LVS | no error beyond a stock block's | lane pass; top pass | 0f7b1a7, run 22; d27cce2, run 19 ; top again in run 21 | met |
-| Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | d27cce2, run 19; 0f7b1a7, run 22 | met |
-| Coverage | 90% lines and branches | top 100% and 99.6%; lane 100% and 99.4% | d27cce2, run 19; 0f7b1a7, run 22 | met |
+| Top clock trees | CCLK skew <= 80 ps, insertion <= 350 ps; RCLK <= 100 ps, <= 595 ps; clock-pin slew <= 60 ps at TT | flat: CCLK 127 ps skew, 391 ps insertion at SS (94 and 259 ps at FF); RCLK 50 ps, 349 ps at SS; clock-pin slew 51.7 ps at TT (registers) | `make checks` on runs 23 and 22; run 24 `clocks` | RCLK and slew met; CCLK open |
+| Lane clock trees, flat | skew <= 100 ps, insertion <= 595 ps | 25 ps, 233 ps at SS, each lane | `make checks` on runs 23 and 22 | met |
+| Capture spread | <= 40 ps at SS and FF | worst lane 4.4 ps SS, 4.6 ps FF (flat, routed and extracted, both levels) | `make checks` on runs 23 and 22 | met |
+| SLVT share | <= 32% of cells | 0.6% lane, 0.9% top | `make checks` on runs 22 and 23 | met |
+| Starting utilization | 58% lane, 52% top band | 58.1% lane, 50.4% top band | `make checks` on the scan stages of runs 22 and 23 | lane met; top open |
+| Static IR drop | 0.5% lane, 2.5% top (3% in all) | lane 0.30%; top 2.25% VDD, 2.09% VSS (estimates) | runs 22 and 24 | met |
+| DRC, LVS | no error beyond a stock block's | lane pass; top pass | runs 22 and 24 | met |
+| Scan shift | every chain intact | top 24 chains, 25,642 flops; lane 5 chains, 5,447 flops | `make checks` on runs 23 and 22 | met |
+| Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | runs 24 and 22 | met |
+| Coverage | 90% lines and branches | top 100% and 99.6%; lane 100% and 99.4% | runs 24 and 22 | met |
 
 ## Using it
 
