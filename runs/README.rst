@@ -46,4 +46,5 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 23        951f8bc   top      9_eco        +16.4   0      +3.9   0        0     n/a      ``top_signoff_fourth.rst``
 24        951f8bc   top      sign-off     +16.4   0      +3.5   0        0     3,199    ``top_signoff_fourth.rst``
 25        fd668c1+  top      9_eco (stop) n/a     n/a    n/a    0        760   n/a      ``top_signoff_fourth.rst``
+26        4ed8101   lane     views        +34.0   0      +4.2   0        0     n/a      ``top_signoff_fourth.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================

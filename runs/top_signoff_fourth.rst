@@ -162,3 +162,15 @@ same session, ended at 760 violations (382 shorts, 289 end-of-line
 keep-outs) spread over the whole band, so a second attempt in one session
 does not serve. The run was stopped in the second round, and none of its
 changes landed. The flat CCLK tree was not measured on it.
+
+Run 26, the lane from an empty build folder
+-------------------------------------------
+
+``make BUILD=<empty folder> lane`` at 4ed8101, eight threads, from
+synthesis to the lane's views and GDS, since the ECO script had changed
+after run 22. Its synthesized netlist, chain report and the reports of
+6_place, 7_1_cts, 7_2_grt and 9_eco equal run 22's, and so do the final
+netlist, the DEF, the abstract and the SS, FF and TT timing views, byte for
+byte (``cmp``). The GDS has the same 4,516,440 records, of which only the
+dates of the library header (BGNLIB) and of 102 structure headers (BGNSTR)
+differ, and the SPEF differs only in its ``*DATE`` line. No sign-off run was made on this copy; run 22's stands for it.

@@ -31,7 +31,9 @@ CI from the freeze on.
 Lane partition `epm_lane`: signed off. Rebuilt by `make lane` at 0f7b1a7,
 its full sign-off run gave SIGNOFF PASS with 27 checks passed (run 22 in
 `runs/`). The lane's flow scripts changed after that only in the ECO stage
-(951f8bc), whose new steps find nothing to do on the lane.
+(951f8bc). Run 26, `make lane` at 4ed8101 in an empty build folder, wrote
+the same netlist, DEF, abstract and three timing views byte for byte as run
+22, and a GDS and SPEF that differ only in their date stamps.
 
 Top `batting_epm`: signed off. Run 23 built it with `make` (stages to fill
 at b68e412, the ECO stage at 951f8bc), and run 24, the full sign-off run of
