@@ -93,3 +93,14 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lane_checked_per_cycle"   # least of the four lanes, sustained back-to-back windows
 min    = 2.665
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The outline that puts the north band at its starting utilization of 52%:
+# 384.384 x 138.24 um, 26 M7 periods wide (specification, Floorplan, sizes
+# from the cell areas).
+[[goal]]
+figure = "die_area_um2"
+max    = 53140.0

@@ -37,3 +37,13 @@ name           = ["CCLK"]
 modes          = ["func"]
 period_ns      = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The lane partition at its starting utilization of 58%: 90.72 x 83.7 um
+# (specification, Floorplan, sizes from the cell areas).
+[[goal]]
+figure = "die_area_um2"
+max    = 7594.0
