@@ -68,4 +68,24 @@ if {$stage_number >= 8} {
     estimate_parasitics -placement
 }
 set corner [lindex $corners 0]
-write_timing_model -scene $corner -library_name ${level}_$corner $build_dir/${level}_$corner.lib
+set lib $build_dir/${level}_$corner.lib
+write_timing_model -scene $corner -library_name ${level}_$corner $lib
+
+# The model carries no slew limit on its inputs, so the level above would
+# drive them without one. Each input takes the cell libraries'
+# default_max_transition of 320 ps, in the model's own time unit.
+set stream [open $lib]
+set text [read $stream]
+close $stream
+if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+    stage_fail "timing view $lib has no time unit in ps or ns"
+}
+set limit [expr {$unit eq "ps" ? "320" : "0.320"}]
+set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $limit;" text]
+if {!$inputs} {
+    stage_fail "timing view $lib has no input pin"
+}
+set stream [open $lib w]
+puts -nonewline $stream $text
+close $stream
+puts "Timing view $lib: max_transition $limit on $inputs inputs"

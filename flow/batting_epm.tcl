@@ -18,9 +18,12 @@ set hard_blocks      {epm_lane}
 # ------------------------------------------------------------------------------
 
 # The lanes stand in a row on the south edge with channels of at most 12 um.
-# The die width is a whole number of 14.784 um M7 periods (231 tracks).
+# The die width is a whole number of 14.784 um M7 periods (231 tracks). The
+# band's 52% needs 26 periods (384.384 um), and the lane row fits in them
+# with channels of 6.912 um, a 97.632 um pitch (specification section 8.2).
+# At 10 um channels the die took 27 periods and the band started at 50.4%.
 set lane_instances   {u_lane0 u_lane1 u_lane2 u_lane3}
-set channel_width    10.0
+set channel_width    6.912
 set sram_halo        1.0
 
 # Over an SRAM column only M6 runs east to west, and about 630 nets cross the
@@ -129,6 +132,12 @@ set setup_margin           10
 # SRAM and does not move.
 set sram_clock_level       1
 set hold_margin            10
+
+# Each SRAM clock pin gets a buffer of its own beside the node that it takes,
+# so that the node drives one pin where it drove the SRAM's wire: hung on
+# the node with their wires, two SRAM clock pins read 214 ps of slew at TT
+# and the node's latest leaf switched 109 ps after it (run 23).
+set sram_clock_buffer      BUFx12f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Routing and fill

@@ -259,7 +259,21 @@ dict for {inst net} $sram_clocks {
     if {$best eq ""} {
         stage_fail "no leaf buffer of $root for [$inst getName]"
     }
-    [$inst findITerm clk] connect [[$best findITerm Y] getNet]
+    if {[info exists sram_clock_buffer]} {
+        # A buffer of the SRAM's own beside the node drives the SRAM's wire.
+        set name [string map {/ _ . _ [ _ ] _} [$inst getName]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$name]
+        set net [odb::dbNet_create $block clknet_sram_$name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+        [$buffer findITerm Y] connect $net
+        [$inst findITerm clk] connect $net
+        lassign [$best getLocation] bx by
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+    } else {
+        [$inst findITerm clk] connect [[$best findITerm Y] getNet]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -423,6 +437,7 @@ if {[dict size $lane_clocks]} {
         set best_cost 1e30
         foreach buffer [$block getInsts] {
             if {!([string match clkbuf* [$buffer getName]] || [string match cclk_* [$buffer getName]])} continue
+            if {[string match clkbuf_sram_* [$buffer getName]]} continue
             if {[[$buffer findITerm Y] getNet] eq "NULL"} continue
             set output [get_pins [$buffer getName]/Y]
             set clocks [get_property $output clocks]

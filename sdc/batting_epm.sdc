@@ -57,6 +57,11 @@ if {![info exists ::abstract_view] || !$::abstract_view} {
 }
 set_load 10 [all_outputs]
 
+# The cell libraries' slew limit on every pin of the design, so that repair
+# and sign-off also hold the lane and SRAM input pins to it, whose views set
+# no limit: 25 lane input pins read up to 472 ps at SS in run 23.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------

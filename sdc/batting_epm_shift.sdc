@@ -52,6 +52,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The cell libraries' slew limit on every pin, lane and SRAM pins included,
+# as in the functional mode.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # ------------------------------------------------------------------------------
