@@ -29,7 +29,8 @@ LANE     := $(BUILD)/epm_lane
 TOP      := $(BUILD)/batting_epm
 
 .PHONY: all lane top synth floorplan place route gds views abstract ci-flow check-floorplan \
-        check-floorplan-negative early ci-early bumps signoff signoff-lane signoff-top clean-lane clean-top FORCE
+        check-floorplan-negative early ci-early bumps signoff signoff-lane signoff-top signoff-checks \
+        top-views clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -201,21 +202,34 @@ bumps: $(TOP)/4_pdn.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels to GDS and views, then signoff on each level, then the project's
-# own measurements. Every step runs, and the first failure sets the status.
+# Both levels to GDS and views, signoff on each level and the project's own
+# measurements. The lane's sign-off runs beside the top's build, and the own
+# checks beside the top's sign-off. Every step runs, and the first failure
+# sets the status. Each step's wall time is printed, for the runs table.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+timed = start=$$(date +%s); $(1); code=$$?; echo "signoff step $(2): $$(( $$(date +%s) - start )) s, status $$code"; [ $$code -eq 0 ]
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory gds views || status=1; \
-	$(MAKE) --no-print-directory signoff-lane || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -f scripts/checks.mk checks || status=1; \
+	$(call timed,$(MAKE) --no-print-directory lane,lane build) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -j 2 signoff-lane top-views,lane sign-off beside top build) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks,top sign-off beside own checks) || status=1; \
 	exit $$status
 
+top-views: $(TOP_FINAL) $(TOP_VIEW_FILES)
+
 signoff-lane:
-	signoff run signoff/epm_lane.toml
+	signoff run signoff/epm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/batting_epm.toml
+	signoff run signoff/batting_epm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 -f scripts/checks.mk checks || status=1; \
+	$(MAKE) --no-print-directory -f tb/tb.mk TB_BUILD=$(BUILD)/tb xcheck || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Level targets
@@ -243,6 +257,7 @@ clean-lane:
 clean-top:
 	rm -rf $(TOP)
 
-# Landing checks
+# Landing checks, own measurements and the hand-off set
 include ci.mk
 include scripts/checks.mk
+-include scripts/handoff.mk

@@ -421,6 +421,12 @@ proc lane_latency {master} {
     return $latency
 }
 
+# With a trunk, each lane's pin gets a trunk buffer of its own, which adds
+# about 20 ps at SS that the node target allows for.
+if {[info exists clock_trunk_buffer]} {
+    set lane_clock_buffer $clock_trunk_buffer
+}
+set lane_buffer_delay 20.0
 if {[dict size $lane_clocks]} {
     set arrivals {}
     foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {
@@ -432,12 +438,15 @@ if {[dict size $lane_clocks]} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     dict for {inst net} $lane_clocks {
         set target [expr {$mean - [lane_latency [[$inst getMaster] getName]]}]
+        if {[info exists lane_clock_buffer]} {
+            set target [expr {$target - $lane_buffer_delay}]
+        }
         lassign [[$inst findITerm core_clk] getAvgXY] found x y
         set best ""
         set best_cost 1e30
         foreach buffer [$block getInsts] {
             if {!([string match clkbuf* [$buffer getName]] || [string match cclk_* [$buffer getName]])} continue
-            if {[string match clkbuf_sram_* [$buffer getName]]} continue
+            if {[string match clkbuf_sram_* [$buffer getName]] || [string match clkbuf_lane_* [$buffer getName]]} continue
             if {[[$buffer findITerm Y] getNet] eq "NULL"} continue
             set output [get_pins [$buffer getName]/Y]
             set clocks [get_property $output clocks]
@@ -453,7 +462,22 @@ if {[dict size $lane_clocks]} {
         if {$best eq ""} {
             stage_fail "no CCLK tree node for [$inst getName]"
         }
-        [$inst findITerm core_clk] connect [[$best findITerm Y] getNet]
+        if {[info exists lane_clock_buffer]} {
+            # A buffer of the lane's own beside the node drives the wire to
+            # the lane's pin, so that the node's other sinks do not wait on
+            # it, and the ECO stage can move the lane to another node.
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lane_clock_buffer] clkbuf_lane_[$inst getName]]
+            set lane_net [odb::dbNet_create $block clknet_lane_[$inst getName]]
+            $lane_net setSigType CLOCK
+            [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+            [$buffer findITerm Y] connect $lane_net
+            [$inst findITerm core_clk] connect $lane_net
+            lassign [$best getLocation] bx by
+            $buffer setLocation $bx $by
+            $buffer setPlacementStatus PLACED
+        } else {
+            [$inst findITerm core_clk] connect [[$best findITerm Y] getNet]
+        }
         puts [format "Lane clock: %s on %s, node at %.1f ps for a target of %.1f ps" [$inst getName] [$best getName] \
             [get_property [get_pins [$best getName]/Y] arrival_max_rise] $target]
     }

@@ -2,27 +2,41 @@
 # eco.tcl   Timing ECO on the routed database
 # ==============================================================================
 
+# The stage runs each step of a round in a session of its own (ECO_STEP):
+# edit, route and extraction. A detailed route that follows edits in the same
+# session stopped on DRT-1231 at an untouched flop, and a second route in
+# that session ended with 760 violations (run 25).
 set ::clock_tree_built 1
 source flow/common.tcl
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "drive"}]
+set round_stage [expr {[info exists ::env(ROUND)] ? "9_eco_$::env(ROUND)" : ""}]
+
+# Sign-off's clock-pin slew limit at the typical corner on ASAP7, and the
+# cell libraries' default_max_transition.
+set clock_slew_limit_ps 60
+set slew_limit_ps       320
 
 # ------------------------------------------------------------------------------
-# Clock-pin slew at the typical corner, in a session of its own
+# Clock-pin slew at the typical corner
 # ------------------------------------------------------------------------------
 
-# Sign-off judges clock-pin slew at the typical corner alone, so the stage
-# runs this script once more with ECO_CLOCK_SLEW set and only that corner
-# loaded, on a saved stage and its extraction (proc clock_slew_pins below).
-# Each register clock pin above LIMIT_PS is written to OUT as: pin, slew in
-# ps, driving instance.
-if {[info exists ::env(ECO_CLOCK_SLEW)]} {
-    load_stage $::env(ECO_CLOCK_SLEW)
-    read_spef $build_dir/$::env(ECO_CLOCK_SLEW).spef
-    set count 0
-    set over  0
-    set out [open $::env(OUT) w]
+# Sign-off judges clock-pin slew at the typical corner alone, so this step
+# loads only that corner. Register and SRAM clock pins above LIMIT_PS are
+# written to OUT as: pin, slew in ps, driving instance.
+if {$step eq "clock_slew"} {
+    load_stage $::env(INPUT)
+    read_spef $build_dir/$::env(INPUT).spef
+    set pins {}
     foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ne "CLK"} continue
-        incr count
+        if {[get_property $pin lib_pin_name] eq "CLK"} { lappend pins $pin }
+    }
+    set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+    if {[llength $srams]} {
+        lappend pins {*}[get_pins -of_objects $srams -filter "lib_pin_name == clk"]
+    }
+    set over 0
+    set out [open $::env(OUT) w]
+    foreach pin $pins {
         set slew [get_property $pin slew_max]
         if {$slew eq "" || $slew <= $::env(LIMIT_PS)} continue
         incr over
@@ -33,39 +47,243 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
         puts $out [list [get_full_name $pin] [format %.1f $slew] [get_full_name [get_cells -of_objects $driver]]]
     }
     close $out
-    if {!$count} {
+    if {![llength $pins]} {
         stage_fail "no register clock pins found"
     }
-    puts [format "Clock pins: %d registers, %d above %.1f ps at %s" $count $over $::env(LIMIT_PS) $::env(CORNERS)]
+    puts [format "Clock pins: %d register and SRAM pins, %d above %.1f ps at %s" [llength $pins] $over \
+        $::env(LIMIT_PS) $::env(CORNERS)]
     exit 0
 }
 
-source flow/report.tcl
-source flow/fillers.tcl
-load_stage 8_2_fill
-set_dont_use_cells
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set block [ord::get_db_block]
-
 # ------------------------------------------------------------------------------
-# Extracted parasitics
+# Route step
 # ------------------------------------------------------------------------------
 
-# The database is extracted in a session of its own, since extraction drops
-# the router's patches from the database that this stage writes. ASAP7 has
-# one set of extraction rules, so every corner reads the same SPEF.
+# Routes the round's edited database. A pin without an access point
+# (DRT-1231) is written to ACCESS_OUT for the access step, and the step
+# leaves with status 3.
+if {$step eq "route"} {
+    source flow/fillers.tcl
+    read_db $build_dir/${round_stage}_edit.odb
+    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+    utl::teeStringBegin
+    set code [catch {detailed_route -output_drc $build_dir/${round_stage}_drc.rpt -verbose 1} result]
+    set text [utl::teeStringEnd]
+    if {$code} {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} "$text $result" -> pin]} {
+            set stream [open $::env(ACCESS_OUT) w]
+            puts $stream $pin
+            close $stream
+            puts "ECO: no access point at $pin"
+            exit 3
+        }
+        stage_fail "detailed route of $round_stage: $result"
+    }
+    puts "Router violations: [drt::detailed_route_num_drvs]"
+    filler_placement [filler_masters]
+    global_connect
+    check_placement -verbose
+    write_db $build_dir/$round_stage.odb
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Access step
+# ------------------------------------------------------------------------------
+
+# The wires of every net at the named pin's cell and at its neighbours are
+# taken off, so that the router draws them afresh with new access points.
+# Their global-route guides stay. The cells of the round that were added or
+# moved beside it are listed, to find why the pin lost its access.
+if {$step eq "access"} {
+    read_db $build_dir/${round_stage}_edit.odb
+    set block [ord::get_db_block]
+    set pin [string map {\\ {}} $::env(PIN)]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        stage_fail "no cell $name for pin $pin"
+    }
+    set changed {}
+    set stream [open $build_dir/${round_stage}_changed.txt]
+    foreach line [split [string trim [read $stream]] \n] {
+        dict set changed [lindex $line 0] [lrange $line 1 end]
+    }
+    close $stream
+
+    set halo [expr {round($::env(HALO_UM) * [$block getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    set nets {}
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} continue
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $halo || [$near xMin] > [$box xMax] + $halo} continue
+        if {[$near yMax] < [$box yMin] - $halo || [$near yMin] > [$box yMax] + $halo} continue
+        if {[dict exists $changed [$other getName]]} {
+            puts "ECO: beside $name: [$other getName] [dict get $changed [$other getName]]"
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {net_name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO: wires of [dict size $nets] nets within $::env(HALO_UM) um of $name taken off"
+    write_db $build_dir/${round_stage}_edit.odb
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Lane latency step
+# ------------------------------------------------------------------------------
+
+# The lane's routed netlist and extraction at SS, with the slew at core_clk
+# swept: each line of OUT holds a slew and the earliest and latest CCLK
+# arrival at the lane's registers, in ps. The timing view's latency is taken
+# at an ideal edge, and flat, behind a slow tap net, run 23's lanes read up
+# to 60 ps more than the view's 120 ps.
+if {$step eq "lane_latency"} {
+    read_physical_views
+    read_verilog $build_dir/final.v
+    link_design $level
+    read_spef $build_dir/final_ss.spef
+    set ::abstract_view 1
+    read_sdc sdc/$level.sdc
+    set pins [all_registers -clock CCLK -clock_pins]
+    if {![llength $pins]} {
+        stage_fail "no CCLK registers in $level"
+    }
+    set out [open $::env(OUT) w]
+    foreach slew {5 20 40 80 120 160 240 320} {
+        set_input_transition $slew [get_ports core_clk]
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        puts $out [format "%d %.1f %.1f" $slew [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    close $out
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Shared procedures
+# ------------------------------------------------------------------------------
+
+# Extraction runs in a session of its own, since it drops the router's
+# patches from the database in memory. ASAP7 has one set of extraction
+# rules, so every corner reads the same SPEF.
 proc extract {name} {
-    global build_dir corners
+    global build_dir
     set ::env(DB) $build_dir/$name.odb
     set ::env(SPEF) $build_dir/$name.spef
     exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/extract.tcl > $build_dir/${name}_extract.log 2>@1
+}
+
+proc read_extraction {name} {
+    global build_dir corners
     foreach corner $corners {
         read_spef -corner $corner $build_dir/$name.spef
     }
 }
 
-extract 8_2_fill
-report_stage 9_eco_before
+# One step in a session of its own, with its log. Returns the exit status.
+proc run_step {step log args} {
+    global build_dir
+    set command [list env ECO_STEP=$step {*}$args openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco.tcl]
+    set code [catch {exec {*}$command > $build_dir/$log 2>@1} result options]
+    if {!$code} { return 0 }
+    set status [lindex [dict get $options -errorcode] 2]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS"} {
+        stage_fail "ECO step $step: $result"
+    }
+    return $status
+}
+
+# ------------------------------------------------------------------------------
+# Drive: rounds of edit, route and extraction
+# ------------------------------------------------------------------------------
+
+# A round's rerouting moves the parasitics, so a further round follows where
+# the last one left a real miss. The top's first round left one scan path at
+# -6.7 ps of hold at FF after rerouting 2,380 nets, and a clock balance on
+# the extraction takes a round for its edits and one to check them.
+set eco_rounds 3
+set access_attempts 3
+
+if {$step eq "drive"} {
+    source flow/report.tcl
+    extract 8_2_fill
+    set input 8_2_fill
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        set status_file $build_dir/9_eco_${round}.status
+        file delete -force $status_file
+        if {[run_step edit 9_eco_${round}_edit.log ROUND=$round INPUT=$input STATUS=$status_file]} {
+            stage_fail "ECO edit of round $round failed; see 9_eco_${round}_edit.log"
+        }
+        set stream [open $status_file]
+        set status [string trim [read $stream]]
+        close $stream
+        puts "ECO: round $round, $status"
+        if {$status eq "clean"} break
+
+        for {set attempt 0} {1} {incr attempt} {
+            set access_file $build_dir/9_eco_${round}_access.txt
+            set code [run_step route 9_eco_${round}_route_$attempt.log ROUND=$round ACCESS_OUT=$access_file]
+            if {$code == 0} break
+            if {$code != 3 || $attempt >= $access_attempts} {
+                stage_fail "ECO route of round $round failed; see 9_eco_${round}_route_$attempt.log"
+            }
+            set stream [open $access_file]
+            set pin [string trim [read $stream]]
+            close $stream
+            puts "ECO: no access point at $pin, attempt [expr {$attempt + 1}]"
+            set halo [expr {2.0 * ($attempt + 1)}]
+            if {[run_step access 9_eco_${round}_access_$attempt.log ROUND=$round PIN=$pin HALO_UM=$halo]} {
+                stage_fail "ECO access step of round $round failed"
+            }
+            puts [exec grep {^ECO:} $build_dir/9_eco_${round}_access_$attempt.log]
+        }
+        puts [exec grep -h {^Router violations} $build_dir/9_eco_${round}_route_$attempt.log]
+        extract 9_eco_$round
+        set input 9_eco_$round
+    }
+
+    load_stage $input
+    read_extraction $input
+    file copy -force $build_dir/$input.spef $build_dir/9_eco.spef
+    report_stage 9_eco
+    save_stage 9_eco
+    exit 0
+}
+
+if {$step ne "edit"} {
+    stage_fail "unknown ECO step $step"
+}
+
+# ------------------------------------------------------------------------------
+# Edit step
+# ------------------------------------------------------------------------------
+
+source flow/report.tcl
+source flow/fillers.tcl
+set round $::env(ROUND)
+set input $::env(INPUT)
+load_stage $input
+read_extraction $input
+set_dont_use_cells
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+if {$round == 1} {
+    report_stage 9_eco_before
+}
+
+proc finish_edit {status} {
+    set stream [open $::env(STATUS) w]
+    puts $stream $status
+    close $stream
+    exit 0
+}
 
 # The flow times the scan paths with the functional hold uncertainty of 8 ps,
 # where shift mode has 10 ps, so hold counts as missed below 5 ps.
@@ -76,11 +294,6 @@ set hold_buffer    BUFx2_ASAP7_75t_L
 # since sign-off's extraction read up to 4% more slew than the flow's on the
 # top's placement buffers (0.3318 ns against 0.32).
 set electrical_margin 10
-
-# Sign-off's clock-pin slew limit at the typical corner on ASAP7, and the
-# cell libraries' default_max_transition, which the SDC leaves as it is.
-set clock_slew_limit_ps 60
-set slew_limit_ps       320
 
 # Buffer sizes by drive strength. A buffer that is stepped up takes the first
 # size with at least twice its drive, or the largest above it.
@@ -102,21 +315,22 @@ proc stronger_buffer {master} {
     return [expr {$drive && $choice ne "" ? "$choice$suffix" : ""}]
 }
 
-# Buffers whose output net reaches, at its driver or at a cell's input, the
-# slew limit less the margin on the extracted parasitics (a lane's pins carry
-# no limit in its timing view). Once the incremental route has
-# begun, repair_design sees global-route parasitics, on which run 20's
-# place3700/Y (a BUFx2 driving two lane pins up to 184 um away) stood under
-# its limit, while the extraction and sign-off read 327 ps against 320.
+# Buffers whose output net reaches, at its driver or at any input, lane and
+# SRAM pins included, the slew limit less the margin on the extracted
+# parasitics. Once the incremental route has begun, repair_design sees
+# global-route parasitics, on which run 20's place3700/Y (a BUFx2 driving
+# two lane pins up to 184 um away) stood under its limit, while the
+# extraction and sign-off read 327 ps against 320.
 proc slow_buffers {margin_pct} {
-    global slew_limit_ps hard_blocks
+    global slew_limit_ps
     set limit [expr {$slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
     set found {}
     foreach inst [get_cells -filter "ref_name =~ BUF*"] {
         set out [get_pins -of_objects $inst -filter "direction == output"]
+        set net [get_nets -quiet -of_objects $out]
+        if {$net eq ""} continue
         set worst 0
-        foreach pin [concat $out [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]] {
-            if {[lsearch -exact $hard_blocks [get_property [get_cells -of_objects $pin] ref_name]] >= 0} continue
+        foreach pin [concat $out [get_pins -of_objects $net -filter "direction == input"]] {
             set slew [get_property $pin slew_max]
             if {$slew ne "" && $slew > $worst} { set worst $slew }
         }
@@ -125,24 +339,16 @@ proc slow_buffers {margin_pct} {
     return $found
 }
 
-# Register clock pins above sign-off's clock slew limit less the margin, at
-# the typical corner, as {pin slew driver}, measured by this script in a
-# session of its own on the saved stage and its extraction.
+# Register and SRAM clock pins above the clock slew limit less the margin,
+# at the typical corner, as {pin slew driver}.
 proc clock_slew_pins {stage margin_pct} {
     global build_dir clock_slew_limit_ps
-    set saved $::env(CORNERS)
-    set ::env(CORNERS)        tt
-    set ::env(ECO_CLOCK_SLEW) $stage
-    set ::env(LIMIT_PS)       [expr {$clock_slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
-    set ::env(OUT)            $build_dir/${stage}_clock_slew.txt
-    set code [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-        flow/eco.tcl > $build_dir/${stage}_clock_slew.log 2>@1} result]
-    set ::env(CORNERS) $saved
-    unset ::env(ECO_CLOCK_SLEW)
-    if {$code} {
-        stage_fail "clock slew session on $stage failed ($result); see ${stage}_clock_slew.log"
+    set out $build_dir/${stage}_clock_slew.txt
+    set limit [expr {$clock_slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
+    if {[run_step clock_slew ${stage}_clock_slew.log CORNERS=tt INPUT=$stage LIMIT_PS=$limit OUT=$out]} {
+        stage_fail "clock slew session on $stage failed; see ${stage}_clock_slew.log"
     }
-    set stream [open $::env(OUT)]
+    set stream [open $out]
     set pins [split [string trim [read $stream]] \n]
     close $stream
     return $pins
@@ -172,13 +378,16 @@ proc clock_upsizes {pins} {
 }
 
 # Misses with the margins above, or, with margins of 0, only what fails.
-proc eco_misses {stage {hold_ps 5} {electrical_pct 10}} {
+proc eco_misses {stage hold_ps electrical_pct} {
     global corners electrical upsizes
     set misses 0
     foreach corner $corners {
         set scene [sta::find_scene $corner]
-        if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $hold_ps} { incr misses }
-        if {$corner eq "ss" && [sta::worst_slack_scene $scene max] < 0} { incr misses }
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        puts [format "ECO: %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+        if {$hold < $hold_ps} { incr misses }
+        if {$corner eq "ss" && $setup < 0} { incr misses }
     }
     set slew_room [sta::max_slew_check_slack_limit]
     set cap_room  [sta::max_capacitance_check_slack_limit]
@@ -190,7 +399,8 @@ proc eco_misses {stage {hold_ps 5} {electrical_pct 10}} {
     dict for {inst slew} [slow_buffers $electrical_pct] {
         set bigger [stronger_buffer [get_property [get_cells $inst] ref_name]]
         if {$bigger ne ""} { dict set upsizes $inst $bigger }
-        puts [format "ECO: %s output net at %.1f ps of slew at SS" $inst $slew]
+        puts [format "ECO: %s output net at %.1f ps of slew" $inst $slew]
+        incr misses
     }
     set clock_pins [clock_slew_pins $stage $electrical_pct]
     foreach line $clock_pins {
@@ -200,16 +410,268 @@ proc eco_misses {stage {hold_ps 5} {electrical_pct 10}} {
     if {[llength $clock_pins]} { incr misses }
     return $misses
 }
-set misses [eco_misses 8_2_fill $hold_margin_ps $electrical_margin]
-
-# A round's rerouting moves the parasitics, so a second round follows where
-# the first left a real miss (slack below 0 or a pin over its limit). The
-# top's first round left one scan path at -6.7 ps of hold at FF after
-# rerouting 2,380 nets.
-set eco_rounds 2
 
 # ------------------------------------------------------------------------------
-# Repair round
+# CCLK balance on the extraction
+# ------------------------------------------------------------------------------
+
+# The trunk's columns and the lanes' clock pins were balanced at placement,
+# within 3.2 ps, and routing moved the column means apart by up to 46 ps
+# (run 23). On the extraction, each column's tap and delay elements are
+# resized so that the columns' spans share one centre, and each lane's
+# core_clk pin is moved to the tree node whose arrival, plus the lane's own
+# latency, puts the lane's flops at that centre. Resizing keeps every net and
+# its parasitics, so the arrivals that it is judged on are exact but for pin
+# loads. A moved lane pin is judged on the node's arrival and a wire
+# estimate, and the next round measures it.
+set balance_tolerance_ps 8
+set lane_tolerance_ps    10
+set clock_element_sizes  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+
+# Column of each CCLK register and SRAM clock pin, by its way up the tree
+proc clock_columns {} {
+    set block [ord::get_db_block]
+    set columns {}
+    set memo {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] || [string match DFF* $master]} {
+            set pin CLK
+        } elseif {[string match fakeram* $master]} {
+            set pin clk
+        } else continue
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set seen {}
+        set column ""
+        while {$column eq ""} {
+            if {[dict exists $memo [$net getName]]} {
+                set column [dict get $memo [$net getName]]
+                break
+            }
+            lappend seen [$net getName]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { set column none; break }
+            set up [$driver getInst]
+            if {[regexp {^cclk_tap_(\d+)$} [$up getName] -> found]} { set column $found; break }
+            set input [$up findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} { set column none; break }
+            set net [$input getNet]
+        }
+        foreach name $seen { dict set memo $name $column }
+        if {$column ne "none"} {
+            dict lappend columns $column [$inst getName]/$pin
+        }
+    }
+    return $columns
+}
+
+proc span {pins} {
+    set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc centre {pins} {
+    lassign [span $pins] early late
+    return [expr {($early + $late) / 2.0}]
+}
+
+# The lane's CCLK latency, earliest and latest, at the slew that its
+# core_clk pin sees, from the lane latency step's sweep.
+proc lane_latencies {master slew} {
+    global build_dir lane_sweeps
+    if {![info exists lane_sweeps] || ![dict exists $lane_sweeps $master]} {
+        set out $build_dir/9_eco_${master}_latency.txt
+        set lane_dir $::env(BLOCK_DIR)/$master
+        if {[run_step lane_latency 9_eco_${master}_latency.log LEVEL=$master BUILD_DIR=$lane_dir CORNERS=ss OUT=$out]} {
+            stage_fail "lane latency step for $master failed; see 9_eco_${master}_latency.log"
+        }
+        set stream [open $out]
+        dict set lane_sweeps $master [split [string trim [read $stream]] \n]
+        close $stream
+        puts "ECO: $master CCLK latency by core_clk slew: [join [dict get $lane_sweeps $master] {; }]"
+    }
+    set rows [dict get $lane_sweeps $master]
+    set previous [lindex $rows 0]
+    foreach row $rows {
+        if {[lindex $row 0] >= $slew} break
+        set previous $row
+    }
+    lassign $previous s0 early0 late0
+    lassign $row s1 early1 late1
+    set share [expr {$s1 > $s0 ? min(max(($slew - $s0) / double($s1 - $s0), 0.0), 1.0) : 0.0}]
+    return [list [expr {$early0 + $share * ($early1 - $early0)}] [expr {$late0 + $share * ($late1 - $late0)}]]
+}
+
+proc resize_to {inst master} {
+    set lib_cell [lindex [get_lib_cells */$master] 0]
+    if {[get_property [get_cells $inst] ref_name] ne $master} {
+        replace_cell [get_cells $inst] $lib_cell
+    }
+}
+
+# Tap and delay elements of one column, tap first
+proc column_elements {column} {
+    set block [ord::get_db_block]
+    set elements [list cclk_tap_$column]
+    set inst [$block findInst cclk_tap_$column]
+    while 1 {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match cclk_delay_* [$inst getName]]} break
+        lappend elements [$inst getName]
+    }
+    return $elements
+}
+
+# Sizes each column's elements, one element at a time and from the tap up,
+# for the column's centre nearest the target.
+proc balance_columns {columns} {
+    global clock_element_sizes
+    set centres {}
+    dict for {column pins} $columns {
+        dict set centres $column [centre $pins]
+    }
+    set target [tcl::mathfunc::min {*}[dict values $centres]]
+    set late [tcl::mathfunc::max {*}[dict values $centres]]
+    puts [format "ECO: CCLK column centres %s ps" [join [lmap {c v} $centres {format "%s %.1f" $c $v}] {, }]]
+
+    # The target is the latest column at its fastest sizes, so that no
+    # column waits for another.
+    set fastest {}
+    dict for {column pins} $columns {
+        set saved {}
+        foreach element [column_elements $column] {
+            dict set saved $element [get_property [get_cells $element] ref_name]
+            set suffix [regsub {^BUFx[0-9]+f?} [dict get $saved $element] {}]
+            resize_to $element BUFx16f$suffix
+        }
+        dict set fastest $column [centre $pins]
+        dict for {element master} $saved { resize_to $element $master }
+    }
+    set target [tcl::mathfunc::max {*}[dict values $fastest]]
+    puts [format "ECO: CCLK columns at their fastest %s ps, target %.1f ps" \
+        [join [lmap {c v} $fastest {format "%s %.1f" $c $v}] {, }] $target]
+
+    dict for {column pins} $columns {
+        foreach element [column_elements $column] {
+            set suffix [regsub {^BUFx[0-9]+f?} [get_property [get_cells $element] ref_name] {}]
+            set best [get_property [get_cells $element] ref_name]
+            set best_error [expr {abs([centre $pins] - $target)}]
+            foreach size $clock_element_sizes {
+                resize_to $element $size$suffix
+                set error [expr {abs([centre $pins] - $target)}]
+                if {$error < $best_error - 0.05} {
+                    set best $size$suffix
+                    set best_error $error
+                }
+            }
+            resize_to $element $best
+        }
+        puts [format "ECO: CCLK column %s centre %.1f ps with %s" $column [centre $pins] \
+            [join [lmap element [column_elements $column] {get_property [get_cells $element] ref_name}] {, }]]
+    }
+    return $target
+}
+
+# Moves each lane's clock buffer, and with it the lane, to the node that
+# centres the lane on the target. The buffer's delay and wire are taken as
+# measured, with 0.3 ps an um at SS for a longer or shorter wire.
+proc place_lane_clocks {target} {
+    global hard_blocks lane_tolerance_ps changed_nets moved_cells
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $hard_blocks [[$inst getMaster] getName]] < 0} continue
+        set iterm [$inst findITerm core_clk]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set slew [get_property [get_pins [$inst getName]/core_clk] slew_max]
+        lassign [lane_latencies [[$inst getMaster] getName] $slew] early late
+        set offset [expr {($early + $late) / 2.0}]
+        set now [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
+        set want [expr {$target - $offset}]
+        puts [format "ECO: %s core_clk at %.1f ps with %.1f ps of slew, lane from %.1f to %.1f ps, target centre %.1f ps" \
+            [$inst getName] $now $slew [expr {$now + $early}] [expr {$now + $late}] $target]
+        if {abs($now - $want) <= $lane_tolerance_ps} continue
+
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match clkbuf_lane_* [$buffer getName]]} {
+            puts "ECO: [$inst getName] core_clk has no lane clock buffer, left as it is"
+            continue
+        }
+        set through [expr {$now - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+        lassign [$iterm getAvgXY] found x y
+        lassign [$buffer getLocation] bx by
+        set wire [ord::dbu_to_microns [expr {abs($bx - $x) + abs($by - $y)}]]
+        set best ""
+        set best_cost 1e30
+        foreach node [$block getInsts] {
+            set name [$node getName]
+            if {!([string match clkbuf* $name] || [string match cclk_* $name])} continue
+            if {[regexp {^clkbuf_(sram|stray|lane)_} $name]} continue
+            set output [$node findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set clocks [get_property [get_pins $name/Y] clocks]
+            if {[llength $clocks] != 1 || [get_name $clocks] ne "CCLK"} continue
+            lassign [$node getLocation] nx ny
+            set distance [ord::dbu_to_microns [expr {abs($nx - $x) + abs($ny - $y)}]]
+            set arrival [expr {[get_property [get_pins $name/Y] arrival_max_rise] + $through + 0.3 * ($distance - $wire)}]
+            set cost [expr {abs($arrival - $want) + 0.05 * $distance}]
+            if {$cost < $best_cost} {
+                set best $node
+                set best_cost $cost
+                set best_arrival $arrival
+            }
+        }
+        set old [[$buffer findITerm A] getNet]
+        set new [[$best findITerm Y] getNet]
+        if {$old eq $new} continue
+        foreach net [list $old $new [[$buffer findITerm Y] getNet]] {
+            dict set changed_nets [$net getName] $net
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $new
+        lassign [$best getLocation] nx ny
+        $buffer setLocation $nx $ny
+        $buffer setPlacementStatus PLACED
+        lappend moved_cells [$buffer getName]
+        puts [format "ECO: %s clock buffer moved to %s, lane pin expected at %.1f ps for %.1f ps" [$inst getName] \
+            [$best getName] $best_arrival $want]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Decide
+# ------------------------------------------------------------------------------
+
+if {$round == 1} {
+    set misses [eco_misses $input $hold_margin_ps $electrical_margin]
+} else {
+    set misses [eco_misses $input 0 0]
+}
+
+set clock_edits 0
+set columns {}
+if {[$block findInst cclk_tap_0] ne "NULL"} {
+    set columns [clock_columns]
+    set centres [lmap {column pins} $columns {centre $pins}]
+    set spread [expr {[tcl::mathfunc::max {*}$centres] - [tcl::mathfunc::min {*}$centres]}]
+    puts [format "ECO: CCLK column centres spread over %.1f ps" $spread]
+    if {$spread > $balance_tolerance_ps} { incr clock_edits }
+}
+
+if {!$misses && !$clock_edits && $round > 1} {
+    puts "ECO: no miss left"
+    finish_edit clean
+}
+if {!$misses && !$clock_edits} {
+    puts "ECO: no setup, hold, electrical or clock miss, database unchanged"
+    finish_edit clean
+}
+
+# ------------------------------------------------------------------------------
+# Edits
 # ------------------------------------------------------------------------------
 
 # Only new and resized cells move: the rest is locked around legalization.
@@ -223,96 +685,104 @@ proc cell_state {} {
     return $state
 }
 
-set round 0
-if {!$misses} {
-    puts "ECO: no setup or hold miss, database unchanged"
-    save_stage 9_eco
+remove_fillers
+set before [cell_state]
+global_route -start_incremental
+set changed_nets {}
+set moved_cells {}
+
+if {[dict size $columns]} {
+    set target [balance_columns $columns]
+    set tops {}
+    dict for {column pins} $columns { lappend tops {*}$pins }
+    lassign [span $tops] early late
+    set lane_target [expr {($early + $late) / 2.0}]
+    puts [format "ECO: CCLK top flops and SRAMs from %.1f to %.1f ps after sizing" $early $late]
+    place_lane_clocks $lane_target
 }
-while {$misses && $round < $eco_rounds} {
-    incr round
-    puts "ECO: round $round"
-    remove_fillers
-    set before [cell_state]
-    global_route -start_incremental
-    dict for {inst bigger} $upsizes {
-        puts "ECO: [get_property [get_cells $inst] ref_name] $inst stepped up to $bigger"
-        replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
-    }
-    if {$electrical} {
-        repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization 85
-    }
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85
-    repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_buffer_percent 10 -max_utilization 85
 
-    # repair_timing leaves a few endpoints short of the margin (RSZ-0064), so
-    # each of those gets a buffer of its own in front of the pin.
-    set short 0
-    set tag [expr {$round > 1 ? "${round}_" : ""}]
-    foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
-        set slack [get_property $pin slack_min]
-        if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin_ps} continue
-        if {[get_property $pin lib_pin_name] eq "CLK"} continue
-        incr short
-        insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
-            -buffer_name eco_hold_$tag$short -net_name eco_hold_net_$tag$short
-    }
-    puts "ECO: $short endpoints short of the hold margin buffered one by one"
+dict for {inst bigger} $upsizes {
+    puts "ECO: [get_property [get_cells $inst] ref_name] $inst stepped up to $bigger"
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
+}
+if {$electrical} {
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization 85
+}
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -max_buffer_percent 10 -max_utilization 85
 
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    # Neighbours of a new or resized cell lose pin access once their old
-    # wires are held (DRT-1231 on an untouched flop's SE pin), so their nets
-    # are taken afresh too.
-    set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-    set touched $changed
-    foreach inst $changed {
-        set box [$inst getBBox]
-        foreach other [$block getInsts] {
-            if {[[$other getMaster] isBlock]} continue
-            set near [$other getBBox]
-            if {[$near xMax] < [$box xMin] - $halo || [$near xMin] > [$box xMax] + $halo} continue
-            if {[$near yMax] < [$box yMin] - $halo || [$near yMin] > [$box yMax] + $halo} continue
-            lappend touched $other
-        }
-    }
-    set nets {}
-    foreach inst [lsort -unique $touched] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets rerouted with their neighbours"
-    global_route -end_incremental
+# repair_timing leaves a few endpoints short of the margin (RSZ-0064), so
+# each of those gets a buffer of its own in front of the pin.
+set short 0
+set tag [expr {$round > 1 ? "${round}_" : ""}]
+foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $hold_margin_ps} continue
+    if {[get_property $pin lib_pin_name] eq "CLK"} continue
+    incr short
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+        -buffer_name eco_hold_$tag$short -net_name eco_hold_net_$tag$short
+}
+puts "ECO: $short endpoints short of the hold margin buffered one by one"
 
-    detailed_route \
-        -output_drc $build_dir/9_eco_drc.rpt \
-        -verbose 1
-    puts "Router violations: [drt::detailed_route_num_drvs]"
-    filler_placement [filler_masters]
-    global_connect
-    check_placement -verbose
-    save_stage 9_eco
-    extract 9_eco
-    if {$round < $eco_rounds} {
-        set misses [eco_misses 9_eco 0 0]
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+            || [lsearch -exact $moved_cells $name] >= 0} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
 }
-report_stage 9_eco
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Every cell that was added, resized or moved, for the access step
+set stream [open $build_dir/9_eco_${round}_changed.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name]} {
+        puts $stream [list $name added {*}$now]
+    } elseif {[dict get $before $name] ne $now} {
+        puts $stream [list $name from [dict get $before $name] to {*}$now]
+    }
+}
+close $stream
+
+# Neighbours of a new or resized cell lose pin access once their old wires
+# are held (DRT-1231 on an untouched flop's SE pin), so their nets are taken
+# afresh too.
+set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set touched $changed
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} continue
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $halo || [$near xMin] > [$box xMax] + $halo} continue
+        if {[$near yMax] < [$box yMin] - $halo || [$near yMin] > [$box yMax] + $halo} continue
+        lappend touched $other
+    }
+}
+set nets $changed_nets
+foreach inst [lsort -unique $touched] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [llength $changed] cells added or resized, [dict size $nets] nets rerouted with their neighbours"
+global_route -end_incremental
+check_placement -verbose
+save_stage 9_eco_${round}_edit
+finish_edit edited

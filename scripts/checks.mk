@@ -15,11 +15,11 @@ CHECK_CORNERS  := ss ff
 CASES          := tests/cases/checks
 comma          := ,
 
-.PHONY: checks check-timing check-capture check-clocks check-slvt check-utilization \
+.PHONY: checks check-timing check-capture check-clocks check-macro-pins check-slvt check-utilization \
         check-channels check-m7 check-m7-abstract check-scan check-scan-lane check-scan-top \
         check-negative
 
-checks: check-timing check-capture check-clocks check-slvt check-utilization \
+checks: check-timing check-capture check-clocks check-macro-pins check-slvt check-utilization \
         check-channels check-m7 check-m7-abstract check-scan
 
 # ------------------------------------------------------------------------------
@@ -140,6 +140,31 @@ check-clocks-%: $(FLAT_INPUTS)
 	    $(CHECK_STA) scripts/clock_tree.tcl,$(CHECKS)/clock_tree_$*.log)
 
 # ------------------------------------------------------------------------------
+# Slew at the top's macro pins
+# ------------------------------------------------------------------------------
+
+# The routed top alone, with each lane as the black box of its timing view:
+# every lane and SRAM input pin at SS, the SRAM clock pins at TT.
+MACRO_CORNERS := ss tt
+parasitics_tag_ss := SS
+parasitics_tag_tt := TT
+
+ifeq ($(CHECK_FROM),signoff)
+macro_netlist = $(call netlist_of,$(TOP_MODULE))
+macro_spef    = $(BUILD)/signoff/$(TOP_MODULE)/parasitics/$(parasitics_tag_$(1)).spef
+else
+macro_netlist = $(BUILD)/$(TOP_MODULE)/final.v
+macro_spef    = $(BUILD)/$(TOP_MODULE)/final_$(1).spef
+endif
+
+check-macro-pins: $(MACRO_CORNERS:%=check-macro-pins-%)
+
+check-macro-pins-%:
+	$(call check_run,MACRO_PIN_SLEW,TOP=$(TOP_MODULE) LANE=$(LANE_MODULE) CORNER=$* NETLISTS=$(macro_netlist) \
+	    LANE_VIEW=$(BUILD)/$(LANE_MODULE)/$(LANE_MODULE)_$*.lib SPEF=top=$(call macro_spef,$*) CLOCKS=propagated \
+	    PARASITICS="$(TOP_MODULE) extracted" SDC=$(sdc_func) $(CHECK_STA) scripts/macro_pin_slew.tcl,$(CHECKS)/macro_pin_slew_$*.log)
+
+# ------------------------------------------------------------------------------
 # Layout figures of each level
 # ------------------------------------------------------------------------------
 
@@ -205,12 +230,21 @@ SMALL_ENV := TOP=$(TOP_MODULE) LANE=$(LANE_MODULE) NETLISTS="$(CASES)/top_small.
              CLOCKS=propagated SDC=$(CASES)/top_small.sdc CORNER=ss
 CASE_LEFS := LEFS=$(CASES)/lane_box.lef
 
+# The small macro top holds one lane view and one SRAM. Its x2 buffers drive
+# the lane's stat_req and the SRAM clock over long wires.
+MACRO_ENV := TOP=$(TOP_MODULE) LANE=$(LANE_MODULE) NETLISTS=$(CASES)/top_macro.v LANE_VIEW=$(CASES)/lane_pins.lib \
+             SPEF=top=$(CASES)/top_macro.spef CLOCKS=propagated PARASITICS="two hand-written wires" SDC=$(CASES)/top_small.sdc
+
 check-negative: $(SCAN_MODELS)
 	$(call check_fails,FLAT_TIMING,$(SMALL_ENV) MODE=func LANE_SDC=$(CASES)/lane_small.sdc \
 	    $(CHECK_STA) scripts/flat_timing.tcl,flat_timing,hold WNS -)
 	$(call check_fails,CAPTURE_SPREAD,$(SMALL_ENV) REPORT=$(CHECKS)/negative/capture_spread.rpt \
 	    $(CHECK_STA) scripts/capture_spread.tcl,capture_spread,spread lane 0 [0-9.]+ ps.* limit 40)
 	$(call check_fails,CLOCK_TREE,$(SMALL_ENV) $(CHECK_STA) scripts/clock_tree.tcl,clock_tree,skew/insertion CCLK [0-9]{3}/)
+	$(call check_fails,MACRO_PIN_SLEW,$(MACRO_ENV) CORNER=ss \
+	    $(CHECK_STA) scripts/macro_pin_slew.tcl,macro_pin_slew_ss,1 of 49 macro input pins above 320 ps. worst u_lane0/stat_req at [0-9]{3} ps)
+	$(call check_fails,MACRO_PIN_SLEW,$(MACRO_ENV) CORNER=tt \
+	    $(CHECK_STA) scripts/macro_pin_slew.tcl,macro_pin_slew_tt,1 of 1 SRAM clock pins above 60 ps. worst u_macro/clk at [0-9]{3} ps)
 	$(call check_fails,SCAN_SHIFT,python3 scripts/scan_shift.py --top $(TOP_MODULE) \
 	    --netlist $(CASES)/top_small.v --netlist $(CASES)/lane_small.v --chains $(CASES)/top_small_chains.rpt \
 	    --lane-chains $(CASES)/lane_small_chains.rpt --models $(SCAN_MODELS) --work $(CHECKS)/negative/scan,scan_shift,40 flops shifted. flow reports 41)
