@@ -12,7 +12,10 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's hazards. Each fault was kept only with a failing case. The plan
 was then fixed, and each fix stands in the specification. Rows R1 to R9 and
 M1 to M7 come from that review. Rows S1 to S4 come from a later review of the
-plan's reset and abstract rules.
+plan's reset and abstract rules. Rows from S5 and M8 on come from a review of
+the 384.384 um outline and its clock plan, worked on the floorplan and grid
+databases of commit f1a5744 and on the placed and clock-tree databases built
+from them.
 
 Covering runs name the testbench run, the check or the flow report that
 shows the fix. All twelve testbench runs pass on the RTL under the sign-off
@@ -149,6 +152,28 @@ below.
      - check-m7 and check-m7-abstract on the routed tops of runs 20 and 23
        and their abstracts: no supply, via, wire or pin on the 27 bands, and the
        abstract obstructs only the 4,158 other M7 tracks
+   * - S5
+     - The top's M5 straps repeat every 97.632 / 18 = 5.424 um, and in
+       the grid database a VSS strap now ends 0.007 um from the end of 13
+       M5 pins. These are ``laneN_data[17]``, ``laneN_data[25]`` and
+       ``laneN_data[34]`` of every lane, where the port buffer row's stub
+       starts at y = 0.247 um over a pin that ends at 0.24 um, and the north
+       pin ``scan_out[1]`` at x = 236.94 um, over a strap that ends at
+       137.993 um. M5 needs 0.040 um tip to tip, and 0.072 um next to a
+       strap 0.12 um wide, so metal drawn over any of these pins, as the
+       chip's route to it will be, breaks spacing. The south pins cannot
+       move, since each stands at its lane pin's x. The four
+       ``laneN_scan_out[3]`` pins also come within 0.014 um of a strap
+       corner. The 399.168 um outline had no pin over a strap end, and its
+       closest corner was 0.036 um.
+     - serious
+     - The power-grid stage moves the M5 pair along its tracks, nearest
+       first, until no VSS strap, the one that runs on to the edge rows,
+       lies in line with an M5 pin or within 0.036 um to its side. On the
+       384.384 um outline it moved 0.912 um west, with the pin channel's
+       pair still inside its channel.
+     - grid stage on the scan database of run 27: no strap within 60 nm of
+       any of the 221 signal pins on M5; sign-off drc on the closure build
 
 2. Minor faults
 ===============
@@ -214,3 +239,37 @@ below.
      - Each lane's pins follow ascending bit order along the south edge,
        published as the lane pin order.
      - check-floorplan, with its negative case of two swapped pins
+   * - M8
+     - Run on the placed top of either outline, check-floorplan reports all
+       four lanes off the south edge, because it wants them at y = 0 where
+       the floorplan stands them six rows up (y = 1.62 um). It then stops on
+       an error in its layer check, which asks the M7 obstruction's box for
+       ``dx``, a method that the box does not have. The top's macro,
+       keep-out and layer targets are therefore held by no passing run,
+       although row M5 names this check as its cover.
+     - minor
+     - The lane rule takes the lane row's height from the floorplan's own
+       formula (six rows), and the layer check reads the width with
+       ``getDX``.
+     - check-floorplan with CHECK_LEVEL=batting_epm on the placed top of
+       run 27: every rule passes. The changed lane rule has no bad input of
+       its own.
+   * - M9
+     - The trunk is meant to be balanced by its shape, with each tap over
+       the centre of its lane. In the clock-tree database the tree builder
+       has moved the two end taps onto the centres of their sinks, which
+       include the cells of the gaps between columns. Tap 0 stands at
+       x = 63.18 um against 45.36 um and tap 3 at 313.74 um against
+       338.256 um, so the branches from the half-trunk buffers are 31.0 and
+       24.1 um long against 48.9 and 48.8 um to the middle taps, and the
+       lane 0 and lane 3 ``core_clk`` pins are 17.8 and 24.5 um further from
+       their taps. The columns came out 31.9 ps apart before delay cells and
+       tap sizes brought them to 6.0 ps. The 399.168 um outline showed the
+       same, with taps 20.5 and 26.4 um inward.
+     - minor
+     - The balance no longer rests on the trunk's shape. The ECO stage
+       sizes each column's tap and delay elements on the routed extraction
+       so that the columns' spans share one centre, wherever the taps
+       stand.
+     - column centres in the ECO log and scripts/clock_tree.tcl on the
+       closure build

@@ -61,9 +61,15 @@ if {$::env(VIEW) eq "lef"} {
 # ------------------------------------------------------------------------------
 
 read_sdc sdc/$level.sdc
+# A routed level is read with the extraction that its ECO stage wrote, as
+# every other timing session reads it. Extracted in this session instead,
+# the lane's CCLK registers read 18 ps earlier than from the same extraction
+# written and read back (113.3 against 131.5 ps at evt_data[0], SS).
 if {$stage_number >= 8} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    if {![file readable $build_dir/$source.spef]} {
+        stage_fail "no extraction $build_dir/$source.spef for the timing view"
+    }
+    read_spef $build_dir/$source.spef
 } else {
     estimate_parasitics -placement
 }
@@ -85,6 +91,70 @@ set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transit
 if {!$inputs} {
     stage_fail "timing view $lib has no input pin"
 }
+
+# The model's clock latencies are replaced by the spread of arrivals at the
+# level's registers, earliest to latest: the written figures were below
+# those measured (the lane's core_clk at 100 to 120 ps against 127 to 158 ps
+# on its own netlist, the top's core_clk at 47 ps late against 63 ps early at
+# FF), and a lane clock of the top read 0 ps, since its registers lie in the
+# lanes. A hard block's clock pin counts with the block's own latency from
+# its view at this corner.
+proc block_latency {master pin corner} {
+    set stream [open $::env(BLOCK_DIR)/$master/${master}_$corner.lib]
+    set text [read $stream]
+    close $stream
+    set found {}
+    foreach kind {min max} {
+        set pattern "pin\\(\"$pin\"\\)(.*?)${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp $pattern $text -> - value]} {
+            stage_fail "no $kind latency of $pin in the view of $master"
+        }
+        lappend found $value
+    }
+    return $found
+}
+
+set latencies {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [get_full_name $source]
+        set early 1e30
+        set late -1e30
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            set inner {0 0}
+            if {[lsearch -exact $hard_blocks $master] >= 0} {
+                set inner [block_latency $master [get_property $pin lib_pin_name] $corner]
+            }
+            set early [expr {min($early, [get_property $pin arrival_min_rise] + [lindex $inner 0])}]
+            set late  [expr {max($late, [get_property $pin arrival_max_rise] + [lindex $inner 1])}]
+        }
+        if {$late < 0} {
+            stage_fail "clock $port reaches no register of $level"
+        }
+        dict set latencies $port [list $early $late]
+        puts [format "Clock %s at %s: latency %.1f to %.1f ps" $port $corner $early $late]
+    }
+}
+
+set lines {}
+set pin ""
+set kind ""
+foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set kind ""
+    } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> kind]} {
+    } elseif {$kind ne "" && [dict exists $latencies $pin] && [regexp {^(\s*values\(")[0-9.eE+-]+("\);)} $line -> head tail]} {
+        set value [lindex [dict get $latencies $pin] [expr {$kind eq "min" ? 0 : 1}]]
+        set line [format "%s%.5f%s" $head [expr {$unit eq "ps" ? $value : $value / 1000.0}] $tail]
+    } elseif {$line eq "      \}"} {
+        set kind ""
+    }
+    lappend lines $line
+}
+set text [join $lines \n]
+
 set stream [open $lib w]
 puts -nonewline $stream $text
 close $stream

@@ -35,13 +35,61 @@ if {[llength $hard_blocks]} {
     set lane_width [ord::dbu_to_microns [[[ord::get_db] findMaster epm_lane] getWidth]]
     set channel_centre [expr {[lindex $lane_x 0] + $lane_width + [lindex [dict get $sram_column spacing] 0] - $pin_channel_width / 2.0}]
     set m5_offset [expr {0.048 * round(fmod($channel_centre - 0.156, $m5_pitch) / 0.048)}]
+
+    # No strap may end at an M5 pin of the top: at the 5.424 um pitch a VSS
+    # strap ended 0.007 um from 13 edge pins, against 0.040 um tip to tip.
+    # Only the pair's first strap, VSS, runs on to the edge rows (0.247 um
+    # from the die edge); VDD stops a row short. The pair is moved along its
+    # tracks, a track at a time and nearest first, until no VSS strap lies
+    # in line with an M5 pin and every strap corner stands at least 0.036 um
+    # to the side of a pin, as on the 399.168 um outline, whose DRC passed.
+    # The offset places a strap's centre line.
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M5"} continue
+                lappend pins [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+            }
+        }
+    }
+    set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+    proc strap_clear {offset pitch pins die_width} {
+        foreach pin $pins {
+            lassign $pin x0 x1
+            foreach start {0.0} {
+                set first [expr {$offset + $start - 0.06}]
+                set k [expr {int(floor(($x0 - 0.036 - 0.12 - $first) / $pitch))}]
+                for {set i $k} {$i <= $k + 1} {incr i} {
+                    set left [expr {$first + $i * $pitch}]
+                    if {$left < 0 || $left > $die_width} continue
+                    if {$left < $x1 + 0.036 && $left + 0.12 > $x0 - 0.036} { return 0 }
+                }
+            }
+        }
+        return 1
+    }
+    set chosen ""
+    for {set step 0} {$step <= 41 && $chosen eq ""} {incr step} {
+        foreach sign {1 -1} {
+            set offset [expr {$m5_offset + $sign * $step * 0.048}]
+            if {[strap_clear $offset $m5_pitch $pins $die_width]} {
+                set chosen $offset
+                break
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        stage_fail "no M5 strap offset within 1.97 um clears the top's M5 pins"
+    }
+    puts [format "M5 straps: pitch %.3f um, offset %.3f um, %.3f um from the pin channel's centre, %d M5 pins clear" \
+        $m5_pitch $chosen [expr {$chosen - $m5_offset}] [llength $pins]]
+    set m5_offset $chosen
 }
 
-if {$grid_top_layer eq "M6"} {
-    define_pdn_grid -name core -voltage_domains CORE -pins M6
-} else {
-    define_pdn_grid -name core -voltage_domains CORE
-}
+# Supply pins on the top layer of the grid: M6 for the lane, which the top
+# reaches from M7, and M9 for the top, where the chip's bumps land.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_top_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch -offset $m5_offset

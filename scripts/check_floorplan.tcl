@@ -166,6 +166,9 @@ set problems {}
 if {$level eq "batting_epm"} {
     set die [$block getDieArea]
     set lanes {}
+
+    # The lane row stands clear of the port buffer row by the tap halo
+    set lane_row_y [expr {$row_height * ceil((2 * $row_height + $tap_halo) / $row_height - 1e-6)}]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock]} continue
@@ -174,7 +177,9 @@ if {$level eq "batting_epm"} {
         set box [$inst getBBox]
         if {[$master getName] eq "epm_lane"} {
             if {$orient ne "R0"} { lappend problems "$name is $orient, not R0" }
-            if {[$box yMin] != [$die yMin]} { lappend problems "$name is off the south edge" }
+            if {[um [$box yMin]] != $lane_row_y} {
+                lappend problems [format "%s stands at y = %.3f um, not on the lane row at %.3f um" $name [um [$box yMin]] $lane_row_y]
+            }
             lappend lanes [list [um [$box xMin]] [um [$box xMax]]]
         } else {
             if {$orient ni {R0 MY}} { lappend problems "$name is $orient" }
@@ -291,7 +296,7 @@ if {$level eq "batting_epm"} {
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         if {[[$box getTechLayer] getName] eq "M7"} {
-            set reserved [expr {$reserved + [um [$box dx]]}]
+            set reserved [expr {$reserved + [um [$box getDX]]}]
         }
     }
     set width [um [[$block getDieArea] dx]]
