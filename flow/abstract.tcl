@@ -121,6 +121,7 @@ foreach clock [all_clocks] {
         set early 1e30
         set late -1e30
         foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] [get_name $clock]] < 0} continue
             set inst [get_cells -of_objects $pin]
             set master [get_property $inst ref_name]
             set inner {0 0}
