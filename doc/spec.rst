@@ -575,9 +575,11 @@ The M7 pairs are requested at an offset of 2.0 um in each 14.784 um period.
 In the built grid the VSS strap lies 1.728 to 2.272 um and the VDD strap
 2.816 to 3.360 um into each period, clear of the reserved band at 4.912 to
 9.840 um (section 12.2), so the vias from M8 down to M6 also stay off it.
-One further pair stands east of lane 3, at 395.264 to 396.896 um, beyond the
-last band. ``scripts/m7_reservation.tcl`` finds no supply strap, via, wire or
-pin of the placed top on a reserved track.
+On the 384.384 um outline the grid stage adds two further pairs, at 290.816
+to 292.448 um and at 382.912 to 384.096 um, both clear of the bands (the
+first 0.096 um from the nearest reserved track, against the 0.072 um
+spacing). ``scripts/m7_reservation.tcl`` finds no supply strap, via, wire or
+pin of the placed top of run 27 on a reserved track.
 
 9.2 Power estimate
 ------------------

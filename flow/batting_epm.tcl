@@ -98,18 +98,15 @@ set place_repair_timing 1
 
 set clock_root_buffer      BUFx12f_ASAP7_75t_L
 
-# CCLK runs from its north pin on a trunk that is balanced by its shape: a
-# root between the middle columns, a buffer between each pair of columns and
-# a tap over the centre of each lane, 21 um below the north edge. The tree
-# builder grows one tree from each tap, and the taps are then evened out by
-# delay buffers ahead of a tap (about 24 ps each at SS) and by the tap's size.
+# CCLK runs from its north pin on a trunk: a root between the middle
+# columns, a buffer between each pair of columns and a tap over the centre of
+# each lane, 21 um below the north edge. The tree builder grows one tree from
+# each tap. The ECO stage balances the columns on the routed extraction by
+# the size of each tap, and hangs each lane's clock buffer on the node that
+# centres the lane on them.
 set clock_trunk_port       core_clk
 set clock_trunk_buffer     BUFx12f_ASAP7_75t_L
-set clock_trunk_delay_cell BUFx2_ASAP7_75t_L
-set clock_trunk_delay_step 24.0
 set clock_trunk_depth      21.0
-set clock_tap_sizes        {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                            BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     12
 set clock_cluster_diameter 15

@@ -356,51 +356,15 @@ proc column_means {} {
     return $means
 }
 
+# The columns are left as built, with every tap at the trunk's size. Balanced
+# here by delay cells and tap sizes, within 3.2 to 6.0 ps, they came apart
+# by 41 to 46 ps once routed (runs 23 and 27): the delay cell that placement
+# gave column 2 of run 27 took 64 ps with its wire, and that column came out
+# the latest. The ECO stage balances the columns on the extraction instead.
 if {[info exists clock_taps]} {
     set means [column_means]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    puts "Trunk as built: [join [lmap {column mean} $means {format "%d %.1f" $column $mean}] {, }] ps"
-
-    # Whole delay buffers first, one for each step that a column lags by
-    dict for {column mean} $means {
-        set count [expr {int(round(($latest - $mean) / $clock_trunk_delay_step))}]
-        set tap [$block findInst cclk_tap_$column]
-        lassign [$tap getLocation] x y
-        for {set element 0} {$element < $count} {incr element} {
-            set input [[$tap findITerm A] getNet]
-            insert_buffer -buffer_cell $clock_trunk_delay_cell -net [$input getName] \
-                -load_pins [list [get_pins cclk_tap_$column/A]] -buffer_name cclk_delay_${column}_$element \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + round(2 * $row_height * $dbu)}]]]
-        }
-    }
-    estimate_parasitics -placement
-
-    # Then the tap size of each column that still lags, in two passes since a
-    # tap's input load moves its neighbour a little
-    for {set pass 0} {$pass < 2} {incr pass} {
-        set means [column_means]
-        set target [tcl::mathfunc::max {*}[dict values $means]]
-        dict for {column mean} $means {
-            if {$target - $mean <= 1.0} continue
-            set tap [$block findInst cclk_tap_$column]
-            set best [[$tap getMaster] getName]
-            set best_error [expr {abs($target - $mean)}]
-            foreach size $clock_tap_sizes {
-                $tap swapMaster [[ord::get_db] findMaster $size]
-                estimate_parasitics -placement
-                set error [expr {abs($target - [dict get [column_means] $column])}]
-                if {$error < $best_error} {
-                    set best $size
-                    set best_error $error
-                }
-            }
-            $tap swapMaster [[ord::get_db] findMaster $best]
-            estimate_parasitics -placement
-        }
-    }
-    set means [column_means]
     set values [dict values $means]
-    puts [format "Trunk balanced: %s ps, spread %.1f ps" [join [lmap {column mean} $means {format "%d %.1f" $column $mean}] {, }] \
+    puts [format "Trunk as built: %s ps, spread %.1f ps" [join [lmap {column mean} $means {format "%d %.1f" $column $mean}] {, }] \
         [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 report_stage 7_1_cts_tree

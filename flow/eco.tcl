@@ -34,6 +34,14 @@ if {$step eq "clock_slew"} {
     if {[llength $srams]} {
         lappend pins {*}[get_pins -of_objects $srams -filter "lib_pin_name == clk"]
     }
+
+    # The tree's own buffers too: in run 27 a CCLK node driving twelve leaves
+    # over column 2 left them an input edge slow enough for a leaf to take
+    # 88 ps, where the other columns' leaves took about 40.
+    foreach cell [concat [get_cells -quiet clkbuf_*] [get_cells -quiet cclk_*]] {
+        set input [get_pins -quiet [get_full_name $cell]/A]
+        if {[llength $input]} { lappend pins $input }
+    }
     set over 0
     set out [open $::env(OUT) w]
     foreach pin $pins {
@@ -41,6 +49,10 @@ if {$step eq "clock_slew"} {
         if {$slew eq "" || $slew <= $::env(LIMIT_PS)} continue
         incr over
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver] && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+            puts "Clock pin [get_full_name $pin] at [format %.1f $slew] ps is driven by a port"
+            continue
+        }
         if {[llength $driver] != 1} {
             stage_fail "clock pin [get_full_name $pin] has [llength $driver] drivers"
         }
@@ -691,6 +703,12 @@ global_route -start_incremental
 set changed_nets {}
 set moved_cells {}
 
+# Stronger drivers first, so that the balance sees the tree as it will be
+dict for {inst bigger} $upsizes {
+    puts "ECO: [get_property [get_cells $inst] ref_name] $inst stepped up to $bigger"
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
+}
+
 if {[dict size $columns]} {
     set target [balance_columns $columns]
     set tops {}
@@ -699,11 +717,6 @@ if {[dict size $columns]} {
     set lane_target [expr {($early + $late) / 2.0}]
     puts [format "ECO: CCLK top flops and SRAMs from %.1f to %.1f ps after sizing" $early $late]
     place_lane_clocks $lane_target
-}
-
-dict for {inst bigger} $upsizes {
-    puts "ECO: [get_property [get_cells $inst] ref_name] $inst stepped up to $bigger"
-    replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
 }
 if {$electrical} {
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -max_utilization 85
