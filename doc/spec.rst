@@ -764,55 +764,47 @@ and 2.2 ps at FF.
 CCLK leaves the north pin on a trunk of ``BUFx12f`` buffers placed 21 um
 below the north edge (y = 117.24 um). A root between the middle columns
 feeds one buffer between each pair of columns, and each of these feeds a tap
-over the centre of a lane. The trunk is thus balanced by its shape. The tree
-builder then grows one tree from each tap (``clock_tree_synthesis
--clk_nets``), which serves that column's engine, its SRAMs and the lane's
-``core_clk`` pin. After the trees are built, the taps are evened out by
-``BUFx2`` delay cells ahead of a tap (about 24 ps each at SS) and by the
-choice of tap size. The taps and the mean clock arrival at each column's
-flops are listed below, at SS with placement parasitics (commit 5220c3d,
-``7_1_cts`` log).
+over the centre of a lane. The tree builder then grows one tree from each
+tap (``clock_tree_synthesis -clk_nets``), which serves that column's engine,
+its SRAMs and the lane's ``core_clk`` pin.
 
-====== ========== ===== ============= ============= ======================
-Column Tap x (um) Sinks Mean as built Mean balanced Lane ``core_clk`` node
-====== ========== ===== ============= ============= ======================
-0      45.4       336   267.4 ps      294.6 ps      163.7 ps, tap
-1      146.4      1,228 270.3 ps      293.7 ps      166.1 ps, tap
-2      247.5      317   285.6 ps      294.6 ps      174.8 ps, first buffer
-3      348.6      407   262.0 ps      296.9 ps      168.4 ps, tap
-====== ========== ===== ============= ============= ======================
+The columns are balanced on the routed extraction, not at placement. On the
+399.168 um outline the column means were balanced within 3.2 ps at the tree
+stage by delay cells ahead of the taps and by tap sizes, and came out up to
+46 ps apart once routed (run 23). On the 384.384 um outline the same balance
+(6.0 ps at the tree stage) came apart by 41 ps (run 27). There the delay
+cell that placement gave column 2 took 64 ps with its wire, and column 2
+came out the latest, with a node whose twelve leaves each took up to 88 ps.
+The tree stage therefore leaves every tap at the trunk's size, without delay
+cells, and the ECO stage balances the columns on each round's extraction:
 
-The balanced column means lie within 3.2 ps. The spread over single flops
-is not recorded at this stage.
-
-Each lane's ``core_clk`` pin is hung on the node of its column whose arrival,
-plus the lane's own CCLK latency, meets the mean arrival at the top's flops.
-The latency is read from the routed lane's timing view (written one corner a
-session). The latency of a view from an earlier stage is too short and hides
-hold misses at the top.
-
-.. code-block:: text
-
-   mean CCLK arrival at the top's flops     294.5 ps   column means weighted by sinks
-   less lane internal latency             - 120.0 ps   core_clk, lane SS view
-   node target                            = 174.5 ps
-   nodes chosen                             163.7 to 174.8 ps
-
-The lanes' CCLK flops therefore arrive up to 10.8 ps ahead of the top's
-mean.
+- A clock buffer whose input edge exceeds 54 ps at TT has its driver
+  stepped up, at the nodes of the tree as at its leaves.
+- Each column's tap and delay elements are sized so that the span of
+  arrivals at its flops and SRAM clock pins is centred on that of the
+  latest column at its fastest sizes. Sizing keeps every net and its
+  extraction, so the arrivals are those of the routed wires.
+- Each lane's ``core_clk`` pin is driven by a ``BUFx12f`` of its own. The
+  buffer is moved to the tree node whose arrival centres the lane's CCLK
+  flops on the top's span. The lane's own latency is taken from its routed
+  netlist and extraction as a function of the slew at ``core_clk``
+  (127 to 158 ps at a 5 ps edge, 148 to 179 ps at 160 ps, SS). The lane's
+  timing view stated 100 to 120 ps when it was written from an extraction
+  made in the same session, and the view now states the latency measured on
+  the written extraction.
 
 The SRAM clock pins are left off the tree while it is built. They are then
-hung on the buffer one stage above the nearest leaves, about 55 ps ahead of
-the flops, because the SRAM inputs need 50 ps of hold. The hold buffers
-inserted at the tree stage fell from 4,247 with the stock tree on the
-126.9 um outline to 629. Paths from flops into the SRAMs lose those 55 ps at
-setup, and paths out of the SRAMs gain them. The table's read-modify-write
-path runs from SRAM to SRAM and does not move.
+hung on the buffer one stage above the nearest leaves, each through a
+``BUFx12f`` of its own placed beside that buffer, because the SRAM inputs
+need 50 ps of hold. Hung on the node directly with their wires, two SRAM
+pins had slowed that node's leaves by up to 109 ps and read 214 ps of slew
+at TT (run 23). Paths from flops into the SRAMs lose the earlier edge at
+setup, and paths out of the SRAMs gain it. The table's read-modify-write path
+runs from SRAM to SRAM and does not move.
 
-At the tree stage the flow reports a WNS of +15.2 ps at SS and hold slack of
-+16.3 ps at SS and -3.7 ps at FF, before later repair. After global routing
-it reports a WNS of -9.3 ps at SS and hold slack of -6.6 ps at FF
-(``7_2_grt`` report). Final figures come from the ECO stage and sign-off.
+The flat arrivals of the closure build, by group, are given in
+``runs/closure.rst``, from ``scripts/clock_tree.tcl`` on the routed and
+extracted top and lanes at SS and FF.
 
 10.4 Ring clock
 ---------------

@@ -389,6 +389,51 @@ proc clock_upsizes {pins} {
     return $found
 }
 
+# Output ports over the slew limit less the margin get repeaters on the line
+# from their driver to the pin, one every 60 um. Chain 0 of run 27 ended
+# 175 um from its scan_out pin, and its BUFx24 at the chain's end read
+# 605 ps at the port once extracted, where repair_design, which sees no
+# wires in this session, found nothing to do.
+set port_repeater    BUFx12f_ASAP7_75t_L
+set port_repeat_um   60.0
+proc repeat_port_nets {margin_pct} {
+    global slew_limit_ps changed_nets port_repeater port_repeat_um round
+    set limit [expr {$slew_limit_ps * (1.0 - $margin_pct / 100.0)}]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $port_repeater]
+    foreach port [all_outputs] {
+        set slew [get_property $port slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found dx dy
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]
+        set stages [expr {max(1, int(ceil($distance / $port_repeat_um)) - 1)}]
+        set input $net
+        set name [string map {[ _ ] _} [$bterm getName]]
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set inst [odb::dbInst_create $block $master port_repeat_${round}_${name}_$stage]
+            set output [odb::dbNet_create $block port_repeat_net_${round}_${name}_$stage]
+            [$inst findITerm A] connect $input
+            [$inst findITerm Y] connect $output
+            set share [expr {double($stage) / ($stages + 1)}]
+            $inst setLocation [expr {round($dx + ($px - $dx) * $share)}] [expr {round($dy + ($py - $dy) * $share)}]
+            $inst setPlacementStatus PLACED
+            set input $output
+        }
+        $bterm disconnect
+        $bterm connect $input
+        dict set changed_nets [$net getName] $net
+        puts [format "ECO: %s at %.1f ps of slew, %d repeaters over %.1f um" [$bterm getName] $slew $stages $distance]
+    }
+}
+
 # Misses with the margins above, or, with margins of 0, only what fails.
 proc eco_misses {stage hold_ps electrical_pct} {
     global corners electrical upsizes
@@ -427,18 +472,16 @@ proc eco_misses {stage hold_ps electrical_pct} {
 # CCLK balance on the extraction
 # ------------------------------------------------------------------------------
 
-# The trunk's columns and the lanes' clock pins were balanced at placement,
-# within 3.2 ps, and routing moved the column means apart by up to 46 ps
-# (run 23). On the extraction, each column's tap and delay elements are
-# resized so that the columns' spans share one centre, and each lane's
-# core_clk pin is moved to the tree node whose arrival, plus the lane's own
-# latency, puts the lane's flops at that centre. Resizing keeps every net and
-# its parasitics, so the arrivals that it is judged on are exact but for pin
-# loads. A moved lane pin is judged on the node's arrival and a wire
-# estimate, and the next round measures it.
+# Balanced at placement, the trunk's columns came apart by up to 46 ps once
+# routed (runs 23 and 27). On the extraction, each column is brought to the
+# centre of the latest column's span by delay cells and its root's size, and
+# each lane's clock buffer is moved to the tree node whose arrival, plus the
+# lane's own latency, puts the lane's flops at that centre. A moved lane pin is judged
+# on the node's arrival and a wire estimate, and the next round measures it.
 set balance_tolerance_ps 8
 set lane_tolerance_ps    10
-set clock_element_sizes  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set clock_root_sizes     {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set clock_delay_cell     BUFx2_ASAP7_75t_L
 
 # Column of each CCLK register and SRAM clock pin, by its way up the tree
 proc clock_columns {} {
@@ -523,67 +566,101 @@ proc resize_to {inst master} {
     }
 }
 
-# Tap and delay elements of one column, tap first
-proc column_elements {column} {
+# The first buffer of a column's tree, which the tap drives
+proc column_root {column} {
     set block [ord::get_db_block]
-    set elements [list cclk_tap_$column]
-    set inst [$block findInst cclk_tap_$column]
+    set root [$block findInst clkbuf_0_cclk_tap_${column}_out]
+    if {$root eq "NULL"} {
+        stage_fail "no tree root under cclk_tap_$column"
+    }
+    return $root
+}
+
+# Delay cells between the tap and the root, the root's own first
+proc column_delays {column} {
+    set delays {}
+    set inst [column_root $column]
     while 1 {
         set driver [[[$inst findITerm A] getNet] getFirstOutput]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
         if {![string match cclk_delay_* [$inst getName]]} break
-        lappend elements [$inst getName]
+        lappend delays $inst
     }
-    return $elements
+    return $delays
 }
 
-# Sizes each column's elements, one element at a time and from the tap up,
-# for the column's centre nearest the target.
+# The tap drives its root over a short net, so its size moves the column by
+# 5 ps at most (run 27). Each column that is early on the latest one takes
+# delay cells between tap and root, one at a time, and then the root's size
+# that brings its centre nearest. A column that is late gives back the
+# delay cells of earlier rounds. The nets that a delay cell changes are
+# short, so their missing extraction costs little until the next round.
 proc balance_columns {columns} {
-    global clock_element_sizes
+    global clock_root_sizes clock_delay_cell balance_tolerance_ps changed_nets round
     set centres {}
     dict for {column pins} $columns {
         dict set centres $column [centre $pins]
     }
-    set target [tcl::mathfunc::min {*}[dict values $centres]]
-    set late [tcl::mathfunc::max {*}[dict values $centres]]
-    puts [format "ECO: CCLK column centres %s ps" [join [lmap {c v} $centres {format "%s %.1f" $c $v}] {, }]]
+    set target [tcl::mathfunc::max {*}[dict values $centres]]
+    puts [format "ECO: CCLK column centres %s ps, target %.1f ps" \
+        [join [lmap {c v} $centres {format "%s %.1f" $c $v}] {, }] $target]
 
-    # The target is the latest column at its fastest sizes, so that no
-    # column waits for another.
-    set fastest {}
     dict for {column pins} $columns {
-        set saved {}
-        foreach element [column_elements $column] {
-            dict set saved $element [get_property [get_cells $element] ref_name]
-            set suffix [regsub {^BUFx[0-9]+f?} [dict get $saved $element] {}]
-            resize_to $element BUFx16f$suffix
+        set root [column_root $column]
+        set root_name [$root getName]
+
+        # Delay cells given back, the one next to the root first
+        foreach delay [column_delays $column] {
+            if {$target - [centre $pins] > -$balance_tolerance_ps} break
+            set input [[$delay findITerm A] getNet]
+            set output [[$delay findITerm Y] getNet]
+            [$root findITerm A] disconnect
+            [$root findITerm A] connect $input
+            dict set changed_nets [$input getName] $input
+            puts "ECO: [$delay getName] taken out of column $column"
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $output
         }
-        dict set fastest $column [centre $pins]
-        dict for {element master} $saved { resize_to $element $master }
-    }
-    set target [tcl::mathfunc::max {*}[dict values $fastest]]
-    puts [format "ECO: CCLK columns at their fastest %s ps, target %.1f ps" \
-        [join [lmap {c v} $fastest {format "%s %.1f" $c $v}] {, }] $target]
 
-    dict for {column pins} $columns {
-        foreach element [column_elements $column] {
-            set suffix [regsub {^BUFx[0-9]+f?} [get_property [get_cells $element] ref_name] {}]
-            set best [get_property [get_cells $element] ref_name]
-            set best_error [expr {abs([centre $pins] - $target)}]
-            foreach size $clock_element_sizes {
-                resize_to $element $size$suffix
-                set error [expr {abs([centre $pins] - $target)}]
-                if {$error < $best_error - 0.05} {
-                    set best $size$suffix
-                    set best_error $error
-                }
+        # Delay cells added while a whole one brings the centre nearer
+        lassign [$root getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        for {set count 0} {$count < 8} {incr count} {
+            set before [centre $pins]
+            if {$target - $before <= $balance_tolerance_ps} break
+            set name cclk_delay_${column}_${round}_$count
+            set net [get_full_name [get_nets -of_objects [get_pins $root_name/A]]]
+            insert_buffer -buffer_cell $clock_delay_cell -net $net -load_pins [list [get_pins $root_name/A]] \
+                -buffer_name $name -location $location
+            set after [centre $pins]
+            if {abs($target - $after) >= abs($target - $before)} {
+                set added [[ord::get_db_block] findInst $name]
+                set output [[$added findITerm Y] getNet]
+                set source [[$added findITerm A] getNet]
+                [$root findITerm A] disconnect
+                [$root findITerm A] connect $source
+                odb::dbInst_destroy $added
+                odb::dbNet_destroy $output
+                break
             }
-            resize_to $element $best
         }
-        puts [format "ECO: CCLK column %s centre %.1f ps with %s" $column [centre $pins] \
-            [join [lmap element [column_elements $column] {get_property [get_cells $element] ref_name}] {, }]]
+
+        # The root's size for the nearest centre
+        set suffix [regsub {^BUFx[0-9]+f?} [get_property [get_cells $root_name] ref_name] {}]
+        set best [get_property [get_cells $root_name] ref_name]
+        set best_error [expr {abs([centre $pins] - $target)}]
+        foreach size $clock_root_sizes {
+            resize_to $root_name $size$suffix
+            set error [expr {abs([centre $pins] - $target)}]
+            if {$error < $best_error - 0.05} {
+                set best $size$suffix
+                set best_error $error
+            }
+        }
+        resize_to $root_name $best
+        puts [format "ECO: CCLK column %s centre %.1f ps, %d delay cells, root %s" $column [centre $pins] \
+            [llength [column_delays $column]] $best]
     }
     return $target
 }
@@ -708,6 +785,7 @@ dict for {inst bigger} $upsizes {
     puts "ECO: [get_property [get_cells $inst] ref_name] $inst stepped up to $bigger"
     replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
 }
+repeat_port_nets [expr {$round == 1 ? $electrical_margin : 0}]
 
 if {[dict size $columns]} {
     set target [balance_columns $columns]
