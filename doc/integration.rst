@@ -21,7 +21,7 @@ The outline was narrowed from 399.168 um to 384.384 um in the closure work
 (specification, section 8.6). These notes describe the new outline. Figures
 that only an earlier run has measured are given with that run's number from
 the table of runs, and they were taken on the 399.168 um outline unless
-stated. Figures that no run has measured yet are marked (to be measured).
+stated.
 
 1. Hand-off views
 =================
@@ -134,11 +134,11 @@ south M5    ``laneN_rst_n``, ``laneN_scan_in[3:0]``,             200   under lan
             ``laneN_data[39:0]``, ``laneN_clk``,
             ``laneN_scan_out[3:0]``
 north M5    ``core_clk``, ``core_rst_n``, ``snapshot``,          4     over the middle channel,
-            ``alarm``                                                  x (to be measured)
+            ``alarm``                                                  x = 191.484 to 192.924 um (run 27)
 north M5    ``scan_en``, ``scan_in[7:0]``                        9     over lane 1's engine gap,
-                                                                       x (to be measured)
+                                                                       x = 138.588 to 142.428 um (run 27)
 north M5    ``scan_out[7:0]``                                    8     over lane 2's engine gap,
-                                                                       x (to be measured)
+                                                                       x = 236.448 to 239.832 um (run 27)
 west  M6    ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, 11    y = 107.28 to 116.24 um (run 23)
             ``ring_in_frame``
 east  M6    ``ring_out_data[7:0]``, ``ring_out_frame``           9     y = 107.92 to 115.60 um (run 23)

@@ -368,12 +368,21 @@ proc clock_slew_pins {stage margin_pct} {
 
 # Clock drivers to step up: the driver of each pin over the limit, or, where
 # that is already the largest buffer, the driver ahead of it.
+# A lone pin whose driver is already the largest buffer, as an SRAM clock
+# pin on its own BUFx24 at 85 ps in run 27, gets a repeater beside it
+# instead (clock_repeats).
 proc clock_upsizes {pins} {
+    global clock_repeats
     set found {}
     foreach line $pins {
         lassign $line pin slew driver
         set inst [get_cells $driver]
         set master [get_property $inst ref_name]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
+        if {[stronger_buffer $master] eq "" && [llength $loads] == 1} {
+            lappend clock_repeats $pin
+            continue
+        }
         if {[stronger_buffer $master] eq ""} {
             set in [get_pins -of_objects $inst -filter "direction == input"]
             set inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $in] -filter "direction == output"]]
@@ -698,7 +707,7 @@ proc place_lane_clocks {target} {
         foreach node [$block getInsts] {
             set name [$node getName]
             if {!([string match clkbuf* $name] || [string match cclk_* $name])} continue
-            if {[regexp {^clkbuf_(sram|stray|lane)_} $name]} continue
+            if {[regexp {^clkbuf_(sram|stray|lane|repeat)_} $name]} continue
             set output [$node findITerm Y]
             if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
             set clocks [get_property [get_pins $name/Y] clocks]
@@ -734,6 +743,8 @@ proc place_lane_clocks {target} {
 # Decide
 # ------------------------------------------------------------------------------
 
+set clock_repeats {}
+set clock_repeater BUFx12f_ASAP7_75t_L
 if {$round == 1} {
     set misses [eco_misses $input $hold_margin_ps $electrical_margin]
 } else {
@@ -786,6 +797,15 @@ dict for {inst bigger} $upsizes {
     replace_cell [get_cells $inst] [lindex [get_lib_cells */$bigger] 0]
 }
 repeat_port_nets [expr {$round == 1 ? $electrical_margin : 0}]
+set repeats 0
+foreach pin $clock_repeats {
+    set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+    lassign [$iterm getAvgXY] found x y
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    insert_buffer -buffer_cell $clock_repeater -net $net -load_pins [list [get_pins $pin]] \
+        -buffer_name clkbuf_repeat_${round}_[incr repeats] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "ECO: clock pin $pin given a repeater of its own"
+}
 
 if {[dict size $columns]} {
     set target [balance_columns $columns]
