@@ -385,7 +385,12 @@ proc clock_upsizes {pins} {
         }
         if {[stronger_buffer $master] eq ""} {
             set in [get_pins -of_objects $inst -filter "direction == input"]
-            set inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $in] -filter "direction == output"]]
+            set parent [get_pins -quiet -of_objects [get_nets -of_objects $in] -filter "direction == output"]
+            if {![llength $parent]} {
+                puts "ECO: no larger buffer for [get_full_name $inst] ($master) ahead of $pin, and a port ahead of it"
+                continue
+            }
+            set inst [get_cells -of_objects $parent]
             set master [get_property $inst ref_name]
         }
         set bigger [stronger_buffer $master]
