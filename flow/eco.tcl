@@ -110,9 +110,13 @@ if {$step eq "route"} {
 if {$step eq "access"} {
     read_db $build_dir/${round_stage}_edit.odb
     set block [ord::get_db_block]
-    set pin [string map {\\ {}} $::env(PIN)]
+    # The router names the pin as the database does, brackets escaped.
+    set pin $::env(PIN)
     set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
         stage_fail "no cell $name for pin $pin"
     }
