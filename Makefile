@@ -219,10 +219,13 @@ signoff:
 
 top-views: $(TOP_FINAL) $(TOP_VIEW_FILES)
 
-signoff-lane:
+# Each sign-off run waits for its level's views, so that a failed build is
+# not judged on missing files (the closure run's lane sign-off ran beside a
+# lane build that had stopped).
+signoff-lane: $(LANE_FINAL) $(LANE_VIEW_FILES)
 	signoff run signoff/epm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-top:
+signoff-top: $(TOP_FINAL) $(TOP_VIEW_FILES)
 	signoff run signoff/batting_epm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-checks:
