@@ -17,6 +17,9 @@ file. ``signoff.csv`` holds the lane's main figures as ``signoff run
 Run 11 gave SIGNOFF PASS for the lane, and run 22 again on its rebuild.
 The top's row was written by run 24, which gave SIGNOFF PASS for the top.
 Run 25 ran on uncommitted changes over fd668c1 that its record lists.
+Run 27 built the 384.384 um outline on f1a5744 and ran its ECO stage while
+that stage was rewritten; run 28 is the closure run, ``make signoff`` from a
+fresh clone, unfinished when this table was last written (``closure.rst``).
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record
@@ -47,4 +50,6 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 24        951f8bc   top      sign-off     +16.4   0      +3.5   0        0     3,199    ``top_signoff_fourth.rst``
 25        fd668c1+  top      9_eco (stop) n/a     n/a    n/a    0        760   n/a      ``top_signoff_fourth.rst``
 26        4ed8101   lane     views        +34.0   0      +4.2   0        0     n/a      ``top_signoff_fourth.rst``
+27        f1a5744+  top      9_eco (edit) +1.6    n/a    +0.8   0        0     n/a      ``closure.rst``
+28        2d4d0b0+  lane     9_eco        n/a     n/a    n/a    n/a      n/a   n/a      ``closure.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================

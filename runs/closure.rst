@@ -105,4 +105,47 @@ within a column now being the larger part.
 Run 28: closure run
 -------------------
 
-See below.
+``make signoff SIGNOFF_ARGS=--record`` was started at 09:33 from a fresh
+clone of 2d4d0b0 with an empty build folder, eight threads a stage. The
+clone was brought forward to ed8f313, a165a14, 94a4321 and d27a2f0 while it
+ran. Each of these changed only ``flow/eco.tcl`` (and documents), and each
+was pulled before the lane's ECO stage had begun, except d27a2f0 (below),
+so the stages before the ECO hash the same under every one of them. Two
+lines of the run's log come from a sub-make of an earlier attempt that had
+been stopped and had lost its folder; they are not part of this run.
+
+The lane's stages 1 to 8 ran in 2 h 6 min in all on a machine shared with
+run 27's ECO (wall times per stage in the table below). The lane's ECO
+stopped in its second round: its detailed route named a pin without an
+access point (``DRT-1231`` at ``done_decisions[63]$_DFF_P_/SE``), and the
+access step did not find the cell, because the router gives the name with
+its brackets escaped, as the database holds it. None of the round's 10
+added or resized cells lay within 2 um of that flop, so the pin lost its
+access without a changed neighbour. d27a2f0 looks the name up as given;
+run on the stopped round's database, the step then took off the wires of
+141 nets within 2 um of the flop. The run's second step rebuilt the lane's
+ECO with it.
+
+``make signoff`` then started the lane's sign-off beside that rebuild, and
+sign-off judged files that did not yet exist (every layout check ERROR).
+The Makefile now makes each sign-off run wait for its level's views
+(commit after d27a2f0, not in this run). When this record was written, the
+lane's ECO was routing its second round again, and the top had not
+started. Its figures, the sign-off verdicts and the project's own checks
+of this run are not in this record.
+
+========================= ========== ==========================================
+Lane stage (run 28)       Wall time  Note
+========================= ========== ==========================================
+1_synth                   61 s
+2_floorplan               25 s
+3_scan                    29 s
+4_pdn                     60 s
+5_gplace                  264 s
+6_place                   99 s
+7_1_cts                   236 s
+7_2_grt                   130 s
+8_1_route                 2,906 s    shared with run 27's ECO and a CI run
+8_2_fill                  36 s
+9_eco                     stopped     access step fault, rebuilt in step 2
+========================= ========== ==========================================

@@ -17,41 +17,40 @@ placed four times) and the top `batting_epm` (tables, lane merge, ring).
 ![Routed top batting_epm, M1 to M7](runs/batting_epm.png)
 
 The pictures show the routed lane partition as signed off in run 11 and the
-routed top of run 23, signed off in run 24, drawn by
-`scripts/layout_picture.py` from their GDS, M1 to M7.
+routed top of run 23, signed off in run 24 on the former 399.168 um outline,
+drawn by `scripts/layout_picture.py` from their GDS, M1 to M7.
 
 ## Status
 
-The RTL is frozen, and the outline with it: 399.168 x 138.24 um, a die area
-of 55,181 um2 (2.89:1), derived from the synthesized and placed areas in
-section 8 of the specification (8.2 and 8.6). A later RTL change needs a
-written reason from a report, a review or a failing test. Coverage runs in
-CI from the freeze on.
+The RTL is frozen. The outline was moved once after the freeze, for the
+reason that specification section 8.6 gives: the north band started at
+50.4% against 52% within one point (`scripts/utilization.tcl` on run 23).
+It is now 384.384 x 138.24 um, 53,137 um2 (2.78:1), 26 M7 periods, with the
+lane partition unchanged and channels of 6.912 um. On this outline the band
+starts at 52.3% (run 27, scan stage), within the target.
 
-Lane partition `epm_lane`: signed off. Rebuilt by `make lane` at 0f7b1a7,
-its full sign-off run gave SIGNOFF PASS with 27 checks passed (run 22 in
-`runs/`). The lane's flow scripts changed after that only in the ECO stage
-(951f8bc). Run 26, `make lane` at 4ed8101 in an empty build folder, wrote
-the same netlist, DEF, abstract and three timing views byte for byte as run
-22, and a GDS and SPEF that differ only in their date stamps.
+Neither level is signed off at the present commit. Run 24 gave SIGNOFF PASS
+for the top on the former outline, which the locked outline goal of
+53,140 um2 no longer admits, and run 22 for the lane before this closure's
+changes to the ECO stage and the timing views. The closure run (run 28,
+`make signoff` from a fresh clone) was in its lane ECO stage when this page
+was last written (`runs/closure.rst`). Open items are listed in
+`signoff/pending` with their figures.
 
-Top `batting_epm`: signed off. Run 23 built it with `make` (stages to fill
-at b68e412, the ECO stage at 951f8bc), and run 24, the full sign-off run of
-both modes, gave SIGNOFF PASS with 29 checks passed: setup +16.4 ps, hold
-+3.5 ps, and structure, equiv, rtl, electrical, clocks, gatesim, ir, drc and
-lvs among them (`runs/top_signoff_fourth.rst`).
+Changes of the closure, with the runs that decided them (`runs/closure.rst`):
+the grid keeps its M5 straps clear of the top's M5 pins and gives the top its
+supply pins on M9; the top SDC puts the 320 ps slew limit on every pin, and
+the lane's timing views carry it on every input; each SRAM and each lane
+clock pin has a buffer of its own; the ECO stage routes each round in a
+session of its own, balances the CCLK columns and the lanes on the routed
+extraction, steps up clock nodes with slow edges and repeats long port nets;
+the timing views are written from the written extraction and state the
+measured clock latencies. `make handoff` builds the hand-off set
+(`scripts/handoff.mk`); it has run only on run 23's databases, where its
+Liberty and supply-pin checks failed as the views then stood.
 
-The project's own scripts (`make checks`) on runs 23 and 22: flat timing
-passes in both modes (setup +16.4 ps at SS; hold +3.9 ps at FF in func and
-+2.4 ps in shift), the capture spread is at most 4.4 ps at SS and 4.6 ps at
-FF against 40 (`runs/capture_spread.rpt`), the top's 24 chains and the
-lane's 5 shift intact, and the M7 reservation holds on the routed top and
-its abstract. Two of the specification's targets are open: the flat CCLK
-tree (skew 127 ps against 80, insertion 391 ps against 350 at SS) and the
-top band's utilization (50.4% against 52%). Two weaknesses that sign-off
-does not count are open too: 25 lane input pins above 320 ps of slew, and
-SRAM clock pins at up to 214 ps of slew at TT. Open items are listed in
-`signoff/pending` with their figures, and `runs/` keeps the run records.
+The figures below come from runs 22 to 24 on the former outline unless a row
+names run 27.
 
 The table below gives the specification's targets against measured results.
 Each figure names the commit and the run that gave it.
@@ -69,8 +68,8 @@ Each figure names the commit and the run that gave it.
 | Lane clock trees, flat | skew <= 100 ps, insertion <= 595 ps | 25 ps, 233 ps at SS, each lane | `make checks` on runs 23 and 22 | met |
 | Capture spread | <= 40 ps at SS and FF | worst lane 4.4 ps SS, 4.6 ps FF (flat, routed and extracted, both levels) | `make checks` on runs 23 and 22 | met |
 | SLVT share | <= 32% of cells | 0.6% lane, 0.9% top | `make checks` on runs 22 and 23 | met |
-| Starting utilization | 58% lane, 52% top band | 58.1% lane, 50.4% top band | `make checks` on the scan stages of runs 22 and 23 | lane met; top open |
-| Static IR drop | 0.5% lane, 2.5% top (3% in all) | lane 0.30%; top 2.25% VDD, 2.09% VSS (estimates) | runs 22 and 24 | met |
+| Starting utilization | 58% lane, 52% top band | 58.1% lane; 52.3% top band on the 384.384 um outline (50.4% on the former one) | `make checks` on the scan stages of runs 22 and 27 | met |
+| Static IR drop | 0.5% lane, 2.5% top (3% in all) | lane 0.30%; top 2.25% VDD, 2.09% VSS (estimates on typical-only SRAM views, which count the SRAMs' power twice) | runs 22 and 24 | met on the former outline |
 | DRC, LVS | no error beyond a stock block's | lane pass; top pass | runs 22 and 24 | met |
 | Scan shift | every chain intact | top 24 chains, 25,642 flops; lane 5 chains, 5,447 flops | `make checks` on runs 23 and 22 | met |
 | Mutants | 85% of 30, 70% of 20 control | top 29 of 30, 19 of 20; lane 26 of 30, 16 of 20 | runs 24 and 22 | met |
@@ -89,7 +88,8 @@ for every check below. Only SIGNOFF PASS counts as signed off.
 | `make lane` | the lane from RTL to GDS, with its abstract and timing views |
 | `make top` | the top from RTL to GDS on the lane's views |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on both levels and the project's own checks |
-| `make checks` | the project's own measurements (flat timing, capture spread, clock trees, SLVT, utilization, channels, M7 reservation, scan shift) |
+| `make checks` | the project's own measurements (flat timing, capture spread, clock trees, macro pin slew, SLVT, utilization, channels, M7 reservation, scan shift) |
+| `make handoff RUN=<name>` | the hand-off set in `build/handoff/` from the signed-off databases, with its checks and manifest |
 | `make -f model/model.mk model-test` | the reference model's own tests |
 
 `.ci/run` installs what the checks need and runs `make ci`.
