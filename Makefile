@@ -213,15 +213,16 @@ timed = start=$$(date +%s); $(1); code=$$?; echo "signoff step $(2): $$(( $$(dat
 signoff:
 	@status=0; \
 	$(call timed,$(MAKE) --no-print-directory lane,lane build) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory -j 2 signoff-lane top-views,lane sign-off beside top build) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks,top sign-off beside own checks) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-lane top-views,lane sign-off beside top build) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-checks,top sign-off beside own checks) || status=1; \
 	exit $$status
 
 top-views: $(TOP_FINAL) $(TOP_VIEW_FILES)
 
 # Each sign-off run waits for its level's views, so that a failed build is
-# not judged on missing files (the closure run's lane sign-off ran beside a
-# lane build that had stopped).
+# not judged on missing files, and each step keeps going past a failed
+# target (-k). In the closure run the lane's sign-off ran beside a lane build
+# that had stopped, failed, and so stopped the top's build beside it.
 signoff-lane: $(LANE_FINAL) $(LANE_VIEW_FILES)
 	signoff run signoff/epm_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 

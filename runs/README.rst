@@ -51,5 +51,5 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 25        fd668c1+  top      9_eco (stop) n/a     n/a    n/a    0        760   n/a      ``top_signoff_fourth.rst``
 26        4ed8101   lane     views        +34.0   0      +4.2   0        0     n/a      ``top_signoff_fourth.rst``
 27        f1a5744+  top      9_eco (edit) +1.6    n/a    +0.8   0        0     n/a      ``closure.rst``
-28        2d4d0b0+  lane     9_eco        n/a     n/a    n/a    n/a      n/a   n/a      ``closure.rst``
+28        2d4d0b0+  lane     9_eco        +33.8   0      +4.0   n/a      0     n/a      ``closure.rst``
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================

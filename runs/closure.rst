@@ -128,11 +128,23 @@ ECO with it.
 
 ``make signoff`` then started the lane's sign-off beside that rebuild, and
 sign-off judged files that did not yet exist (every layout check ERROR).
-The Makefile now makes each sign-off run wait for its level's views
-(commit after d27a2f0, not in this run). When this record was written, the
-lane's ECO was routing its second round again, and the top had not
-started. Its figures, the sign-off verdicts and the project's own checks
-of this run are not in this record.
+That failed target then stopped the ``-j 2`` make from starting anything
+more, so the top's build never began once the lane's ECO had finished, and
+the third step judged the top on missing files as well (``SIGNOFF FAIL
+batting_epm``, every layout check ERROR; bench, coverage, mutants and
+design passed). The four-state check passed in that step. The Makefile now
+makes each sign-off run wait for its level's views and runs each step with
+``-k`` (commits after d27a2f0, not in this run).
+
+The lane's ECO, rebuilt in the second step, ran three rounds, each routed
+in a session of its own with 0 router violations. Round 2's route named the
+same pin without an access point, the access step took off the wires of 141
+nets around it, and the second attempt routed clean. The stage ends at
+setup +33.8 ps at SS and hold +4.0 ps at FF (``9_eco`` report), against
++34.0 and +2.2 ps in run 22. Its views, sign-off, the top and the own
+checks of this run were not reached in this session; the lane's views and a
+lane sign-off run were started on the same build folder at its end, and
+their results are not in this record.
 
 ========================= ========== ==========================================
 Lane stage (run 28)       Wall time  Note
