@@ -113,6 +113,8 @@ was pulled before the lane's ECO stage had begun, except d27a2f0 (below),
 so the stages before the ECO hash the same under every one of them. Two
 lines of the run's log come from a sub-make of an earlier attempt that had
 been stopped and had lost its folder; they are not part of this run.
+Pulling d27a2f0 while the lane's ECO ran left that stage's stamp on the
+older script, which a later ``make lane`` then rebuilt.
 
 The lane's stages 1 to 8 ran in 2 h 6 min in all on a machine shared with
 run 27's ECO (wall times per stage in the table below). The lane's ECO
@@ -142,9 +144,11 @@ same pin without an access point, the access step took off the wires of 141
 nets around it, and the second attempt routed clean. The stage ends at
 setup +33.8 ps at SS and hold +4.0 ps at FF (``9_eco`` report), against
 +34.0 and +2.2 ps in run 22. Its views, sign-off, the top and the own
-checks of this run were not reached in this session; the lane's views and a
-lane sign-off run were started on the same build folder at its end, and
-their results are not in this record.
+checks of this run were not reached in this session. ``make lane`` on the
+same build folder, started at the session's end, began the lane's ECO once
+more: that stage had started under the ``eco.tcl`` of 94a4321, and d27a2f0
+was pulled while it ran, so its stamp no longer matched. Its results, and
+those of the lane sign-off queued behind it, are not in this record.
 
 ========================= ========== ==========================================
 Lane stage (run 28)       Wall time  Note
