@@ -92,18 +92,28 @@ endef
 $(eval $(call level_stages,epm_lane))
 $(eval $(call level_stages,batting_epm))
 
+# The top's clock pins that the ECO rounds leave over the slew limit get
+# repeaters in a stage of their own.
+$(eval $(call or_stage,batting_epm,9_1_clock,clock_eco,9_eco.odb,flow/eco.tcl flow/report.tcl flow/fillers.tcl flow/extract.tcl))
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
 # Netlist, parasitics and abstract of the finished database. FINAL names the
 # stage that they come from.
-FINAL ?= 9_eco
-final_env = $(call level_env,$(1)) SOURCE=$(FINAL)
+FINAL     ?= 9_eco
+TOP_FINAL_STAGE ?= 9_1_clock
+final_of   = $(if $(filter batting_epm,$(1)),$(TOP_FINAL_STAGE),$(FINAL))
+final_env  = $(call level_env,$(1)) SOURCE=$(call final_of,$(1))
 
-$(BUILD)/%/final.v: $(BUILD)/%/$(FINAL).odb FORCE
-	@$(STAGE) $@ $(@D)/final.log $(@D)/$(FINAL).odb.stamp flow/final.tcl $(call level_inputs,$*) -- \
-	    $(call final_env,$*) CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/final.tcl
+$(LANE)/final.v: $(LANE)/$(FINAL).odb FORCE
+	@$(STAGE) $@ $(@D)/final.log $(@D)/$(FINAL).odb.stamp flow/final.tcl $(call level_inputs,epm_lane) -- \
+	    $(call final_env,epm_lane) CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/final.tcl
+
+$(TOP)/final.v: $(TOP)/$(TOP_FINAL_STAGE).odb FORCE
+	@$(STAGE) $@ $(@D)/final.log $(@D)/$(TOP_FINAL_STAGE).odb.stamp flow/final.tcl $(call level_inputs,batting_epm) -- \
+	    $(call final_env,batting_epm) CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/final.tcl
 
 # GDS streamed with the platform's layer map, cells kept as instances. The
 # top takes the lane's own GDS.
@@ -129,12 +139,12 @@ $(LANE)/epm_lane_%.lib: $(LANE)/$(LANE_VIEWS_FROM).odb FORCE
 	    $(call level_inputs,epm_lane) -- $(view_env) VIEW=lib CORNERS=$* $(OPENROAD) flow/abstract.tcl
 
 # The top's own abstract keeps the host-bus tracks of M7 open.
-$(TOP)/batting_epm.lef: $(TOP)/$(FINAL).odb FORCE
-	@$(STAGE) $@ $(TOP)/abstract_lef.log $(TOP)/$(FINAL).odb.stamp flow/abstract.tcl \
+$(TOP)/batting_epm.lef: $(TOP)/$(TOP_FINAL_STAGE).odb FORCE
+	@$(STAGE) $@ $(TOP)/abstract_lef.log $(TOP)/$(TOP_FINAL_STAGE).odb.stamp flow/abstract.tcl \
 	    $(call level_inputs,batting_epm) -- $(call final_env,batting_epm) VIEW=lef CORNERS=ss $(OPENROAD) flow/abstract.tcl
 
-$(TOP)/batting_epm_%.lib: $(TOP)/$(FINAL).odb FORCE
-	@$(STAGE) $@ $(TOP)/abstract_$*.log $(TOP)/$(FINAL).odb.stamp flow/abstract.tcl \
+$(TOP)/batting_epm_%.lib: $(TOP)/$(TOP_FINAL_STAGE).odb FORCE
+	@$(STAGE) $@ $(TOP)/abstract_$*.log $(TOP)/$(TOP_FINAL_STAGE).odb.stamp flow/abstract.tcl \
 	    $(call level_inputs,batting_epm) -- $(call final_env,batting_epm) VIEW=lib CORNERS=$* $(OPENROAD) flow/abstract.tcl
 
 TOP_VIEW_FILES := $(TOP)/batting_epm.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/batting_epm_$(corner).lib)
