@@ -220,6 +220,12 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 timed = start=$$(date +%s); $(1); code=$$?; echo "signoff step $(2): $$(( $$(date +%s) - start )) s, status $$code"; [ $$code -eq 0 ]
 
+# Defined ahead of the rules that name them, which make expands on reading.
+# Defined further down, they were empty there, and run 28's top-views step
+# wrote the top's views without its netlist and GDS.
+LANE_FINAL := $(LANE)/final.v $(LANE)/final.gds
+TOP_FINAL  := $(TOP)/final.v $(TOP)/final.gds
+
 signoff:
 	@status=0; \
 	$(call timed,$(MAKE) --no-print-directory lane,lane build) || status=1; \
@@ -249,8 +255,6 @@ signoff-checks:
 # Level targets
 # ------------------------------------------------------------------------------
 
-LANE_FINAL := $(LANE)/final.v $(LANE)/final.gds
-TOP_FINAL  := $(TOP)/final.v $(TOP)/final.gds
 
 lane: $(LANE_FINAL) $(LANE_VIEW_FILES)
 top: $(TOP_FINAL)
