@@ -139,9 +139,11 @@ $(LANE)/epm_lane_%.lib: $(LANE)/$(LANE_VIEWS_FROM).odb FORCE
 	    $(call level_inputs,epm_lane) -- $(view_env) VIEW=lib CORNERS=$* $(OPENROAD) flow/abstract.tcl
 
 # The top's own abstract keeps the host-bus tracks of M7 open.
+# Its supply pins are the M9 straps alone, where the chip's bumps join it.
 $(TOP)/batting_epm.lef: $(TOP)/$(TOP_FINAL_STAGE).odb FORCE
-	@$(STAGE) $@ $(TOP)/abstract_lef.log $(TOP)/$(TOP_FINAL_STAGE).odb.stamp flow/abstract.tcl \
-	    $(call level_inputs,batting_epm) -- $(call final_env,batting_epm) VIEW=lef CORNERS=ss $(OPENROAD) flow/abstract.tcl
+	@$(STAGE) $@ $(TOP)/abstract_lef.log $(TOP)/$(TOP_FINAL_STAGE).odb.stamp flow/abstract.tcl flow/lef_supply_pins.py \
+	    $(call level_inputs,batting_epm) -- $(call final_env,batting_epm) VIEW=lef CORNERS=ss \
+	    sh -c '$(OPENROAD) flow/abstract.tcl && python3 flow/lef_supply_pins.py $@ M9'
 
 $(TOP)/batting_epm_%.lib: $(TOP)/$(TOP_FINAL_STAGE).odb FORCE
 	@$(STAGE) $@ $(TOP)/abstract_$*.log $(TOP)/$(TOP_FINAL_STAGE).odb.stamp flow/abstract.tcl \
