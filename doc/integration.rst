@@ -18,10 +18,12 @@ switch's host bus. Ports, formats and registers are given in the Batting-EPM
 interface document, and the design in the Batting-EPM specification.
 
 The outline was narrowed from 399.168 um to 384.384 um in the closure work
-(specification, section 8.6). These notes describe the new outline. Figures
-that only an earlier run has measured are given with that run's number from
-the table of runs, and they were taken on the 399.168 um outline unless
-stated.
+(specification, section 8.6). Run 28 is the closure run, which built both
+levels on this outline from a clean checkout and ran their sign-off. Run 29
+is the release sign-off (``signoff run --release``) of both levels on the
+build of run 28. Each figure below names the run that made it. Where run 28
+did not measure a figure, the figure of an earlier run is kept with its run
+number, and it was taken on the former 399.168 um outline.
 
 1. Hand-off views
 =================
@@ -55,8 +57,9 @@ parasitics.
 
 Each timing view is written in a session with one corner loaded and without
 a driving cell on the inputs, so that the chip's own drivers are not counted
-twice. From commit f1a5744 on, every input pin states a max_transition of
-320 ps.
+twice. Every input pin states a max_transition of 320 ps, which the views
+of run 28 carry at each corner on all 207 input pins of the top and all 92
+of the lane.
 
 The constraint files are resolved, not copied. The source constraints take
 each port budget from the mean clock arrival at the registers through a
@@ -68,10 +71,11 @@ clock pin (``-reference_pin``) nearest the clock's mean arrival at all three
 corners. Sign-off reads the same source constraints one corner at a time, so
 it may pick another register near the mean at a given corner. The reference
 pins are registers of the handed-over netlist, so the files serve that
-netlist only. The resolved files carry no comments, and the reason for each exception stands in the
-specification, section 6. On run 23, the resolved functional constraints of
-the top gave the same worst slack at SS as the source constraints (setup
-+16.39 ps, hold +25.91 ps).
+netlist only. The resolved files carry no comments, and the reason for each
+exception stands in the specification, section 6. On run 23 the resolved
+functional constraints of the top gave the same worst slack at SS as the
+source constraints (setup +16.39 ps, hold +25.91 ps). That comparison has
+not been repeated on run 28.
 
 The checks below are made where each view is read. The GDS is not checked
 by ``make handoff``. Both levels' GDS files are judged by the DRC and LVS of
@@ -95,18 +99,36 @@ constraints      ``scripts/handoff_sdc.tcl``            the written file holds t
 
 ``make handoff-negative`` shows the timing-view, supply-pin and pin-order
 checks failing on bad inputs, and the manifest refusing a failed check log.
-The constraint step writes a file and is not tested on a bad input. On the
-build of run 23, with the lane of run 26, ``make handoff`` wrote every
-view and stopped on two checks. The timing views of both levels have no
-max_transition, and the top's view gives the lane clock pins a latency of
-zero and ``core_clk`` a max latency below its min. The top abstract has no
-supply pin on M9. Both stand in section 11.
+The constraint step writes a file and is not tested on a bad input.
+
+``make handoff RUN=run28`` wrote the 24 files of run 28 in 506 s, and its
+14 checks passed. The results are listed below.
+
+============== =================================================================
+Check          Result on the files of run 28
+============== =================================================================
+timing views   ``LIBERTY PASS`` on all six views. The top has 241 ports matching
+               its pins, 207 input pins with a max_transition and latency on all
+               six clock pins, and the lane 158 ports and 92 input pins.
+top abstract   ``M7_RESERVATION PASS``, from the run's own check (section 5)
+abstracts      ``SUPPLY_PINS PASS`` on both: the lane's VDD and VSS on M6 only
+               (31 shapes), the top's on M9 only (80 shapes)
+lane pin order ``PIN_ORDER PASS``, 50 pins in the order of section 3
+constraints    ``SDC PASS`` on the four files (func and shift of each level)
+============== =================================================================
+
+The top's abstract first carried 55 more supply shapes a rail on M1 to M8,
+where those straps meet the die edge, and the supply-pin check failed on
+it. The abstract step keeps the M9 straps alone from commit 22bde23 on, and
+the set above was built with it. The hand-off set of run 28 is not a
+release, since the top is not signed off (section 11).
 
 2. Outline and pins
 ===================
 
 The outline and its parts are listed below. Coordinates are in um from the
-macro's south-west corner, which is its origin in the LEF and the GDS.
+macro's south-west corner, which is its origin in the LEF and the GDS. The
+figures were read from the routed top database of run 28.
 
 ===================== ================================ =========================================
 Item                  Value                            Note
@@ -116,7 +138,7 @@ lane partition n      90.72 x 83.7 um at x = 97.632 n, placed R0, n = 0 to 3
                       y = 1.62
 channels              6.912 um between partitions      east margin 0.768 um
 SRAM band             y = 96.24 to 138.24 um           SRAMs flush with the north edge
-GDS database unit     0.25 nm                          LEF at 1 nm (run 23)
+GDS database unit     0.25 nm                          LEF at 1 nm
 ===================== ================================ =========================================
 
 The macro is characterized as delivered. Placed R0 or MY, its lane pins stay
@@ -124,8 +146,9 @@ on the south edge, but MY reverses the order of the lanes and of the pins of
 each lane along that edge. Section 5 gives the x origins at which the M7
 tracks of the macro fall on the chip's tracks.
 
-The signal pins are listed below by edge and layer. M5 pins are 0.024 um
-wide and 0.24 um deep, and M6 pins 0.032 um tall and 0.24 um deep.
+The signal pins of run 28 are listed below by edge and layer, with the
+positions of the pin centres. M5 pins are 0.024 um wide and 0.24 um deep,
+and M6 pins 0.032 um tall and 0.24 um deep.
 
 ===== ===== ==================================================== ===== ======================================
 Edge  Layer Pins                                                 Count Position
@@ -133,21 +156,21 @@ Edge  Layer Pins                                                 Count Position
 south M5    ``laneN_rst_n``, ``laneN_scan_in[3:0]``,             200   under lane partition n (section 3)
             ``laneN_data[39:0]``, ``laneN_clk``,
             ``laneN_scan_out[3:0]``
-north M5    ``core_clk``, ``core_rst_n``, ``snapshot``,          4     over the middle channel,
-            ``alarm``                                                  x = 191.484 to 192.924 um (run 27)
+north M5    ``core_rst_n``, ``core_clk``, ``snapshot``,          4     over the middle channel,
+            ``alarm``                                                  x = 191.484 to 192.924 um
 north M5    ``scan_en``, ``scan_in[7:0]``                        9     over lane 1's engine gap,
-                                                                       x = 138.588 to 142.428 um (run 27)
+                                                                       x = 138.588 to 142.428 um
 north M5    ``scan_out[7:0]``                                    8     over lane 2's engine gap,
-                                                                       x = 236.448 to 239.832 um (run 27)
-west  M6    ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, 11    y = 107.28 to 116.24 um (run 23)
+                                                                       x = 236.460 to 239.820 um
+west  M6    ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, 11    y = 107.28 to 116.24 um
             ``ring_in_frame``
-east  M6    ``ring_out_data[7:0]``, ``ring_out_frame``           9     y = 107.92 to 115.60 um (run 23)
+east  M6    ``ring_out_data[7:0]``, ``ring_out_frame``           9     y = 107.92 to 115.60 um
 ===== ===== ==================================================== ===== ======================================
 
 The supply pins VDD and VSS belong on the M9 straps (section 4). The lane
-partition has its 50 lane pins on M5 along its south edge at a 1.2 um pitch,
-its 108 core-side pins on M5 along its north edge at a 0.48 um pitch, and
-its supply pins on its M6 straps.
+partition of run 28 has its 50 lane pins on M5 along its south edge at a
+1.2 um pitch, its 108 core-side pins on M5 along its north edge at a
+0.48 um pitch, and its supply pins on its M6 straps (15 VDD and 16 VSS).
 
 3. Lane pin order
 =================
@@ -176,14 +199,17 @@ Bits between the rows shown follow in ascending order. On the macro, the pin
 of lane n that feeds lane pin i lies at x = 97.632 n + 15.372 + 1.2 i um, so
 ``laneN_clk`` is at x = 97.632 n + 45.372 um. All four partitions are placed
 R0 and share one order. ``epm_lane_pin_order.txt`` gives every pin with its
-side, layer and x, written from the routed lane's DEF. The lane of run 26
-matches the order.
+side, layer and x, written by ``scripts/pin_order.py`` from the routed
+lane's DEF. On the lane of run 28 the script found the 50 pins in this order
+and no other pin on the south edge (``PIN_ORDER PASS``, x = 15.372 to
+74.172 um), and the top database of run 28 holds the 200 pins at these
+positions.
 
 The DSP must change each data bit 250 to 450 ps after the LCLKn rising edge
 at the block pin. Across the 40 bits of a lane, the pin-to-D delay less the
-pin-to-CK insertion spreads by at most 40 ps at SS and FF. The capture-spread
-report gives each bit, and it read 4.3 to 4.4 ps at SS and 4.5 to 4.6 ps at
-FF on the four lanes (run 23 with the lane of run 22).
+pin-to-CK insertion spreads by at most 40 ps at SS and FF. The
+capture-spread report gives each bit. On run 28 it read 4.3 to 4.4 ps at SS
+and 4.6 ps at FF on the four lanes.
 
 4. Power
 ========
@@ -191,27 +217,36 @@ FF on the four lanes (run 23 with the lane of run 22).
 The macro has one supply, VDD at 0.70 V nominal (0.63 V at SS and 0.77 V at
 FF), and VSS. Both rails are carried to the chip on M9 straps, 1.6 um wide,
 with each rail repeating at 9.6 um, and M8 straps of the same size run under
-them (specification, section 9.1). The abstract of run 23 does not yet show
-the M9 straps as pins (section 11).
+them (specification, section 9.1). In the top's abstract of run 28 each
+rail has its 40 M9 straps as pins, 1.6 um wide over the height of the
+macro. Each rail also has 55 further pin shapes
+where its straps on M1, M2, M5, M6 and M8 meet the edge of the macro. The
+chip must connect VDD and VSS on M9 only (section 11).
 
 The macro is fed from an assumed bump array on M9. VDD and VSS bumps stand
 in a checkerboard of 38.4 um pitch with 20 um pads, each pad spanning the two
-M9 straps of its rail nearest its site (specification, section 9.4). On the
-new outline the array has 10 columns and 3 rows, centred on the macro, with
-the first site at x = 19.392 um and y = 30.72 um. Its 15 VDD and 15 VSS
-bumps carry about 9.5 mA each. The chip's feed must be at least as dense, or
-the drop figures below do not hold.
+M9 straps of its rail nearest its site (specification, section 9.4). The
+array has 10 columns and 3 rows, centred on the macro, with the first site
+at x = 19.392 um and y = 30.72 um. Its 15 VDD and 15 VSS bumps carry about
+9.5 mA each at the specification's estimate of 100 mW. Sign-off feeds each
+bump as five source points on each of its two straps, 4 um apart
+(``signoff/batting_epm_bumps.toml``, written from the power-grid database of
+run 27 on this outline). The chip's feed must be at least as dense, or the
+drop figures below do not hold.
 
-The current drawn is listed below. Every figure rests on the SRAM power
-assumed by the specification and is an estimate.
+The current drawn is listed below. Every figure of the whole macro rests on
+the SRAM power assumed by the specification and is an estimate on
+typical-only SRAM views. Sign-off counts the SRAMs twice, once with their
+views' own power and once with the specification's figures (section 10).
 
-============================= ======== ============ ============================
+============================= ======== ============ =====================================
 Basis                         Power    Current/rail Source
-============================= ======== ============ ============================
+============================= ======== ============ =====================================
 specification's estimate      100 mW   143 mA       2.69 A/mm2 over the outline
-sign-off at TT, workload      104.8 mW 150 mA       run 24
-sign-off less SRAM Liberty    71.0 mW  101 mA       run 24
-============================= ======== ============ ============================
+sign-off at TT, workload      105.1 mW 150 mA       run 28
+lane partition, sign-off at   9.29 mW  13.3 mA      runs 28 and 29
+TT, workload
+============================= ======== ============ =====================================
 
 The specification's limit of 3% static IR drop per rail covers the path from
 the M9 bumps to the cells, and the macro takes all of it. The top holds
@@ -219,15 +254,19 @@ the M9 bumps to the cells, and the macro takes all of it. The top holds
 the chip's bumps, package and grid above the M9 pins is not part of it. The
 measured drops are listed below.
 
-========= ====== ====== ====== ======
+========= ====== ====== ====== ==========================
 Level     Budget VDD    VSS    Run
-========= ====== ====== ====== ======
-top       2.5%   2.25%  2.09%  24
-lane      0.5%   0.30%  0.22%  22
-sum       3.0%   2.55%  2.31%
-========= ====== ====== ====== ======
+========= ====== ====== ====== ==========================
+top       2.5%   2.97%  2.11%  28
+lane      0.5%   0.30%  0.22%  28 and 29
+sum       3.0%   3.27%  2.33%
+========= ====== ====== ====== ==========================
 
-Both drops are estimates on the pessimistic side (section 10).
+The top's drop rests on the power above, in which the SRAMs count twice on
+typical-only views, so it is a pessimistic estimate. The lane's drop is that
+of sign-off with ideal supplies on its M6 pins, which sign-off also reports
+as an estimate. The top's VDD drop of run 28 exceeds its 2.5% at the SRAM in the
+die's north-east corner (section 11).
 
 5. Host-bus reservation
 =======================
@@ -242,13 +281,14 @@ its 6,006 M7 tracks are open. The top's own M7 supply pair lies 1.728 to
 M7 runs north and south, so the host bus crosses the quad from north to
 south.
 
-In the top's abstract M7 is obstructed over the unreserved regions only, in
-27 rectangles, and the bands carry no obstruction and no pin. Every other
+In the top's abstract of run 28 M7 is obstructed over the unreserved regions
+only, in 27 rectangles, and the bands carry no obstruction and no pin. Every other
 layer from M1 to M9 is obstructed over the whole outline. The abstract step
 writes the M7 obstruction from the gaps between the floorplan's M7 routing
 blockages, because an abstract writer would otherwise close the bands. On
-the former outline the check read 2,079 of 6,237 tracks open in 27 bands,
-with the abstract obstructing only the other 4,158 (run 23).
+run 28 ``scripts/m7_reservation.tcl`` found 2,002 of 6,006 tracks open in 26
+bands on the routed top, with no supply, via, wire or pin of the top on
+them, and the abstract obstructing only the other 4,004.
 
 The following rules apply to the chip.
 
@@ -288,43 +328,50 @@ Pin           Clock Source, frequency  Setup / hold      The chip delivers
 In scan shift every clock pin runs at up to 100 MHz with the RCLK
 uncertainty.
 
-The latencies are listed below for the rise edge, in ps. The view columns
-give the min and max clock tree latency of the timing views, which the chip's
-clock tree tool reads. The mean is the mean arrival at the level's registers
-that sign-off measured, from which every port budget but the lane data
-counts. The flat column gives the earliest and latest late arrival at any
-register of the domain, both levels together, with the constraints' driving
-cell on the pin (run 23 with the lane of run 22). The views are those of run
-23 (top) and run 22 (lane), the means those of run 24 (top) and run 22
-(lane).
+The latencies are listed below for the rise edge, in ps, and the fall edge
+reads the same. The view columns give the min and max clock tree latency of
+the timing views of run 28, which the chip's clock tree tool reads. The mean
+is the mean arrival at the level's registers that sign-off measured, from
+which every port budget but the lane data counts. The flat column gives the
+earliest and latest late arrival at any register of the domain, both levels
+together, with the constraints' driving cell on the pin. It was read by
+``scripts/clock_tree.tcl`` on the routed netlists of run 28 and their
+extraction, joined at the lane pins, at SS and FF, as the run's own check.
 
-==================== ====== ======== ======== ===== ===============
-Pin                  Corner View min View max Mean  Flat
-==================== ====== ======== ======== ===== ===============
-``core_clk``         SS     108.3    201.1    285.5 264.1 to 391.3
-``core_clk``         FF     63.2     47.2     175.7 164.5 to 258.7
-``core_clk``         TT     79.4     59.3     214.7 not measured
-``ring_clk``         SS     114.2    131.4    298.3 299.5 to 349.1
-``ring_clk``         FF     70.3     79.0     202.3 200.0 to 241.1
-``ring_clk``         TT     86.0     97.8     236.0 not measured
-``laneN_clk``        SS     0        0                207.6 to 232.6
-``laneN_clk``        FF     0        0                118.2 to 142.4
-``laneN_clk``        TT     0        0                not measured
-lane ``lane_clk``    SS     124.8    163.9    202.0
-lane ``lane_clk``    FF     75.7     95.3     118.9
-lane ``lane_clk``    TT     93.3     120.2    148.4
-lane ``core_clk``    SS     100.3    120.0    148.7
-lane ``core_clk``    FF     60.8     68.6     87.0
-lane ``core_clk``    TT     74.9     86.9     108.5
-==================== ====== ======== ======== ===== ===============
+==================== ====== ======== ======== =========== ===============
+Pin                  Corner View min View max Mean        Flat
+==================== ====== ======== ======== =========== ===============
+``core_clk``         SS     219.7    301.2    285.5 (24)  273.2 to 345.9
+``core_clk``         FF     136.9    219.4    175.7 (24)  164.5 to 238.3
+``core_clk``         TT     167.8    247.1    214.7 (24)  not measured
+``ring_clk``         SS     202.5    349.1    298.3 (24)  267.4 to 382.7
+``ring_clk``         FF     133.8    250.1    202.3 (24)  165.4 to 261.7
+``ring_clk``         TT     158.7    286.2    236.0 (24)  not measured
+``laneN_clk``        SS     150.7    207.2                207.3 to 233.0
+``laneN_clk``        FF     91.2     133.5                117.7 to 143.4
+``laneN_clk``        TT     112.5    159.1                not measured
+lane ``lane_clk``    SS     150.5    207.0    201.9
+lane ``lane_clk``    FF     91.0     133.2    118.9
+lane ``lane_clk``    TT     112.3    158.9    148.4
+lane ``core_clk``    SS     106.9    162.1    153.0
+lane ``core_clk``    FF     66.6     104.2    90.9
+lane ``core_clk``    TT     81.0     124.3    112.6
+==================== ====== ======== ======== =========== ===============
 
-The top has no LCLK register of its own, and its view states a latency of
-zero on the lane clock pins. Its ``core_clk`` latency is lower than the mean
-at every corner, with the max below the min at FF and TT. Until the
-views are corrected (section 11), the chip's CCLK tree must be balanced
-against the sign-off mean (285.5 ps at SS) rather than against the view.
-The flat CCLK tree is also outside its limits, with 127 ps of skew and
-391 ps of insertion at SS against 80 and 350 ps (run 23).
+The lane's means come from its sign-off of run 28, which run 29 repeats. The
+top's means come from its sign-off run 24 on the former outline, marked
+(24), because the top's sign-off of run 28 has no result in these notes. In
+the flat run of run 28 the top's own CCLK flops arrive at 283.8 ps on
+average at SS and 176.5 ps at FF, close to those means.
+
+Each view of run 28 states at its clock pins the spread of arrival at the
+registers that the pin clocks, without a driving cell on the pin, so its
+figures lie below the flat column, which counts the driving cell. The top's
+``laneN_clk`` latency equals the lane's own within 0.3 ps. At SS the flat CCLK tree of run 28 has
+72.7 ps of skew and 345.9 ps of insertion, and at FF 73.7 ps and 238.3 ps,
+within the 80 and 350 ps limits. Each lane tree has 25.7 ps of skew. The
+flat RCLK tree has 115.3 ps of skew at SS against its 100 ps limit, and
+96.3 ps at FF (section 11).
 
 The lane data are timed from LCLKn at the block pin, so the DSP's skew
 budget ends at the pins. ``snapshot`` is one CCLK cycle long and must reach
@@ -392,15 +439,15 @@ Ports                                        Clock Functional           Shift
 Each scan chain holds the flops of one clock domain, so it needs no lockup
 latch, and the clocks may stay asynchronous to each other in shift. In shift
 mode ``scan_en`` is 1 and every clock pin runs at up to 100 MHz. Clock gates
-open while ``scan_en`` is 1, so gated flops shift too. The chains and their
-lengths in flops are listed below (top chains of run 23, lane chains of run
-22).
+open while ``scan_en`` is 1, so gated flops shift too. The chains of run 28
+and their lengths in flops are listed below, from the chain reports of both
+levels.
 
 ================== ================================= ====== ===================================
 Chain              Ports                             Clock  Length
 ================== ================================= ====== ===================================
-0 to 3             ``scan_in[n]``, ``scan_out[n]``   CCLK   892: lane n's CCLK chain of 510,
-                                                            then 382 of the top
+0 to 3             ``scan_in[n]``, ``scan_out[n]``   CCLK   891: lane n's CCLK chain of 510,
+                                                            then 381 of the top
 4 and 5            ``scan_in[n]``, ``scan_out[n]``   CCLK   381
 6 and 7            ``scan_in[n]``, ``scan_out[n]``   RCLK   784
 lane n, 0 to 2     ``laneN_scan_in[k]``,             LCLKn  1,235
@@ -408,6 +455,13 @@ lane n, 0 to 2     ``laneN_scan_in[k]``,             LCLKn  1,235
 lane n, 3          ``laneN_scan_in[3]``,             LCLKn  1,232
                    ``laneN_scan_out[3]``
 ================== ================================= ====== ===================================
+
+The top's chain report counts the lane at the head of chains 0 to 3 as one
+element, so it lists 382 elements for those chains, of which 381 are flops
+of the top. On run 28 the scan shift simulation shifted every pattern
+intact through the 5 chains of the lane (5,447 flops). On the top it shifted
+every pattern intact through all 24 chains (25,642 flops) at the reported
+lengths, with 891 flops on chains 0 to 3.
 
 The scan flops (``SDFH``) shift through an inverting output, so a chain
 inverts its data when its length is odd. The tester drives every input 1 to
@@ -455,7 +509,10 @@ The twelve tables use the kit's ``fakeram_256x64`` (four) and
 typical-only timing view, and no layout. In the macro's GDS they are empty
 cells under their own names, placed at their instances, because the stream
 step keeps them as black boxes. The chip must merge the memory layout under
-those names. The DRC and LVS of sign-off run 24 read them as empty cells.
+those names. In the top's GDS of run 28 the SRAM instances
+refer to ``fakeram_256x64`` and ``fakeram7_256x32``, and the file defines no
+cell of either name. The DRC and LVS of sign-off run 24 read them as empty
+cells, on the former outline.
 
 Each figure that rests on the SRAM views is an estimate, as follows.
 
@@ -472,26 +529,28 @@ Each figure that rests on the SRAM views is an estimate, as follows.
 11. Open items
 ==============
 
-The items below are open at the time of these notes.
+The items below are open on run 28.
 
 === ======================================================== ======================================================
 No. Item                                                     State
 === ======================================================== ======================================================
-1   The 384.384 um outline has not been routed or signed     Every run figure above comes from the 399.168 um
-    off.                                                     outline and is refreshed by the closure run.
-2   The timing views of runs 22 and 23 state no max          The abstract step writes 320 ps on every input from
-    transition on their inputs.                              commit f1a5744 on.
-3   The top's timing view gives ``laneN_clk`` a latency of   Seen by ``make handoff`` on run 23. The cause is not
-    zero, and ``core_clk`` a max latency below its min at    found. The chip uses the sign-off mean (section 6).
-    FF (47.2 against 63.2 ps), TT, and SS on the fall edge.
-4   The top's abstract has no supply pin on M9. VDD and VSS  Seen by ``make handoff`` on run 23. The abstract must
-    are pins only where straps meet the die edge, on M1,     show the M9 straps as VDD and VSS pins.
-    M2, M5, M6 and M8, and M9 is obstructed everywhere.
-5   Flat CCLK skew 127 ps and insertion 391 ps at SS         Open in sign-off's pending list.
-    against 80 and 350 ps (run 23).
-6   25 lane input pins above 320 ps of transition at SS      The top's constraints hold every pin to 320 ps from
-    (run 23, worst 472 ps).                                  commit f1a5744 on.
-7   SRAM clock pins at up to 214 ps of transition at TT      Each SRAM clock has a buffer of its own from commit
-    (run 23).                                                f1a5744 on.
-8   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
+1   The top is not signed off. Run 28 failed static IR       VDD 2.97% against 2.5% at ``u_engine3.u_spacing``
+    drop alone (27 checks passed), and release run 29        (379.4, 117.4 um), an estimate with the SRAMs counted
+    failed the same check. The lane passed both.             twice. Section 6 means are still those of run 24.
+2   Flat hold at FF misses at the lanes' ``core_set``        Run 28, ``scripts/flat_timing.tcl``: func -1.0 ps,
+    registers, worst at ``u_lane0/u_ctrl.core_set[114]``.    shift -3.0 ps (TNS -8.3 ps). Func and shift pass at
+                                                             SS.
+3   Flat RCLK skew 115.3 ps at SS against 100 ps.            Run 28, ``scripts/clock_tree.tcl``. RCLK insertion
+                                                             is 382.7 ps, within its 595 ps.
+4   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
 === ======================================================== ======================================================
+
+Run 28 closed the following items of the former outline. The outline is
+routed, with 0 router violations after the ECO stage. Every input of the
+timing views of both levels states a max_transition of 320 ps, and the top's
+views give every clock pin a latency above zero with the max above the min.
+The top's abstract shows the M9 straps as pins. The flat CCLK tree is within
+its limits (section 6). No lane input pin of the top exceeds 320 ps of
+transition at SS (worst 262 ps at ``u_lane0/cfg_data[29]``), and no SRAM
+clock pin exceeds 60 ps at TT (worst 52 ps), both from
+``scripts/macro_pin_slew.tcl`` on run 28.

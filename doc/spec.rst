@@ -609,7 +609,8 @@ total is 143 mA on each rail, or 2.69 A/mm2 over the 384.384 x 138.24 um die
 (53,137 um2).
 
 The lane's sign-off run at commit c4d638c measured 9.29 mW at TT on the
-workload, against the 15.0 mW estimated here. The top's sign-off run 24
+workload, against the 15.0 mW estimated here. The top's sign-off of the closure run (run 28) measured 105.1 mW at TT on
+the present outline. Its sign-off run 24 on the former outline
 (``runs/top_signoff_fourth.rst``) measured 104.8 mW at TT: the four lanes
 at 9.29 mW each, 33.9 mW of the SRAMs' own Liberty power, the 28 mW above
 for the same SRAMs, and 5.8 mW in the top's own cells. Sign-off adds the
@@ -640,7 +641,10 @@ lane partition, from its M6 pins to its cells              0.5%  3.5 mV
 The lane's sign-off run at commit c4d638c measured a static drop of 0.30% on
 VDD and 0.22% on VSS, within its 0.5%. Sign-off reports both as estimates.
 The top's sign-off run 24 measured 2.25% on VDD and 2.09% on VSS against its
-2.5%. The top's drop is drawn from the power figures of section 9.2, in
+2.5% on the former outline. On the present outline run 28 measured 2.97% on
+VDD and 2.11% on VSS, the VDD figure over the top's share at the SRAM in the
+die's north-east corner, which lies east of the bump array's last column
+(section 9.4). The top's drop is drawn from the power figures of section 9.2, in
 which the SRAMs count twice on typical-only views, so it is an estimate on
 the pessimistic side.
 
@@ -698,24 +702,21 @@ CCLK  350 ps          80 ps      280 ps           50 ps
 RCLK  595 ps          100 ps     250 ps           50 ps
 ===== =============== ========== ================ ===========
 
-The measured trees are listed below. The lane figures come from the lane's
-sign-off run at commit c4d638c and are taken from the lane clock pin, which
-lies at the same point of the south edge as the top's ``laneN_clk`` pin. The
-top's figures are the flow's own, at the tree stage with placement
-parasitics (commit 5220c3d, ``7_1_cts`` log), for the CCLK trunk of section
-10.3.
+The measured trees are listed below, from ``scripts/clock_tree.tcl`` on the
+routed and extracted netlists of both levels, flat, in the closure run
+(run 28). Insertion is the latest register or SRAM clock pin, and skew the
+spread of all of them.
 
-===== ======================== ============================ =================================
-Clock Insertion                Skew                         Run
-===== ======================== ============================ =================================
-LCLKn 202 ps                   24.8 ps                      lane sign-off
-CCLK  293.7 to 296.9 ps,       column means within 3.2 ps,  top, ``7_1_cts``, SS, placement
-      column means at SS       flop spread not recorded     parasitics
-RCLK  not recorded             not recorded                 top, ``7_1_cts``, stock tree
-===== ======================== ============================ =================================
+===== ===================== ===================== ======================
+Clock Insertion SS / FF     Skew SS / FF          State
+===== ===================== ===================== ======================
+LCLKn 233 / 143 ps          26 / 26 ps            within limits
+CCLK  346 / 238 ps          73 / 74 ps            within limits
+RCLK  383 / 262 ps          115 / 96 ps           skew over at SS
+===== ===================== ===================== ======================
 
-Routed insertion and skew of the top come from sign-off and are not yet
-recorded here.
+The RCLK figure at SS is set by one register (``u_bridge.push_set[5]``)
+55 um from its leaf, whose repeater still sees the slow edge of that wire.
 
 10.2 Lane clock
 ---------------

@@ -18,38 +18,47 @@ Run 11 gave SIGNOFF PASS for the lane, and run 22 again on its rebuild.
 The top's row was written by run 24, which gave SIGNOFF PASS for the top.
 Run 25 ran on uncommitted changes over fd668c1 that its record lists.
 Run 27 built the 384.384 um outline on f1a5744 and ran its ECO stage while
-that stage was rewritten; run 28 is the closure run, ``make signoff`` from a
-fresh clone, unfinished when this table was last written (``closure.rst``).
+that stage was rewritten. Run 28 is the closure run, ``make signoff`` from a
+fresh clone on one build folder over two sessions, and run 29 is ``signoff
+run --release`` at both levels on run 28's databases (``closure.rst``). The
+wall-time column gives hours and minutes of the stage or sign-off run, where
+it was taken. Run 28's stages are timed one by one in ``closure.rst``.
 
-========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
-Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record
-========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
-1         4426f56   lane     synthesis    n/a     n/a    n/a    n/a      n/a   3,797    ``detectors.rst``
-2         7b318e7   lane     5_gplace     n/a     n/a    n/a    n/a      n/a   n/a      ``ci_first.rst``
-3         c4d638c   lane     6_place      +13.3   0      +14.8  n/a      n/a   4,296    ``lane_first_pass.rst``
-4         c4d638c   lane     7_2_grt      +10.2   0      +9.9   0        n/a   4,644    ``lane_first_pass.rst``
-5         c4d638c   lane     sign-off     +31.9   0      -0.3   0        0     4,644    ``lane_first_pass.rst``
-6         6e19253   lane     9_eco        +34.1   0      -0.4   0        0     4,644    ``lane_first_pass.rst``
-7         c4d638c   top      6_place      -1.0    -4.0   -12.6  n/a      n/a   2,894    ``top_first_pass.rst``
-8         c4d638c   top      7_1_cts      +10.6   0      -15.4  n/a      n/a   3,257    ``top_first_pass.rst``
-9         c4d638c   top      7_2_grt      n/a     n/a    n/a    21,714   n/a   n/a      ``top_first_pass.rst``
-10        22510a1   lane     9_eco        +34.0   0      +4.2   0        0     4,644    ``lane_hold_eco.rst``
-11        fcffa0e   lane     sign-off     +34.0   0      +2.2   0        0     4,644    ``lane_hold_eco.rst``
-12        eb1efb4   top      7_2_grt      +10.2   0      +8.4   0        n/a   3,066    ``top_route.rst``
-13        e425ba5   top      8_1_route    n/a     n/a    n/a    0        stop  3,033    ``top_route.rst``
-14        5220c3d   top      7_2_grt      -9.3    -9.3   -6.6   0        n/a   3,058    ``top_route.rst``
-15        5220c3d   top      9_eco        +12.2   0      +5.3   0        0     n/a      ``top_route.rst``
-16        5220c3d   top      sign-off     +12.2   0      +3.3   0        0     3,059    ``top_signoff_first.rst``
-17        f2cb190   top      7_1_cts      n/a     n/a    n/a    n/a      n/a   n/a      ``top_clock_tree.rst``
-18        d27cce2   top      9_eco        +15.1   0      -6.7   0        0     3,156    ``top_signoff_second.rst``
-19        d27cce2   top      sign-off     +15.1   0      -8.7   0        0     3,158    ``top_signoff_second.rst``
-20        0f7b1a7   top      9_eco        +16.3   0      +5.2   0        0     n/a      ``top_signoff_third.rst``
-21        0f7b1a7   top      sign-off     +16.3   0      +3.2   0        0     3,198    ``top_signoff_third.rst``
-22        0f7b1a7   lane     sign-off     +34.0   0      +2.2   0        0     4,644    ``top_signoff_third.rst``
-23        951f8bc   top      9_eco        +16.4   0      +3.9   0        0     n/a      ``top_signoff_fourth.rst``
-24        951f8bc   top      sign-off     +16.4   0      +3.5   0        0     3,199    ``top_signoff_fourth.rst``
-25        fd668c1+  top      9_eco (stop) n/a     n/a    n/a    0        760   n/a      ``top_signoff_fourth.rst``
-26        4ed8101   lane     views        +34.0   0      +4.2   0        0     n/a      ``top_signoff_fourth.rst``
-27        f1a5744+  top      9_eco (edit) +1.6    n/a    +0.8   0        0     n/a      ``closure.rst``
-28        2d4d0b0+  lane     9_eco        +33.8   0      +4.0   n/a      0     n/a      ``closure.rst``
-========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ==========================
+========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
+Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record                     Wall
+========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
+1         4426f56   lane     synthesis    n/a     n/a    n/a    n/a      n/a   3,797    ``detectors.rst``          n/a
+2         7b318e7   lane     5_gplace     n/a     n/a    n/a    n/a      n/a   n/a      ``ci_first.rst``           n/a
+3         c4d638c   lane     6_place      +13.3   0      +14.8  n/a      n/a   4,296    ``lane_first_pass.rst``    n/a
+4         c4d638c   lane     7_2_grt      +10.2   0      +9.9   0        n/a   4,644    ``lane_first_pass.rst``    n/a
+5         c4d638c   lane     sign-off     +31.9   0      -0.3   0        0     4,644    ``lane_first_pass.rst``    n/a
+6         6e19253   lane     9_eco        +34.1   0      -0.4   0        0     4,644    ``lane_first_pass.rst``    n/a
+7         c4d638c   top      6_place      -1.0    -4.0   -12.6  n/a      n/a   2,894    ``top_first_pass.rst``     n/a
+8         c4d638c   top      7_1_cts      +10.6   0      -15.4  n/a      n/a   3,257    ``top_first_pass.rst``     n/a
+9         c4d638c   top      7_2_grt      n/a     n/a    n/a    21,714   n/a   n/a      ``top_first_pass.rst``     n/a
+10        22510a1   lane     9_eco        +34.0   0      +4.2   0        0     4,644    ``lane_hold_eco.rst``      n/a
+11        fcffa0e   lane     sign-off     +34.0   0      +2.2   0        0     4,644    ``lane_hold_eco.rst``      n/a
+12        eb1efb4   top      7_2_grt      +10.2   0      +8.4   0        n/a   3,066    ``top_route.rst``          n/a
+13        e425ba5   top      8_1_route    n/a     n/a    n/a    0        stop  3,033    ``top_route.rst``          n/a
+14        5220c3d   top      7_2_grt      -9.3    -9.3   -6.6   0        n/a   3,058    ``top_route.rst``          n/a
+15        5220c3d   top      9_eco        +12.2   0      +5.3   0        0     n/a      ``top_route.rst``          n/a
+16        5220c3d   top      sign-off     +12.2   0      +3.3   0        0     3,059    ``top_signoff_first.rst``  n/a
+17        f2cb190   top      7_1_cts      n/a     n/a    n/a    n/a      n/a   n/a      ``top_clock_tree.rst``     n/a
+18        d27cce2   top      9_eco        +15.1   0      -6.7   0        0     3,156    ``top_signoff_second.rst`` n/a
+19        d27cce2   top      sign-off     +15.1   0      -8.7   0        0     3,158    ``top_signoff_second.rst`` n/a
+20        0f7b1a7   top      9_eco        +16.3   0      +5.2   0        0     n/a      ``top_signoff_third.rst``  n/a
+21        0f7b1a7   top      sign-off     +16.3   0      +3.2   0        0     3,198    ``top_signoff_third.rst``  n/a
+22        0f7b1a7   lane     sign-off     +34.0   0      +2.2   0        0     4,644    ``top_signoff_third.rst``  n/a
+23        951f8bc   top      9_eco        +16.4   0      +3.9   0        0     n/a      ``top_signoff_fourth.rst`` n/a
+24        951f8bc   top      sign-off     +16.4   0      +3.5   0        0     3,199    ``top_signoff_fourth.rst`` n/a
+25        fd668c1+  top      9_eco (stop) n/a     n/a    n/a    0        760   n/a      ``top_signoff_fourth.rst`` n/a
+26        4ed8101   lane     views        +34.0   0      +4.2   0        0     n/a      ``top_signoff_fourth.rst`` n/a
+27        f1a5744+  top      9_eco (edit) +1.6    n/a    +0.8   0        0     n/a      ``closure.rst``            n/a
+28        2d4d0b0+  lane     9_eco        +33.8   0      +4.0   n/a      0     n/a      ``closure.rst``            2:18
+28        7e76de6   lane     sign-off     +33.8   0      +2.0   0        0     4,653    ``closure.rst``            0:45
+28        7e76de6   top      9_eco        +10.6   0      +5.5   0        0     n/a      ``closure.rst``            2:10
+28        c02eb0a   top      9_1_clock    +11.1   0      +5.5   0        0     n/a      ``closure.rst``            0:40
+28        43f14fb   top      sign-off     +11.1   0      +5.1   0        0     3,341    ``closure.rst``            0:59
+29        7e76de6   lane     release      +33.8   0      +2.0   0        0     4,653    ``closure.rst``            0:40
+29        43f14fb   top      release      +11.1   0      +5.1   0        0     3,341    ``closure.rst``            1:02
+========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

@@ -163,5 +163,187 @@ Lane stage (run 28)       Wall time  Note
 7_2_grt                   130 s
 8_1_route                 2,906 s    shared with run 27's ECO and a CI run
 8_2_fill                  36 s
-9_eco                     stopped     access step fault, rebuilt in step 2
+9_eco                     stopped    access step fault, rebuilt in step 2
+9_eco (rebuilt)           8,280 s    three rounds, each routed in a session of its own
+final.v, final.gds        122 s
+abstract, SS/FF/TT views  123 s      one corner a session
+sign-off (``-j 4``)       2,690 s    beside the top's stages 1 to 7
 ========================= ========== ==========================================
+
+Run 28, second session: the lane signed off
+-------------------------------------------
+
+The run was resumed in the same build folder, with the clone at 7e76de6
+(changes after d27a2f0: the Makefile's ``signoff`` recipe and documents).
+Every lane stage from synthesis to ``8_2_fill`` hashed equal to its stamp.
+The ECO stage's stamp held the hash of 94a4321's ``eco.tcl``, under which
+the stage had started; its round 1 never reached the access step, the only
+part that d27a2f0 changed, and rounds 2 and 3 ran the access step after
+d27a2f0 had been pulled (its log shows the cell found by its escaped name).
+The stage's output is therefore the one that d27a2f0 gives, and its stamp
+was written again with the hash of the present inputs, instead of routing
+the three rounds a second time (2 h 18 min). This is the one stamp of the run
+that was not written by ``flow/stage.sh`` at the end of its stage.
+
+``make signoff SIGNOFF_ARGS=--record`` then wrote the lane's netlist, GDS,
+abstract and views, and ran the lane's sign-off beside the top's build:
+**SIGNOFF PASS epm_lane: 26 passed** (not applicable: lock, frozen, macros,
+antenna, rebuilt, levels, faults, record; the clone lies outside the project
+folder, so its lock had nothing to compare, and the release run below
+compared it). Figures of that run: setup +33.8 ps at SS (func), hold +2.0 ps
+(shift, FF) and +4.0 ps (func, FF); clock-pin slew 31.2 ps at TT; CCLK port
+skew 14.9 ps and LCLK 8.4 ps at SS; electrical 0 pins over (worst 234.5 ps
+of 320); IR drop 0.30% VDD, 0.22% VSS; power 9.29 mW at TT; mutants 26 of 30
+and 16 of 20; coverage 100% lines, 99.4% branches; die 7,593.3 um2 against
+the 7,594 um2 goal.
+
+Run 28, second session: the top
+-------------------------------
+
+The top's stages ran beside the lane's sign-off, eight threads a stage. The
+band read 52.3% at the scan stage (8,387.9 of 16,039.8 um2), global routing
+ended without overflow and detailed routing with 0 violations. The ECO stage
+ran three rounds, each routed in a session of its own with 0 violations.
+Round 3's route named a pin without an access point
+(``u_ring.g_lane[2].shadow_levels_q[106]``, SE), the access step took off
+the wires of 182 nets within 2 um of it, and the second attempt routed
+clean. The CCLK column centres, read on each round's extraction, came
+together as follows.
+
+===== ============================ ====================================
+Round Column centres at SS (ps)     Edit
+===== ============================ ====================================
+1     303.1 to 339.7, 39.8 apart    delay cells and root sizes, lane
+                                    buffers of u_lane1 and u_lane2 moved
+2     252.1 to 293.7, 41.0 apart    nodes stepped up, two SRAM repeaters,
+                                    balance again
+3     285.7 to 297.5, 11.9 apart    balance again; top flops and SRAMs
+                                    276.2 to 317.6 ps after sizing
+===== ============================ ====================================
+
+The stage ended at setup +10.6 ps at SS and hold +5.5 ps at FF (``9_eco``
+report). It left one register clock pin far over the 60 ps bar at TT:
+``u_bridge.push_set[5]`` at 106.6 ps, on a BUFx24 leaf 55 um away whose
+own output edge was 17.7 ps, behind a BUFx24 node, so that no size could
+help. ``u_ring.delivered[0]`` read 58.0 ps. The clock ECO stage of c02eb0a
+(``9_1_clock``) put a BUFx12f repeater beside each of the two pins and
+routed in a session of its own: 0 router violations, no register or SRAM
+clock pin over 57 ps at TT afterwards, setup +11.1 ps at SS and hold +5.5 ps
+at FF. The first ``top-views`` step wrote the top's views without its
+netlist and GDS, because the Makefile defined their list below the rule
+that named it (fixed in 43f14fb); both were built by hand with ``make`` on
+the same folder before the top's sign-off began.
+
+================================= ========== ======================================
+Top stage (run 28)                Wall time  Note
+================================= ========== ======================================
+1_synth                           16 s       first session
+2_floorplan to 6_place            399 s
+7_1_cts                           147 s
+7_2_grt                           1,141 s
+8_1_route                         2,378 s
+8_2_fill                          37 s
+9_eco                             7,797 s    three rounds and one access retry
+9_1_clock                         2,377 s    beside the lane's sign-off
+final.v, final.gds                177 s
+abstract, SS/FF/TT views          160 s      one corner a session, about
+sign-off (``-j 4``)               3,520 s    beside the own checks and run 29
+================================= ========== ======================================
+
+The project's own checks of the step ran on the routed and extracted levels
+(``make -f scripts/checks.mk checks``, lines as printed):
+
+.. code-block:: text
+
+   MACRO_PIN_SLEW PASS: ss, 0 of 1012 macro input pins above 320 ps, worst u_lane0/cfg_data[29] at 262 ps
+   MACRO_PIN_SLEW PASS: tt, 0 of 12 SRAM clock pins above 60 ps, worst u_engine2.u_spacing.u_macro/clk at 52 ps
+   UTILIZATION PASS: batting_epm, 52.3% (8387.9 of 16039.8 um2), target 52% within 1 point
+   CHANNELS PASS: u_lane0-u_lane1 6.912 um, u_lane1-u_lane2 6.912 um, u_lane2-u_lane3 6.912 um, limit 12.0 um
+   FLAT_TIMING PASS: func ss, setup WNS 11.1 ps TNS 0.0 ps, hold WNS 18.1 ps TNS 0.0 ps
+   FLAT_TIMING FAIL: func ff, hold WNS -1.0 ps TNS -1.0 ps
+   FLAT_TIMING FAIL: shift ff, hold WNS -3.0 ps TNS -8.3 ps
+   FLAT_TIMING PASS: shift ss, setup WNS 353.4 ps TNS 0.0 ps, hold WNS 16.1 ps TNS 0.0 ps
+   CAPTURE_SPREAD PASS: ss, spread lane 0 4.3 ps, lane 1 4.4 ps, lane 2 4.4 ps, lane 3 4.4 ps, limit 40.0 ps
+   CAPTURE_SPREAD PASS: ff, spread lane 0 4.6 ps, lane 1 4.6 ps, lane 2 4.6 ps, lane 3 4.6 ps, limit 40.0 ps
+   CLOCK_TREE FAIL: ss, skew/insertion CCLK 73/346 ps, LCLK0-3 26/233 ps, RCLK 115/383 ps
+   CLOCK_TREE PASS: ff, skew/insertion CCLK 74/238 ps, LCLK0-3 26/143 ps, RCLK 96/262 ps
+   SCAN_SHIFT PASS: epm_lane, 5 chains, 5447 flops shifted at 10 ns with scan_en 1
+
+The flat CCLK tree is within its limits at both corners for the first time
+(80 and 350 ps). Its arrivals by group at SS, before (run 23) and after
+(run 28), from ``scripts/clock_tree.tcl``:
+
+========================= =================== ===================
+CCLK group at SS          Run 23 (ps)         Run 28 (ps)
+========================= =================== ===================
+top flops                 275 to 387          273.2 to 312.8
+SRAM clock pins           not split out       281.4 to 314.4
+u_lane0                   not split out       310.0 to 345.9
+u_lane1                   not split out       294.6 to 330.8
+u_lane2                   not split out       290.6 to 326.8
+u_lane3                   not split out       308.0 to 344.0
+all                       127 skew, 391 late  73 skew, 346 late
+========================= =================== ===================
+
+Three misses remain, each read on this run:
+
+- RCLK at SS: 267.4 to 382.7 ps, 115 ps of skew against 100. The latest pin
+  is the one that the clock ECO gave a repeater: the repeater's input still
+  sees the slow edge of the 55 um wire, and the buffer adds its delay on
+  top. The next stage moves such a pin to the nearest leaf of its tree
+  (``u_bridge.push_set[5]``: 4.2 um from ``clkbuf_leaf_7_ring_clk``).
+- Flat hold at FF inside the lanes: ``u_lane0/u_ctrl.core_set[114]`` at
+  -1.0 ps (func) and -3.0 ps (shift), ``u_lane3`` at -0.02 ps, where the
+  lane alone reads +4.0 ps. Lanes 0 and 3 take ``core_clk`` with 232 and
+  223 ps of slew at SS from their buffers' long wires, against a buffered
+  pin in the lane's own sign-off, and the slow edge reaches the lane's CCLK
+  flops unevenly. The next stage puts a repeater beside every lane
+  ``core_clk`` pin over 60 ps.
+- Static IR drop on VDD: 2.97% against the top's 2.5%, at
+  ``u_engine3.u_spacing.u_macro`` (379.4, 117.4 um), the SRAM in the die's
+  north-east corner (sign-off ``ir``). The figure is an estimate on
+  typical-only SRAM views in which sign-off counts the SRAMs' power twice.
+  On the 384.384 um outline the bump checkerboard's last column stands at
+  x = 365 um, and the corner SRAM draws its current from the nearest VDD
+  bump over the remaining strap length. Run 24 read 2.25% on the former
+  outline. Not yet attempted.
+
+Sign-off of run 28 and release run 29
+-------------------------------------
+
+The third step of ``make signoff`` ran the top's sign-off beside the own
+checks, with the clone at 43f14fb (the flow files as at c02eb0a):
+**SIGNOFF FAIL batting_epm (not signed off): 27 passed; failed: ir**.
+Every other check passed: setup +11.1 ps at SS, hold +6.2 ps (func) and
++5.1 ps (shift) at FF; clock-pin slew 55.5 ps at TT (60); CCLK port skew
+9.9 ps at SS (50); electrical 0 pins over (worst 313.2 ps of 320); equiv
+3,858 registers; DRC, LVS and routing; gatesim; mutants 29 of 30 and 19 of
+20; coverage 100% lines and 99.6% branches; power 105.1 mW at TT (SRAMs
+counted twice, an estimate); die 53,137 um2 against the 53,140 um2 goal.
+The IR check read 2.97% on VDD and 2.11% on VSS against 2.5%. The top's
+scan shift (24 chains, 25,642 flops, Icarus) and the four-state check
+passed in the same step; the step's own checks failed on the flat hold at
+FF and the RCLK skew at SS above.
+
+``signoff run --release`` at both levels, from the project folder with the
+build folder of run 28, is run 29. The lane: **SIGNOFF PASS epm_lane: 28
+passed** (lock and record included). The top: **SIGNOFF FAIL batting_epm
+(not signed off): 28 passed; failed: ir, record**, the record check
+comparing against the row of the former outline that run 28's ``--record``
+then replaced in ``signoff.csv``.
+
+``make handoff RUN=run28`` built the hand-off set from these databases in
+506 s: 24 files and 14 checks passed (timing views with max_transition and
+clock latencies, supply pins on M6 for the lane and on M9 for the top, M7
+bands in the top's abstract, lane pin order, the four SDC files). The
+supply-pin check had first failed on the top's abstract, which carried 55
+more shapes a rail on M1 to M8; the abstract step of 22bde23 keeps the M9
+straps alone, and the top's abstract was rewritten with it before the
+hand-off. The pin order and capture-spread excerpts are
+``epm_lane_pin_order.txt`` and ``capture_spread.rpt`` here.
+
+Run 30 (in progress at the time of this record, on changes to the clock ECO
+stage not yet committed) builds on a copy of run 28's build folder: the far pins move to the nearest
+leaf of their tree (``u_bridge.push_set[5]``, 55.2 to 4.2 um), and each
+lane ``core_clk`` pin over 60 ps of slew at SS gets a repeater beside it
+(all four lanes, 60.1 to 231.8 ps). Its results are not in this record.

@@ -2,32 +2,32 @@ name,figure,value
 batting_epm,bench_lane_checked_per_cycle,2.66667
 batting_epm,bench_traffic_end_ns,15355
 batting_epm,bench_traffic_start_ns,6675
-batting_epm,cell_area_um2,3199.1
-batting_epm,core_area_um2,54965.4
-batting_epm,die_area_um2,55181
+batting_epm,cell_area_um2,3341.43
+batting_epm,core_area_um2,52928
+batting_epm,die_area_um2,53137.2
 batting_epm,excepted_endpoints,1264
 batting_epm,exceptions,32
-batting_epm,hold_slack_ns,0.003545
+batting_epm,hold_slack_ns,0.005147
 batting_epm,max_delays_ns,11.903
 batting_epm,period_ns,0.90334
-batting_epm,power_mw,104.84
-batting_epm,setup_slack_ns,0.016385
+batting_epm,power_mw,105.137
+batting_epm,setup_slack_ns,0.011113
 batting_epm,synth_cells,17146
 batting_epm,timed_endpoints,17432
-batting_epm,wire_length_um,258642
+batting_epm,wire_length_um,282767
 epm_lane,bench_lane_checked_per_cycle,2.66667
 epm_lane,bench_traffic_end_ns,15355
 epm_lane,bench_traffic_start_ns,6675
-epm_lane,cell_area_um2,4644.49
+epm_lane,cell_area_um2,4653.45
 epm_lane,core_area_um2,7221.18
 epm_lane,die_area_um2,7593.26
 epm_lane,excepted_endpoints,932
 epm_lane,exceptions,34
-epm_lane,hold_slack_ns,0.002214
+epm_lane,hold_slack_ns,0.001994
 epm_lane,max_delays_ns,2.803
 epm_lane,period_ns,0.90334
-epm_lane,power_mw,9.28692
-epm_lane,setup_slack_ns,0.03401
+epm_lane,power_mw,9.28626
+epm_lane,setup_slack_ns,0.033831
 epm_lane,synth_cells,25540
 epm_lane,timed_endpoints,22107
-epm_lane,wire_length_um,116924
+epm_lane,wire_length_um,117070
