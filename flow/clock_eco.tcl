@@ -5,10 +5,11 @@
 # Run 28's top left u_bridge.push_set[5] at 106.6 ps of clock-pin slew at TT
 # after three ECO rounds. Its leaf (clkbuf_leaf_124_ring_clk) and the node
 # ahead of it were already BUFx24, with 18 ps at the leaf's output: the edge
-# is lost on the wire, so no size helps. Each clock pin that is still over
-# the limit less a margin gets a repeater at the middle of the slow pins of
-# its net. The route, access and extraction steps are the ECO stage's own,
-# run as its round "clock".
+# is lost on the wire, so no size helps. A pin that is still over the limit
+# less a margin moves to a much nearer leaf of its tree where there is one,
+# and otherwise gets a repeater at the middle of the slow pins of its net.
+# The route, access and extraction steps are the ECO stage's own, run as its
+# round "clock".
 set ::clock_tree_built 1
 source flow/common.tcl
 set step [expr {[info exists ::env(CLOCK_STEP)] ? $::env(CLOCK_STEP) : "drive"}]
@@ -22,6 +23,10 @@ set repeater BUFx12f_ASAP7_75t_L
 # the flow's. A repeater delays its pins by about a buffer, so pins within
 # that margin are left as they are.
 set limit_ps 57
+
+# Slew at a lane's core_clk pin at the slow corner, above which the pin gets
+# a repeater
+set lane_clock_slew_ps 60
 
 proc eco_step {step log args} {
     global build_dir
@@ -73,11 +78,31 @@ if {$step eq "edit"} {
     set groups {}
     set stream [open $::env(PINS)]
     foreach line [split [string trim [read $stream]] \n] {
+        if {$line eq ""} continue
         set pin [lindex $line 0]
         set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
         dict lappend groups $net $pin
     }
     close $stream
+
+    # A lane's core_clk pin with a slow edge gets a repeater beside it too.
+    # The lane was signed off with a buffer driving that pin. Behind 232 ps
+    # of slew at SS (u_lane0 in run 28) its CCLK flops arrived 26 ps later,
+    # and unevenly enough that flat hold at FF read -1.0 ps inside the lane.
+    foreach master $hard_blocks {
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] \
+                -filter "lib_pin_name == core_clk"] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $lane_clock_slew_ps} continue
+            puts [format "Clock ECO: %s at %.1f ps of slew" [get_full_name $pin] $slew]
+            dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+        }
+    }
+    if {![dict size $groups]} {
+        puts "Clock ECO: no slow clock pin"
+        save_stage $edit
+        exit 3
+    }
 
     set before {}
     foreach inst [$block getInsts] {
@@ -86,8 +111,59 @@ if {$step eq "edit"} {
     remove_fillers
     global_route -start_incremental
 
-    set count 0
+    # A register pin far from its leaf moves to the nearest leaf of the same
+    # tree, where that leaf is less than half as far. push_set[5] lay 53 um
+    # from its leaf, and a repeater beside it left the pin 383 ps late at SS,
+    # the latest of RCLK by 45 ps (run 28).
     set nets {}
+    set moved 0
+    dict for {net pins} $groups {
+        set left {}
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin [get_pins $pin]]
+            set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]
+            if {![regexp {^clkbuf_leaf_\d+_(.+)$} $driver -> tree]} {
+                lappend left $pin
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set best ""
+            set best_distance 1e12
+            set own_distance 0
+            foreach inst [$block getInsts] {
+                set name [$inst getName]
+                if {![string match clkbuf_leaf_*_$tree $name]} continue
+                set output [$inst findITerm Y]
+                lassign [$output getAvgXY] found bx by
+                set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                if {$name eq $driver} {
+                    set own_distance $distance
+                } elseif {$distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
+            }
+            if {$best eq "" || $best_distance >= 0.5 * $own_distance} {
+                lappend left $pin
+                continue
+            }
+            set target [[$best findITerm Y] getNet]
+            dict set nets [[sta::sta_to_db_net [get_nets $net]] getName] 1
+            dict set nets [$target getName] 1
+            $iterm disconnect
+            $iterm connect $target
+            incr moved
+            puts [format "Clock ECO: %s moved from %s (%.1f um) to %s (%.1f um)" $pin $driver \
+                [ord::dbu_to_microns $own_distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+        }
+        if {[llength $left]} {
+            dict set groups $net $left
+        } else {
+            dict unset groups $net
+        }
+    }
+
+    set count 0
     dict for {net pins} $groups {
         set xs {}
         set ys {}
@@ -108,11 +184,19 @@ if {$step eq "edit"} {
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
 
+    # Moved pins change their launch and capture times
+    if {$moved} {
+        repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10 -max_utilization 85
+    }
+
     # Only the repeaters move in legalization
+    proc unchanged {inst} {
+        upvar before before
+        set name [$inst getName]
+        return [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+    }
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-        }
+        if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
     detailed_placement
     set changed {}
@@ -120,7 +204,7 @@ if {$step eq "edit"} {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
             $inst setPlacementStatus PLACED
         }
-        if {![dict exists $before [$inst getName]]} { lappend changed $inst }
+        if {![unchanged $inst]} { lappend changed $inst }
     }
 
     # Added cells, for the access step
@@ -154,7 +238,7 @@ if {$step eq "edit"} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "Clock ECO: $count repeaters, [dict size $nets] nets rerouted"
+    puts "Clock ECO: $moved pins moved, $count repeaters, [dict size $nets] nets rerouted"
     global_route -end_incremental
     check_placement -verbose
     save_stage $edit
@@ -170,19 +254,21 @@ set pins [slow_clock_pins $input]
 puts "Clock ECO: [llength $pins] register and SRAM clock pins over $limit_ps ps at TT on $input"
 foreach line $pins { puts "Clock ECO: $line" }
 
-if {![llength $pins]} {
+set list $build_dir/${output}_pins.txt
+set stream [open $list w]
+puts $stream [join $pins \n]
+close $stream
+set command [list env CLOCK_STEP=edit PINS=$list openroad -no_init -no_splash -exit \
+    -threads $::env(THREADS) flow/clock_eco.tcl]
+set code [catch {exec {*}$command > $build_dir/${output}_edit.log 2>@1} result options]
+if {$code && [lindex [dict get $options -errorcode] 2] != 3} {
+    stage_fail "clock ECO edit failed; see ${output}_edit.log"
+}
+puts [exec grep {^Clock ECO:} $build_dir/${output}_edit.log]
+
+if {$code} {
     set final $input
 } else {
-    set list $build_dir/${output}_pins.txt
-    set stream [open $list w]
-    puts $stream [join $pins \n]
-    close $stream
-    set command [list env CLOCK_STEP=edit PINS=$list openroad -no_init -no_splash -exit \
-        -threads $::env(THREADS) flow/clock_eco.tcl]
-    if {[catch {exec {*}$command > $build_dir/${output}_edit.log 2>@1}]} {
-        stage_fail "clock ECO edit failed; see ${output}_edit.log"
-    }
-    puts [exec grep {^Clock ECO:} $build_dir/${output}_edit.log]
 
     for {set attempt 0} {1} {incr attempt} {
         set access $build_dir/9_eco_${round}_access.txt
