@@ -346,4 +346,9 @@ Run 30 (in progress at the time of this record, on changes to the clock ECO
 stage not yet committed) builds on a copy of run 28's build folder: the far pins move to the nearest
 leaf of their tree (``u_bridge.push_set[5]``, 55.2 to 4.2 um), and each
 lane ``core_clk`` pin over 60 ps of slew at SS gets a repeater beside it
-(all four lanes, 60.1 to 231.8 ps). Its results are not in this record.
+(all four lanes, 60.1 to 231.8 ps). The stage, committed as 1d5887c, moved
+``u_bridge.push_set[5]`` and ``u_ring.delivered[0]`` (24.9 to 10.4 um from
+their leaves), put repeaters beside the four lane pins, and routed with 0
+violations: setup +11.0 ps at SS, hold +4.6 ps at FF (``9_1_clock``
+report), no register or SRAM clock pin over 57 ps at TT. Its views, own
+checks and sign-off had not finished when this record was written.
