@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_eco.tcl   Repeaters on clock pins with slow edges
+# clock_eco.tcl   Repeaters on clock pins with slow edges, and the lanes' clock feeds
 # ==============================================================================
 
 # Run 28's top left u_bridge.push_set[5] at 106.6 ps of clock-pin slew at TT
@@ -24,9 +24,19 @@ set repeater BUFx12f_ASAP7_75t_L
 # that margin are left as they are.
 set limit_ps 57
 
-# Slew at a lane's core_clk pin at the slow corner, above which the pin gets
-# a repeater
-set lane_clock_slew_ps 60
+# Lane clocks. Run 31 read the lanes' CCLK flops up to 354.8 ps at SS
+# against 350: lanes 1 and 2 hung one trunk stage below the root (62 ps),
+# and lanes 0 and 3 drove 177 um of wire from the root to a repeater beside
+# the pin, 88 ps from the lane buffer's output to the pin. The lane's own
+# tree takes 134 to 170 ps at SS and the top's flops arrive at 277 to 316
+# ps, so a lane pin at about 110 to 145 ps keeps the lane inside the top's
+# span. On copies of run 31 (run 35), lane buffers on the root with a
+# repeater only on the 177 um wires put lanes 1 and 2 at 108 ps and lanes 0
+# and 3 at 155 to 158 ps (flat skew 88 ps); the lanes farther than
+# lane_far_um from the root fed from the clock pin's net, ahead of the root,
+# and every lane wire split by a repeater at its middle put all four at 120
+# to 142 ps (flat 65 ps and 328 ps).
+set lane_far_um 100
 
 proc eco_step {step log args} {
     global build_dir
@@ -60,6 +70,25 @@ proc slow_clock_pins {stage} {
     return $pins
 }
 
+# Net that feeds a lane's clock buffer, by the length from the CCLK root to
+# the lane's core_clk pin: port (the clock pin's net, ahead of the root) for
+# a far lane, root (the root's output) for a near one.
+proc lane_feed {length} {
+    global lane_far_um
+    return [expr {$length > $lane_far_um ? "port" : "root"}]
+}
+
+# Middle of the wire from a to b, along x at a's row, then along y, in dbu
+proc wire_middle {ax ay bx by} {
+    set dx [expr {$bx - $ax}]
+    set dy [expr {$by - $ay}]
+    set half [expr {(abs($dx) + abs($dy)) / 2}]
+    if {abs($dx) >= $half} {
+        return [list [expr {$ax + ($dx < 0 ? -$half : $half)}] $ay]
+    }
+    return [list $bx [expr {$ay + ($dy < 0 ? -1 : 1) * ($half - abs($dx))}]]
+}
+
 # ------------------------------------------------------------------------------
 # Edit
 # ------------------------------------------------------------------------------
@@ -85,20 +114,39 @@ if {$step eq "edit"} {
     }
     close $stream
 
-    # A lane's core_clk pin with a slow edge gets a repeater beside it too.
-    # The lane was signed off with a buffer driving that pin. Behind 232 ps
-    # of slew at SS (u_lane0 in run 28) its CCLK flops arrived 26 ps later,
-    # and unevenly enough that flat hold at FF read -1.0 ps inside the lane.
-    foreach master $hard_blocks {
-        foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] \
-                -filter "lib_pin_name == core_clk"] {
-            set slew [get_property $pin slew_max]
-            if {$slew eq "" || $slew <= $lane_clock_slew_ps} continue
-            puts [format "Clock ECO: %s at %.1f ps of slew" [get_full_name $pin] $slew]
-            dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-        }
+    # Lane clocks. Each lane's clock buffer moves beside the root, fed as
+    # lane_feed says, and its wire to the lane gets a repeater at its
+    # middle. A lane pin behind 232 ps of slew at SS (u_lane0 in run 28) put
+    # its CCLK flops 26 ps later, and unevenly enough that flat hold at FF
+    # read -1.0 ps inside the lane; the split wires read 45 to 89 ps.
+    set port_net [[$block findBTerm $clock_trunk_port] getNet]
+    set root ""
+    foreach iterm [$port_net getITerms] {
+        if {[string match cclk_* [[$iterm getInst] getName]]} { set root [$iterm getInst] }
     }
-    if {![dict size $groups]} {
+    if {$root eq ""} {
+        stage_fail "no CCLK root buffer on $clock_trunk_port"
+    }
+    set root_net [[$root findITerm Y] getNet]
+    lassign [$root getLocation] rx ry
+    set lane_edits {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $hard_blocks [[$inst getMaster] getName]] < 0} continue
+        set iterm [$inst findITerm core_clk]
+        set net [$iterm getNet]
+        set buffer [[$net getFirstOutput] getInst]
+        if {![string match clkbuf_lane_* [$buffer getName]]} {
+            stage_fail "[$inst getName]/core_clk is driven by [$buffer getName], not a lane clock buffer"
+        }
+        lassign [$iterm getAvgXY] found px py
+        set length [ord::dbu_to_microns [expr {abs($rx - $px) + abs($ry - $py)}]]
+        set node [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+        puts [format "Clock ECO: %s/core_clk at %.1f ps with %.1f ps of slew, from %s, %.1f um from the root" \
+            [$inst getName] [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise] \
+            [get_property [get_pins [$inst getName]/core_clk] slew_max] [$node getName] $length]
+        lappend lane_edits [list $inst $buffer [lane_feed $length]]
+    }
+    if {![dict size $groups] && ![llength $lane_edits]} {
         puts "Clock ECO: no slow clock pin"
         save_stage $edit
         exit 3
@@ -184,8 +232,36 @@ if {$step eq "edit"} {
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
 
-    # Moved pins change their launch and capture times
-    if {$moved} {
+    # Lane clock buffers beside the root on their feed, and a repeater at
+    # the middle of each lane wire
+    foreach lane_edit $lane_edits {
+        lassign $lane_edit inst buffer feed
+        set iterm [$inst findITerm core_clk]
+        set old [[$buffer findITerm A] getNet]
+        set source [expr {$feed eq "port" ? $port_net : $root_net}]
+        foreach changed_net [list $old $source [$iterm getNet]] {
+            dict set nets [$changed_net getName] 1
+        }
+        if {$source ne $old} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $source
+        }
+        $buffer setLocation $rx $ry
+        $buffer setPlacementStatus PLACED
+        puts [format "Clock ECO: %s fed from %s, beside %s" [$buffer getName] [$source getName] [$root getName]]
+        lassign [$iterm getAvgXY] found px py
+        lassign [wire_middle $rx $ry $px $py] mx my
+        set name clkbuf_repeat_lane_[$inst getName]
+        insert_buffer -buffer_cell $repeater -net [[$iterm getNet] getName] \
+            -load_pins [get_pins [$inst getName]/core_clk] -buffer_name $name \
+            -location [list [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my]]
+        dict set nets [[$iterm getNet] getName] 1
+        puts [format "Clock ECO: %s on the clock of %s at (%.2f, %.2f)" $name [$inst getName] \
+            [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my]]
+    }
+
+    # Moved pins and lanes change their launch and capture times
+    if {$moved || [llength $lane_edits]} {
         repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10 -max_utilization 85
     }
 
@@ -193,7 +269,7 @@ if {$step eq "edit"} {
     proc unchanged {inst} {
         upvar before before
         set name [$inst getName]
-        return [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+        return [expr {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
     }
     foreach inst [$block getInsts] {
         if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
@@ -303,5 +379,12 @@ foreach corner $corners {
 }
 file copy -force $build_dir/$final.spef $build_dir/$output.spef
 report_stage $output
+foreach master $hard_blocks {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] \
+            -filter "lib_pin_name == core_clk"] {
+        puts [format "Clock ECO: %s at %.1f ps with %.1f ps of slew at SS, on the extraction" [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+    }
+}
 save_stage $output
 exit 0
