@@ -2,19 +2,19 @@ name,figure,value
 batting_epm,bench_lane_checked_per_cycle,2.66667
 batting_epm,bench_traffic_end_ns,15355
 batting_epm,bench_traffic_start_ns,6675
-batting_epm,cell_area_um2,3330.07
+batting_epm,cell_area_um2,3341.66
 batting_epm,core_area_um2,52928
 batting_epm,die_area_um2,53137.2
 batting_epm,excepted_endpoints,1264
 batting_epm,exceptions,32
-batting_epm,hold_slack_ns,0.004692
+batting_epm,hold_slack_ns,0.004616
 batting_epm,max_delays_ns,11.903
 batting_epm,period_ns,0.90334
-batting_epm,power_mw,105.158
-batting_epm,setup_slack_ns,0.012355
+batting_epm,power_mw,105.148
+batting_epm,setup_slack_ns,0.012938
 batting_epm,synth_cells,17146
 batting_epm,timed_endpoints,17432
-batting_epm,wire_length_um,283062
+batting_epm,wire_length_um,283061
 epm_lane,bench_lane_checked_per_cycle,2.66667
 epm_lane,bench_traffic_end_ns,15355
 epm_lane,bench_traffic_start_ns,6675
