@@ -18,14 +18,18 @@ switch's host bus. Ports, formats and registers are given in the Batting-EPM
 interface document, and the design in the Batting-EPM specification.
 
 The outline was narrowed from 399.168 um to 384.384 um in the closure work
-(specification, section 8.6). The released views are those of run 31,
-which built both levels from a clean checkout and ran their sign-off, with
-the top's grid of section 4. Run 33 is the release sign-off (``signoff run
---release``) of both levels on the build of run 31. Each figure below names
-the run that made it. Run 28 built the same outline, pins, lane partition
-and clock plan from the same scripts with the former top grid, and figures
-that run 31 did not measure again keep run 28's number. Where run 28 did
-not measure a figure either, the figure of an earlier run is kept with its
+(specification, section 8.6). The released views are those of run 36 for
+the top and of run 31 for the lane. Run 31 built both levels from a clean
+checkout and ran their sign-off, with the top's grid of section 4; run 36
+rebuilt the top from its clock ECO stage on run 31's databases, with the
+lanes' clock feeds of specification section 10.3, and ran the top's
+sign-off and every own check again. Run 37 is the release sign-off
+(``signoff run --release``) of both levels on those databases. Each figure
+below names the run that made it. Run 28 built the same outline, pins, lane
+partition and clock plan from the same scripts with the former top grid,
+and figures that runs 31 and 36 did not measure again keep run 28's
+number. Where run 28 did not measure a figure either, the figure of an
+earlier run is kept with its
 run number, and it was taken on the former 399.168 um outline.
 
 1. Hand-off views
@@ -104,11 +108,14 @@ constraints      ``scripts/handoff_sdc.tcl``            the written file holds t
 checks failing on bad inputs, and the manifest refusing a failed check log.
 The constraint step writes a file and is not tested on a bad input.
 
-``make handoff RUN=run31`` wrote the 24 files of run 31 in 228 s, and its
-14 checks passed. The results are listed below.
+``make handoff RUN=run36`` wrote the top's files of run 36 and ran their
+checks in 138 s; the lane's files and checks were up to date from run 31's
+hand-off, whose inputs had not changed. The manifest lists the 24 files and
+14 passed checks, with commit e98728a and run run36. The results are listed
+below.
 
 ============== =================================================================
-Check          Result on the files of run 31
+Check          Result on the files of run 36 (the lane's of run 31)
 ============== =================================================================
 timing views   ``LIBERTY PASS`` on all six views. The top has 241 ports matching
                its pins, 207 input pins with a max_transition and latency on all
@@ -123,9 +130,9 @@ constraints    ``SDC PASS`` on the four files (func and shift of each level)
 The top's abstract first carried 55 more supply shapes a rail on M1 to M8,
 where those straps meet the die edge, and the supply-pin check failed on
 it. The abstract step keeps the M9 straps alone from commit 22bde23 on, and
-the set above was built with it. The hand-off set of run 31 is the
-released set. Both levels gave SIGNOFF PASS in release run 33; one target
-of the specification remains open (section 11).
+the set above was built with it. The hand-off set of run 36 is the
+released set. Both levels gave SIGNOFF PASS in release run 37, and every
+target of the specification is met (section 11).
 
 2. Outline and pins
 ===================
@@ -340,23 +347,24 @@ uncertainty.
 
 The latencies are listed below for the rise edge, in ps, and the fall edge
 reads the same. The view columns give the min and max clock tree latency of
-the timing views of run 28, which the chip's clock tree tool reads. The mean
-is the mean arrival at the level's registers that sign-off measured, from
-which every port budget but the lane data counts. The flat column gives the
-earliest and latest late arrival at any register of the domain, both levels
+the timing views, which the chip's clock tree tool reads: the top's of run
+36, the lane's of run 28 (run 31 built the same lane). The mean is the mean
+arrival at the level's registers that sign-off measured, from which every
+port budget but the lane data counts. The flat column gives the earliest
+and latest late arrival at any register of the domain, both levels
 together, with the constraints' driving cell on the pin. It was read by
-``scripts/clock_tree.tcl`` on the routed netlists of run 28 and their
+``scripts/clock_tree.tcl`` on the routed netlists of run 36 and their
 extraction, joined at the lane pins, at SS and FF, as the run's own check.
 
 ==================== ====== ======== ======== =========== ===============
 Pin                  Corner View min View max Mean        Flat
 ==================== ====== ======== ======== =========== ===============
-``core_clk``         SS     219.7    301.2    285.5 (24)  273.2 to 345.9
-``core_clk``         FF     136.9    219.4    175.7 (24)  164.5 to 238.3
-``core_clk``         TT     167.8    247.1    214.7 (24)  not measured
-``ring_clk``         SS     202.5    349.1    298.3 (24)  267.4 to 382.7
-``ring_clk``         FF     133.8    250.1    202.3 (24)  165.4 to 261.7
-``ring_clk``         TT     158.7    286.2    236.0 (24)  not measured
+``core_clk``         SS     187.4    294.6    285.5 (24)  262.6 to 327.7
+``core_clk``         FF     129.4    194.3    175.7 (24)  166.7 to 207.2
+``core_clk``         TT     150.9    230.2    214.7 (24)  not measured
+``ring_clk``         SS     202.6    325.0    298.3 (24)  269.0 to 359.6
+``ring_clk``         FF     137.4    233.8    202.3 (24)  170.1 to 245.8
+``ring_clk``         TT     161.3    267.3    236.0 (24)  not measured
 ``laneN_clk``        SS     150.7    207.2                207.3 to 233.0
 ``laneN_clk``        FF     91.2     133.5                117.7 to 143.4
 ``laneN_clk``        TT     112.5    159.1                not measured
@@ -370,18 +378,18 @@ lane ``core_clk``    TT     81.0     124.3    112.6
 
 The lane's means come from its sign-off of run 28, which run 29 repeats. The
 top's means come from its sign-off run 24 on the former outline, marked
-(24), because the top's sign-off of run 28 has no result in these notes. In
-the flat run of run 28 the top's own CCLK flops arrive at 283.8 ps on
-average at SS and 176.5 ps at FF, close to those means.
+(24), because the top's later sign-off runs have no result of it in these
+notes. In the flat run of run 36 the top's own CCLK flops arrive at
+297.3 ps on average at SS and 181.1 ps at FF.
 
-Each view of run 28 states at its clock pins the spread of arrival at the
-registers that the pin clocks, without a driving cell on the pin, so its
-figures lie below the flat column, which counts the driving cell. The top's
-``laneN_clk`` latency equals the lane's own within 0.3 ps. At SS the flat CCLK tree of run 28 has
-72.7 ps of skew and 345.9 ps of insertion, and at FF 73.7 ps and 238.3 ps,
-within the 80 and 350 ps limits. Each lane tree has 25.7 ps of skew. The
-flat RCLK tree has 115.3 ps of skew at SS against its 100 ps limit, and
-96.3 ps at FF (section 11).
+Each view states at its clock pins the spread of arrival at the registers
+that the pin clocks, without a driving cell on the pin, so its figures lie
+below the flat column, which counts the driving cell. The top's
+``laneN_clk`` latency equals the lane's own within 0.3 ps. At SS the flat
+CCLK tree of run 36 has 65 ps of skew and 328 ps of insertion, and at FF
+41 ps and 207 ps, within the 80 and 350 ps limits; at SS the lanes' CCLK
+flops arrive at 262.6 to 314.0 ps and the top's own at 284.1 to 327.2 ps. Each lane tree has 25.7 ps of skew. The flat RCLK tree has
+91 ps of skew at SS and 76 ps at FF, within its 100 ps limit.
 
 The lane data are timed from LCLKn at the block pin, so the DSP's skew
 budget ends at the pins. ``snapshot`` is one CCLK cycle long and must reach
@@ -539,17 +547,19 @@ Each figure that rests on the SRAM views is an estimate, as follows.
 11. Open items
 ==============
 
-The items below are open on run 31.
+The items below are open on run 36.
 
 === ======================================================== ======================================================
 No. Item                                                     State
 === ======================================================== ======================================================
-1   Flat CCLK insertion at SS is 354.8 ps against 350 ps     Run 31, ``scripts/clock_tree.tcl``: skew 77.7 ps
-    (section 6). The latest flops are lane 1's and lane      against 80. Run 34 left the two repeaters out and
-    2's CCLK flops, behind repeaters beside their            read 352.7 ps, with lane 0 latest; it was not signed
-    ``core_clk`` pins.                                       off. At FF the tree reads 60 ps and 228 ps.
-2   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
+1   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
 === ======================================================== ======================================================
+
+Run 36 closed the flat CCLK insertion, 354.8 ps at SS in run 31 against
+350 ps: the clock ECO stage feeds each lane's clock buffer beside the CCLK
+root, the two far lanes from the clock pin's net, with a repeater at the
+middle of each lane wire (specification, section 10.3). The tree now reads
+65 ps of skew and 328 ps of insertion at SS, and 41 ps and 207 ps at FF.
 
 Run 31 closed the top's static drop (1.23% VDD and 1.71% VSS against
 2.5%), flat hold at FF (+4.0 ps func, +2.0 ps shift), and the flat RCLK

@@ -717,24 +717,26 @@ RCLK  595 ps          100 ps     250 ps           50 ps
 ===== =============== ========== ================ ===========
 
 The measured trees are listed below, from ``scripts/clock_tree.tcl`` on the
-routed and extracted netlists of both levels, flat, in the closure run
-(run 31). Insertion is the latest register or SRAM clock pin, and skew the
-spread of all of them.
+routed and extracted netlists of both levels, flat, in run 36: the top
+rebuilt from its clock ECO stage at 3cd1280 on the databases of the closure
+run (run 31), the lane unchanged. Insertion is the latest register or SRAM
+clock pin, and skew the spread of all of them.
 
 ===== ===================== ===================== ======================
 Clock Insertion SS / FF     Skew SS / FF          State
 ===== ===================== ===================== ======================
 LCLKn 233 / 143 ps          26 / 26 ps            within limits
-CCLK  355 / 228 ps          78 / 60 ps            insertion over at SS
+CCLK  328 / 207 ps          65 / 41 ps            within limits
 RCLK  360 / 246 ps          91 / 76 ps            within limits
 ===== ===================== ===================== ======================
 
-The CCLK figure at SS is set by the CCLK flops of lanes 1 and 2, behind the
-repeaters that the clock ECO stage put beside their ``core_clk`` pins at
-61 and 66 ps of slew. Run 28, without lane repeaters, read 346 ps, and its
-flat hold inside lanes 0 and 3 failed at FF. The RCLK register
-``u_bridge.push_set[5]``, 55 um from its leaf in run 28 (115 ps of skew),
-is moved to a leaf 4.2 um away by the same stage.
+The CCLK figures at SS are set by the top's own flops and SRAM clock pins
+(284 to 328 ps); the lanes' CCLK flops arrive at 263 to 314 ps. In run 31
+the lanes' flops were the latest (354.8 ps): lanes 1 and 2 hung one trunk
+stage below the root, and lanes 0 and 3 drove 177 um of wire to a repeater
+beside the pin. The clock ECO stage now sets each lane's feed (section
+10.3). The RCLK register ``u_bridge.push_set[5]``, 55 um from its leaf in
+run 28 (115 ps of skew), is moved to a leaf 4.2 um away by the same stage.
 
 10.2 Lane clock
 ---------------
@@ -804,13 +806,22 @@ cells, and the ECO stage balances the columns on each round's extraction:
   latest column at its fastest sizes. Sizing keeps every net and its
   extraction, so the arrivals are those of the routed wires.
 - Each lane's ``core_clk`` pin is driven by a ``BUFx12f`` of its own. The
-  buffer is moved to the tree node whose arrival centres the lane's CCLK
-  flops on the top's span. The lane's own latency is taken from its routed
-  netlist and extraction as a function of the slew at ``core_clk``
-  (127 to 158 ps at a 5 ps edge, 148 to 179 ps at 160 ps, SS). The lane's
-  timing view stated 100 to 120 ps when it was written from an extraction
-  made in the same session, and the view now states the latency measured on
-  the written extraction.
+  ECO stage moves the buffer to the tree node whose arrival centres the
+  lane's CCLK flops on the top's span. The lane's own latency is taken from
+  its routed netlist and extraction as a function of the slew at
+  ``core_clk`` (127 to 158 ps at a 5 ps edge, 148 to 179 ps at 160 ps, SS).
+  The lane's timing view stated 100 to 120 ps when it was written from an
+  extraction made in the same session, and the view now states the latency
+  measured on the written extraction.
+- The clock ECO stage, after it, moves every lane buffer beside the CCLK
+  root, since the trunk offers no node between the root and a trunk stage
+  (62 ps). A lane whose pin lies over 100 um from the root (lanes 0 and 3,
+  177 um) is fed from the clock pin's net ahead of the root, the others (79
+  and 81 um) from the root's output, and each lane wire gets a ``BUFx12f``
+  repeater at its middle. On run 36 the lane pins read 121 to 142 ps at SS
+  with 45 to 89 ps of slew (run 31, before its clock ECO stage: 157 to
+  175 ps, with up to 270 ps of slew). Run 35 built four such feeds on
+  copies of run 31 (``runs/closure_third.rst``).
 
 The SRAM clock pins are left off the tree while it is built. They are then
 hung on the buffer one stage above the nearest leaves, each through a
@@ -821,9 +832,10 @@ at TT (run 23). Paths from flops into the SRAMs lose the earlier edge at
 setup, and paths out of the SRAMs gain it. The table's read-modify-write path
 runs from SRAM to SRAM and does not move.
 
-The flat arrivals of the closure build, by group, are given in
-``runs/closure.rst``, from ``scripts/clock_tree.tcl`` on the routed and
-extracted top and lanes at SS and FF.
+The flat arrivals by group are given in ``runs/closure.rst`` (run 28),
+``runs/closure_second.rst`` (run 31) and ``runs/closure_third.rst`` (runs
+35 and 36), from ``scripts/clock_tree.tcl`` on the routed and extracted top
+and lanes at SS and FF.
 
 10.4 Ring clock
 ---------------

@@ -26,7 +26,12 @@ new machine, run 32 a diagnosis of the top's static drop at placement,
 run 33 ``signoff run --release`` at both levels on run 31's databases, and
 run 34 a clock ECO stage built on a copy of run 31's build folder
 (``closure_second.rst``, ``ir_grid.rst``). Release 1.0 is commit 14cb232,
-which carries run 31's and run 33's records. The
+which carries run 31's and run 33's records. Run 35 built four variants of
+the clock ECO stage (35a to 35d) on copies of run 31's build folder, run 36
+rebuilt the top from that stage at 3cd1280 on run 31's databases and ran
+its sign-off and own checks, and run 37 is ``signoff run --release`` at
+both levels on run 36's databases (``closure_third.rst``). Release 1.1 is
+commit e98728a, which carries run 36's record. The
 wall-time column gives hours and minutes of the stage or sign-off run, where
 it was taken. Run 28's stages are timed one by one in ``closure.rst``.
 
@@ -78,4 +83,12 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 33        0db332e   lane     release      +33.8   0      +2.0   0        0     4,653    ``closure_second.rst``     0:26
 33        0db332e   top      release      +12.4   0      +4.7   0        0     3,330    ``closure_second.rst``     0:23
 34        30fdf70   top      9_1_clock    +11.2   0      +5.5   0        0     n/a      ``closure_second.rst``     0:18
+35a       1a2e4bc+  top      9_1_clock    +12.3   0      +5.6   0        0     n/a      ``closure_third.rst``      n/a
+35b       1a2e4bc+  top      9_1_clock    +13.0   0      +2.1   0        0     n/a      ``closure_third.rst``      n/a
+35c       1a2e4bc+  top      9_1_clock    +12.1   0      +4.9   0        0     n/a      ``closure_third.rst``      n/a
+35d       1a2e4bc+  top      9_1_clock    +12.9   0      +5.3   0        0     n/a      ``closure_third.rst``      n/a
+36        3cd1280   top      9_1_clock    +12.9   0      +5.3   0        0     n/a      ``closure_third.rst``      0:21
+36        3cd1280   top      sign-off     +12.9   0      +4.6   0        0     3,342    ``closure_third.rst``      0:36
+37        e98728a   lane     release      +33.8   0      +2.0   0        0     4,653    ``closure_third.rst``      0:28
+37        e98728a   top      release      +12.9   0      +4.6   0        0     3,342    ``closure_third.rst``      0:36
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
