@@ -131,8 +131,8 @@ The top's abstract first carried 55 more supply shapes a rail on M1 to M8,
 where those straps meet the die edge, and the supply-pin check failed on
 it. The abstract step keeps the M9 straps alone from commit 22bde23 on, and
 the set above was built with it. The hand-off set of run 36 is the
-released set. Both levels gave SIGNOFF PASS in release run 37, and every
-target of the specification is met (section 11).
+released set. Both levels gave SIGNOFF PASS in release run 37, and no
+target of the specification is open (section 11).
 
 2. Outline and pins
 ===================

@@ -33,8 +33,10 @@ levels on those databases (`runs/closure_third.rst`).
 - **Both levels are signed off.** SIGNOFF PASS epm_lane (run 31, 26 checks;
   run 37 with `--release`, 28 checks) and SIGNOFF PASS batting_epm (run 36,
   28 checks; run 37 with `--release`, 30 checks).
-- **Every target of the specification is met**, and `signoff/pending` is
-  empty. The last open one, the flat CCLK tree's insertion at SS (354.8 ps
+- **No target of the specification is open**, and `signoff/pending` is
+  empty. Power stays an estimate (105.1 mW at TT with the SRAMs counted
+  twice, against the 100 mW estimate of specification section 9.2). The
+  last open target, the flat CCLK tree's insertion at SS (354.8 ps
   against 350 ps in run 31), reads 328 ps with 65 ps of skew in run 36
   (`scripts/clock_tree.tcl`). The clock ECO stage now moves each lane's
   clock buffer beside the CCLK root, feeds the two lanes over 100 um away
