@@ -214,8 +214,8 @@ bumps: $(TOP)/4_pdn.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels to GDS and views, signoff on each level and the project's own
-# measurements. The lane's sign-off runs beside the top's build, and the own
+# Both levels to GDS and views, then release 1.2's ECO of the top, signoff on
+# each level and on the ECO, and the project's own measurements on both tops. The lane's sign-off runs beside the top's build, and the own
 # checks beside the top's sign-off. Every step runs, and the first failure
 # sets the status. Each step's wall time is printed, for the runs table.
 SIGNOFF_JOBS ?= 4
@@ -232,7 +232,8 @@ signoff:
 	@status=0; \
 	$(call timed,$(MAKE) --no-print-directory lane,lane build) || status=1; \
 	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-lane top-views,lane sign-off beside top build) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-checks,top sign-off beside own checks) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-checks eco-layout,top sign-off beside own checks and the ECO) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-eco eco-checks,ECO sign-off beside its own checks) || status=1; \
 	exit $$status
 
 top-views: $(TOP_FINAL) $(TOP_VIEW_FILES)
@@ -281,3 +282,4 @@ clean-top:
 include ci.mk
 include scripts/checks.mk
 -include scripts/handoff.mk
+include eco/eco.mk

@@ -5,14 +5,14 @@
 CI_DIR  := $(BUILD)/ci
 CI_JOBS ?= 5
 
-.PHONY: ci ci-model ci-function ci-function-top ci-function-lane ci-layout
+.PHONY: ci ci-model ci-function ci-function-top ci-function-lane ci-function-eco ci-layout
 
 # Function checks of both levels and the placed lane run side by side.
 ci:
 	@mkdir -p $(CI_DIR)
 	signoff lock
 	$(MAKE) --no-print-directory -f model/model.mk model-test
-	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-lane ci-layout
+	$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-lane ci-function-eco ci-layout
 	@echo "ci: every landing check passed"
 
 # ------------------------------------------------------------------------------
@@ -32,6 +32,15 @@ ci-function-lane:
 	    --out $(CI_DIR)/function_lane > $(CI_DIR)/function_lane.log 2>&1 \
 	    || { cat $(CI_DIR)/function_lane.log; exit 1; }
 	@cat $(CI_DIR)/function_lane.log
+
+# Release 1.2's ECO of the top: the patched RTL, bench and model
+ci-function-eco:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/batting_epm_eco.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	    --out $(CI_DIR)/function_eco > $(CI_DIR)/function_eco.log 2>&1 \
+	    || { cat $(CI_DIR)/function_eco.log; exit 1; }
+	@cat $(CI_DIR)/function_eco.log
 
 # ------------------------------------------------------------------------------
 # Lane through global placement, floorplan check, early sign-off

@@ -11,7 +11,8 @@ accepted window again with a reference detector, and counts the differences
 between the reference and the live decisions in twelve tables. Firmware reads
 and clears the tables over the register ring. This document gives every
 behaviour that can be seen at the ports and registers, to the level needed to
-verify the block from it.
+verify the block from it. It describes release 1.2, and section 10 lists
+where release 1.1 differs.
 
 1. Top-level ports
 ==================
@@ -349,6 +350,76 @@ table in ascending order, one entry a slot, so a record that meets a clear in
 progress is counted if its entry has already been cleared and erased
 otherwise.
 
+6.2 Saturation flags
+--------------------
+
+Each table engine keeps a sticky saturation flag for each of its three
+tables, twelve flags in all, which firmware reads at counter index 0x87
+(section 7.3). A record sets the flag of a table when the word it writes
+leaves the entry at saturation, which for a histogram entry is the value
+2\ :sup:`32` - 1 and for a pattern entry either word at 2\ :sup:`32` - 1.
+The flag is set in the write cycle of the record's slot. A record that meets
+an entry already at saturation, or a pattern entry that has stopped, writes
+the same word back and so sets the flag again. Each record updates all
+three tables of its lane and can set several flags at once.
+
+A clear clears the flags of the tables it covers in the write cycle of its
+last step (entry 255), not when it starts. Until then, entries that the
+clear has not reached can still be saturated, and a record that meets one
+sets the flag. A clear of all three tables (table 3) clears the three flags
+of its lane at that step. Table reads and writes neither set nor clear a
+flag, and of the resets only the core reset changes one (section 9).
+Requests to one lane leave the flags of the other lanes as they are.
+
+The core reset sets all twelve flags, at power-up and at every later core
+reset, because the table contents are then unknown to the engines. A flag
+therefore reads clear only when its table has been cleared since the last
+core reset and no record has left one of its entries at saturation since.
+A read of index 0x87 is served by the ring bridge and takes no table slot,
+so polling it never delays a record or a table request.
+
+The outcome where a flag meets other requests is listed below, for a table
+T of one lane. A record and a clear step never share a slot (section 6.1).
+A request is taken in the core domain only after the previous table
+operation has ended (section 7.3), so a read of index 0x87 is not taken
+while a clear is running. The first read in the table is the first read of
+index 0x87 that can follow the case.
+
+============================================ =====================================================
+Case                                         Flags and first read of index 0x87
+============================================ =====================================================
+A record saturates an entry of T             T is set in the record's write cycle. A read taken
+                                             in that cycle returns T as it was before, and a read
+                                             taken in any later cycle returns it set.
+A table write stores 2\ :sup:`32` - 1 in a   The write itself changes no flag. The first record
+histogram entry or in either word of a       that updates the entry afterwards sets T, and it can
+pattern entry                                do so before the first read. An entry that no record
+                                             updates (section 6) never sets T.
+A table write stores a value below           T stays set, and the first read returns it set. Only
+saturation in a saturated entry              a clear of T or a core reset clears it.
+During a clear of T, a record saturates an   T is set in the record's write cycle and cleared at
+entry that the clear has not yet reached     the clear's last step. The first read, taken after the
+                                             clear has completed, returns T clear.
+During a clear of T, a record meets an entry T is left as it was. The entry has counted at most
+that the clear has already written           255 records since it was cleared, so it cannot reach
+                                             saturation.
+A record in the slot just before the last    Only entry 255 is still unwritten, and records reach
+step of a clear of T                         it only in the pattern table, so only a record on
+                                             pattern entry 255 can set T. The last step, in the
+                                             next slot, clears T, and the first read returns T
+                                             clear.
+A record in the slot just after the last     Every entry of T is far below saturation, so it cannot
+step of a clear of T                         set T. It can set the flags of tables that the clear
+                                             did not cover.
+A clear of all three tables (table 3)        The lane's three flags are cleared at the last step,
+                                             and the first read returns them clear. The flags of
+                                             the other lanes are unchanged.
+============================================ =====================================================
+
+After a clear, the flag of the cleared table stays clear until records
+bring one of its entries back to saturation, or a table write presets an
+entry to saturation and a record then updates it.
+
 7. Ring
 =======
 
@@ -389,7 +460,7 @@ are given after the ring reset. Addresses are listed below.
 ========== ========== ===== ===================================================
 Address    Name       Type  Content
 ========== ========== ===== ===================================================
-0x00       ID         RO    0x4550_4D01
+0x00       ID         RO    0x4550_4D02
 0x01       APPLY      WO    bit N: copy lane N's shadow set to its active set
                             and send it to the lane; bit 4: copy the alarm
                             thresholds to the active set and send them
@@ -411,7 +482,8 @@ Address    Name       Type  Content
 0x61       ACT_LEN    RO    active alarm length threshold
 ========== ========== ===== ===================================================
 
-The shadow and active sets reset to the values of section 4.2, enable 1,
+ID reads 0x4550_4D01 in release 1.1, so firmware can tell the two releases
+apart. The shadow and active sets reset to the values of section 4.2, enable 1,
 G = 2 and both thresholds 0. Configuration delivered bit N is cleared when
 lane N's set is sent and set when the lane's core-clock side has received it.
 
@@ -432,13 +504,31 @@ Bits        Field
 1:0         operation: 0 table read, 1 table clear, 2 counter read, 3 table write
 3:2         lane
 5:4         table: 0 burst length, 1 spacing, 2 pattern (3 for a clear: all three)
-15:8        entry (table read) or counter index (counter read)
+15:8        entry (table read or write) or counter index (counter read)
 =========== ======================================================================
 
 Counter index 0 to 15 reads lane status word ``index`` of the chosen lane.
-Index 0x80 to 0x86 reads summary holding register ``index - 0x80`` (section 8)
-and ignores the lane field. Other counter indexes complete at once with result
-0. A table write stores WDATA_LO (and WDATA_HI in the pattern table's high
+Counter indexes 16 to 0x7F and 0x88 to 0xFF complete at once with result 0
+in both releases. Index 0x80 to 0x86 reads summary holding register ``index - 0x80`` (section 8)
+and ignores the lane field. Index 0x87 reads the twelve saturation flags
+(section 6.2), also ignores the lane field, and completes at once, in the
+core cycle in which the core domain takes the request. The result holds the
+flags as they stand in that cycle, so a flag set or cleared in a write cycle
+shows in a read taken in any later cycle. The read does not abort while the
+lane named in the request is in reset. Its result bits are listed below.
+
+============= ==============================================================
+Result bits   Content
+============= ==============================================================
+3L            burst-length flag of lane L (L = 0 to 3)
+3L + 1        spacing flag of lane L
+3L + 2        pattern flag of lane L
+63:12         0
+============= ==============================================================
+
+In release 1.1, index 0x87 completes at once with result 0.
+
+A table write stores WDATA_LO (and WDATA_HI in the pattern table's high
 word) in the entry, in one slot, and completes with result 0. It serves tests
 and repair of single entries, for example to preset a counter close to
 saturation. A table write with table 3 writes nothing and completes at once.
@@ -448,7 +538,8 @@ A request completes by clearing busy and setting either ready, with the result
 in RESULT_LO and RESULT_HI, or abort. A table read returns the entry (the
 pattern table's high word in RESULT_HI, otherwise 0). A clear completes after
 its last entry is written, with result 0. A counter read of a lane whose lane
-clock domain is in reset completes with abort. A write to REQUEST while busy
+clock domain is in reset completes with abort when its index is 0 to 15.
+No other counter read aborts for a lane reset. A write to REQUEST while busy
 is ignored and sets rejected, which is cleared by the next accepted request.
 
 Every request completes. If the core domain is in reset when a request is open
@@ -503,20 +594,59 @@ Reset        Effect
              Windows in progress are lost. Records in the event FIFO are lost.
              The sticky lane-reset bit is set. A status read of lane N aborts.
              Afterwards the lane's core-clock side resends its active set.
+             The saturation flags are kept.
 ``core``     Every core-clock side returns to reset: event FIFO read sides,
              receive queues, table engines, merge counters, holding registers
              and the alarm. Records in flight are lost. Table contents are
-             kept. An open request completes with abort. Afterwards the ring
-             resends the active sets and thresholds.
+             kept. The twelve saturation flags are set. A clear in
+             progress stops at the entry it has reached. An open request
+             completes with abort. Afterwards the ring resends the active sets
+             and thresholds.
 ``ring``     The register file, the shadow and active sets and any open request
              return to reset. The reset active sets are sent again to the lanes.
              Bytes in flight through the quad are dropped, and packets are
              dropped until the ring logic leaves reset, 4 RCLK cycles after
-             the pin rises.
+             the pin rises. The saturation flags are kept.
 ============ ===================================================================
+
+A core reset keeps the table contents and sets all twelve flags, so the
+first read of index 0x87 after a core reset returns 0xFFF in bits 11:0,
+whatever the tables hold. Firmware must clear the tables after a core reset
+before it trusts a clear flag, as it must after power-up. A table that is
+cleared again reads its flag clear from the clear's last step on. A clear
+stopped by the reset leaves the entries it had not reached as they were,
+and must be issued again.
+
+A lane reset changes no flag, so the first read of index 0x87 after it
+returns the flags as they stand. After a ring reset, the first read is
+issued to the core domain only once a table operation still running there
+has ended (section 7.3). A clear that was running has then cleared its
+flags at its last step, and the read returns them clear.
 
 At every crossing the two sides flush together. When either side is reset,
 the other side's crossing logic is held in reset too, and neither side issues
 or accepts a transfer until both sides have seen the flush and left it. This
 holds for the event FIFO, the lane's configuration and status crossings, and
 the ring bridge.
+
+10. Release 1.2
+===============
+
+Release 1.2 changes logic of the top only. Its differences from release 1.1
+are listed below.
+
+======================= ======================== ===================================
+Item                    Release 1.1              Release 1.2
+======================= ======================== ===================================
+ID register (0x00)      0x4550_4D01              0x4550_4D02
+saturation flags        none                     three per lane, set by records
+                                                 and by the core reset, cleared by
+                                                 a clear of their table (sections
+                                                 6.2 and 9)
+counter index 0x87      completes at once with   completes at once with the flags
+                        result 0                 (section 7.3)
+======================= ======================== ===================================
+
+The ports and pins, the lane partition, the ring packet format and the
+register addresses are the same in both releases, and every other request
+behaves as in release 1.1.

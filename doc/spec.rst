@@ -41,15 +41,23 @@ Module            Level Clock      Function                                     
 ``event_fifo``    lane  LCLK, CCLK 16-entry asynchronous record FIFO              1,300
 ``lane_ctrl``     lane  LCLK, CCLK configuration and status crossings, counters   1,900
 ``ring_node``     top   RCLK       ring forward, packet decode, register file     2,500
-``ring_bridge``   top   RCLK, CCLK handshake for each indirect request            600
+``ring_bridge``   top   RCLK, CCLK handshake for each indirect request, read of   600
+                                   the saturation flags (release 1.2)
 ``table_engine``  top   CCLK       read-modify-write of one lane's three tables   1,800
-                                   (one per lane)
+                                   (one per lane), saturation flags (release 1.2)
 ``lane_merge``    top   CCLK       summary counters, snapshot, alarm              3,000
 ================= ===== ========== ============================================== =====
 
 The wrappers ``sync_2ff``, ``reset_sync``, ``flush_handshake``,
 ``clock_gate``, ``sram_256x32`` and ``sram_256x64`` hold all synchronizers,
 clock gate and SRAM macro, at both levels.
+
+Release 1.2 adds a saturation flag for each table to ``table_engine``, and
+to ``ring_bridge`` the read of all twelve at counter index 0x87. It also
+changes the ID value in ``ring_node`` (section 16). The flags are 12 CCLK
+flops in the top, built as scan flops on one of its existing CCLK chains.
+The cell counts in this section are those of release 1.1, and the cells
+that release 1.2 adds are counted by its ECO run.
 
 The plan puts a lane at about 26,000 cells with four detectors, and the top
 at about 15,000 cells of its own. DETECTORS is the only parameter that moves
@@ -157,6 +165,11 @@ only by its result. SRAM contents are not cleared by any reset. The
 effects of each reset at the ports and registers are given in the interface
 document, section 9.
 
+The saturation flags of release 1.2 are set by the core reset, and the lane
+and ring resets leave them as they are. The SRAMs keep their contents through
+a core reset and hold unknown words after power-up, so a flag reads clear
+only once its table has been cleared since the last core reset.
+
 5. Pipelines
 ============
 
@@ -211,6 +224,23 @@ its own. The credit loop (record out and credit back, both registered at
 both ends) takes four cycles, in which the engine takes two records. The
 queue of four therefore keeps credits from throttling the table rate.
 
+In release 1.2 the engine also keeps one saturation flag for each table. In
+the write cycle of a record's slot, each flag whose table's write word is
+at saturation is set (a histogram word of all ones, or a pattern word with
+either half all ones). In the write cycle of a clear's last step (entry
+255), the flags of the tables that the clear covers are cleared. Slots do
+not overlap, so a set and a clear never fall in one cycle. The set terms
+are formed from the read word beside the increment, not from the write
+word, so that the path from the SRAM to the flag flops stays shorter than
+the read-modify-write path (section 11.3). A histogram word written at all
+ones was read at 2\ :sup:`32` - 2 or above. A pattern entry has stopped
+after its update when its low word was read at 2\ :sup:`32` - 2 or above,
+or when bits 31 to 5 of its high word are all ones and the low five bits
+plus the addend reach 31, since the addend is below 32. ``ring_bridge`` reads the twelve flags
+in the CCLK cycle in which it takes a counter read of index 0x87, and
+returns them through its result register as it does any result that
+completes at once.
+
 ``lane_merge`` counts all records taken by the four engines, copies the
 counters to holding registers on ``snapshot``, and drives ``alarm``.
 ``ring_node`` forwards the ring with a fixed latency and serves the RCLK
@@ -252,6 +282,11 @@ Each bound is a ``set_max_delay -ignore_clock_latency`` with a
 in the SDC. No crossing uses a full false path or a clock group.
 ``snapshot``, ``alarm`` and the ring pins are synchronous to their clocks and
 carry port budgets.
+
+Release 1.2 adds no crossing. The saturation flags are read on CCLK, and
+the request fields that select them and the result register that carries
+them to RCLK are held data of ``ring_bridge``, already under the bounds
+above.
 
 7. Ports
 ========
@@ -910,7 +945,13 @@ enters.
 
 The 648 ps hold the wires, the 32-bit increment or add, the saturation and
 stop selects and the write mux, about 14 levels or 490 ps. These figures rest
-on the SRAMs' typical views and are estimates. On this path the SRAM's own
+on the SRAMs' typical views and are estimates.
+
+The saturation flags of release 1.2 capture at an SDFH flop, whose setup of
+about 24 ps replaces the SRAM's 50 ps, so their budget is
+(970 - 240 - 24) / 1.05 = 672 ps. Their set terms are a 31- or 27-input AND
+of the read word beside a 5-bit add, one OR and the flag's set and clear
+mux, about 7 levels or 250 ps, and they leave the increment off this path. On this path the SRAM's own
 output delay covers the 50 ps hold. The address, enables and the firmware
 and clear legs of the write data come from flops and need the hold buffers of
 section 8.3.
@@ -1066,3 +1107,29 @@ After a hold ECO the lane's run 11 (commit fcffa0e) gave SIGNOFF PASS. The
 top is routed to GDS at commit 5220c3d with no router violations, and its
 first full sign-off run (run 16) ended with SIGNOFF FAIL on ten checks. The
 design is not signed off as a whole.
+
+16. Release 1.2
+===============
+
+Release 1.2 is a functional ECO on the routed top of release 1.1. It adds
+the saturation flags and their read at counter index 0x87, and changes the
+ID value to 0x4550_4D02 (interface document, sections 6.2, 7.3 and 10). The
+lane partition does not change, and the top uses the lane views of release
+1.1 as they are.
+
+The RTL, testbench, model and flow scripts of release 1.1 stay frozen, so
+make still rebuilds its databases. The RTL change is a patch in ``eco/``,
+which make applies to a copy of the sources under the build folder, and the
+copy is synthesized with the frozen synthesis script. The ECO is a script
+on the routed database of release 1.1's top (run 36's, which make rebuilds
+from the frozen scripts). Release 1.2 has a sign-off configuration of its
+own, with the top's limits, a ``[frozen]`` table for what the ECO must
+leave as it was, and targets of its own.
+
+The ECO run gives the cells that the ECO adds, the chain that takes the flag
+flops and its new length, and the slack of the new paths. The CCLK paths run
+from the SRAM outputs through the set logic to the flags and from the flags
+to the result register of ``ring_bridge``, with setup and hold checks. The
+path from the held request word to that register is part of the RCLK to CCLK
+crossing, which has a maximum delay and no hold check (section 6). No run of
+the ECO is recorded yet, so this section gives none of its figures.

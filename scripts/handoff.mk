@@ -11,7 +11,7 @@ RUN   ?= unnamed
 # flow's rules can never rebuild a signed-off database under it. A missing
 # input then has no rule and stops the run.
 handoff:
-	@$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=yes BUILD=$(BUILD) RUN='$(RUN)' handoff-views
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=yes BUILD=$(BUILD) RUN='$(RUN)' RELEASE='$(RELEASE)' handoff-views
 
 handoff-negative:
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=yes BUILD=$(BUILD) handoff-cases
@@ -200,6 +200,7 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_PASSES) scripts/manifest.py 
 	        $(foreach level,$(HANDOFF_LEVELS),--source $(level)=$(BUILD)/$(level)) \
 	        $(foreach log,$(HANDOFF_VERDICTS),--log $(log)) \
 	        --note "GDS: checked by the sign-off run's DRC and LVS, not by make handoff" \
+	        $(if $(RELEASE),--note "release $(RELEASE)") \
 	        $(HANDOFF_FILES:$(HANDOFF)/%=%)
 
 handoff-always:

@@ -37,9 +37,11 @@ tb-runs: $(TB_BUILD)/obj/bench
 # Icarus four-state check
 # ------------------------------------------------------------------------------
 
+XCHECK_TB ?= tb/x_check_tb.sv
+
 xcheck:
 	mkdir -p $(TB_BUILD)
-	iverilog -g2012 -o $(TB_BUILD)/x_check.vvp -s x_check_tb $(TB_RTL) $(TB_SRAMS) $(TB_CELLS) tb/x_check_tb.sv \
+	iverilog -g2012 -o $(TB_BUILD)/x_check.vvp -s x_check_tb $(TB_RTL) $(TB_SRAMS) $(TB_CELLS) $(XCHECK_TB) \
 	    > $(TB_BUILD)/x_check_build.log 2>&1 || { cat $(TB_BUILD)/x_check_build.log; exit 1; }
 	vvp -n $(TB_BUILD)/x_check.vvp > $(TB_BUILD)/x_check.log 2>&1
 	grep -q '^XCHECK PASS' $(TB_BUILD)/x_check.log || { grep XCHECK $(TB_BUILD)/x_check.log; exit 1; }

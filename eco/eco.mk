@@ -1,0 +1,80 @@
+# ==============================================================================
+# eco.mk   Release 1.2 functional ECO on the released top
+# ==============================================================================
+
+ECO      := $(BUILD)/batting_epm_eco
+ECO_SRC  := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# The frozen RTL, bench and model are copied and patched under the build
+# folder. Files are replaced only where their content changes, so that a
+# stage that hashes them is not redone for nothing.
+eco-sources: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: FORCE
+	@set -e; tmp=$$(mktemp -d); \
+	    mkdir -p $$tmp/src; cp -r rtl tb model $$tmp/src/; \
+	    for patch in $(ECO_PATCHES); do patch -s -p1 -d $$tmp/src < $$patch; done; \
+	    python3 eco/design_json.py design.json $(ECO_SRC) > $$tmp/src/design.json; \
+	    mkdir -p $(ECO_SRC); rsync -rc --delete $$tmp/src/ $(ECO_SRC)/; rm -rf $$tmp
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+# The frozen synthesis script and settings, on the patched copy. Sign-off's
+# equivalence check proves the ECO'd netlist against this netlist.
+ECO_RTL = $(call rtl_of,$(ECO_SRC)/design.json)
+
+$(ECO)/1_synth.v: $(ECO_SRC)/design.json FORCE
+	@$(STAGE) $@ $(ECO)/1_synth.log $(ECO_RTL) $(ECO_SRC)/design.json flow/synth.tcl flow/kit.tcl flow/batting_epm.tcl -- \
+	    $(call level_env,batting_epm) BUILD_DIR=$(ECO) RTL_FILES="$(ECO_RTL)" $(YOSYS) -c flow/synth.tcl
+
+# ------------------------------------------------------------------------------
+# Release 1.2 folder
+# ------------------------------------------------------------------------------
+
+# The own checks and the hand-off read a level from $(BUILD)/LEVEL. Release
+# 1.2's folder holds the frozen lane and the ECO'd top under those names, as
+# links, so that both run unchanged with BUILD=$(RELEASE_ECO).
+RELEASE_ECO  := $(BUILD)/release_1.2
+ECO_SCAN_STAGE ?= final
+ECO_VIEWS    := final.v final.def final.gds $(VIEW_CORNERS:%=final_%.spef) batting_epm.lef \
+                $(VIEW_CORNERS:%=batting_epm_%.lib) scan_chains.rpt
+ECO_FINAL    := $(ECO)/final.v $(ECO)/final.gds
+ECO_VIEW_FILES := $(ECO)/batting_epm.lef $(VIEW_CORNERS:%=$(ECO)/batting_epm_%.lib)
+
+.PHONY: eco-release-folder signoff-eco eco-checks eco-handoff
+
+eco-release-folder:
+	@mkdir -p $(RELEASE_ECO)/batting_epm
+	@ln -sfn ../epm_lane $(RELEASE_ECO)/epm_lane
+	@for file in $(ECO_VIEWS); do ln -sfn ../../batting_epm_eco/$$file $(RELEASE_ECO)/batting_epm/$$file; done
+	@ln -sfn ../../batting_epm_eco/final.odb $(RELEASE_ECO)/batting_epm/9_9_eco.odb
+	@ln -sfn ../../batting_epm_eco/$(ECO_SCAN_STAGE).odb $(RELEASE_ECO)/batting_epm/3_scan.odb
+
+# ------------------------------------------------------------------------------
+# Sign-off and own checks of the ECO'd top
+# ------------------------------------------------------------------------------
+
+signoff-eco: eco-sources $(ECO_FINAL) $(ECO_VIEW_FILES)
+	signoff run signoff/batting_epm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The four-state check runs on the patched RTL and bench.
+eco-checks: eco-sources eco-release-folder
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 -f scripts/checks.mk BUILD=$(RELEASE_ECO) checks || status=1; \
+	$(MAKE) --no-print-directory -f tb/tb.mk TB_BUILD=$(ECO)/tb TB_RTL="$(ECO_RTL)" \
+	    XCHECK_TB=$(ECO_SRC)/tb/x_check_tb.sv xcheck || status=1; \
+	exit $$status
+
+# Release 1.2's hand-off set: the ECO'd top and the frozen lane.
+eco-handoff: eco-release-folder
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk BUILD=$(RELEASE_ECO) RUN='$(RUN)' \
+	    RELEASE='1.2: top from the ECO database build/batting_epm_eco/final.odb, lane from the frozen build/epm_lane' handoff
