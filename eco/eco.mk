@@ -6,7 +6,7 @@ ECO      := $(BUILD)/batting_epm_eco
 ECO_SRC  := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-sources
+.PHONY: eco-sources eco-model-test
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -22,7 +22,16 @@ $(ECO_SRC)/design.json: FORCE
 	    mkdir -p $$tmp/src; cp -r rtl tb model $$tmp/src/; \
 	    for patch in $(ECO_PATCHES); do patch -s -p1 -d $$tmp/src < $$patch; done; \
 	    python3 eco/design_json.py design.json $(ECO_SRC) > $$tmp/src/design.json; \
-	    mkdir -p $(ECO_SRC); rsync -rc --delete $$tmp/src/ $(ECO_SRC)/; rm -rf $$tmp
+	    ln -s $(CURDIR)/tests $$tmp/src/tests; \
+	    mkdir -p $(ECO_SRC); rsync -rlc --delete $$tmp/src/ $(ECO_SRC)/; rm -rf $$tmp
+
+# The patched model's tests, run in the copy, which reads the project's
+# test cases through a link.
+eco-model-test: eco-sources
+	@mkdir -p $(ECO)/model
+	@cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest discover -s model -t . -p 'test_*.py' -v \
+	    > $(CURDIR)/$(ECO)/model/test.log 2>&1 || { tail -n 40 $(CURDIR)/$(ECO)/model/test.log; exit 1; }
+	@tail -n 3 $(ECO)/model/test.log
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -78,3 +87,4 @@ eco-checks: eco-sources eco-release-folder
 eco-handoff: eco-release-folder
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk BUILD=$(RELEASE_ECO) RUN='$(RUN)' \
 	    RELEASE='1.2: top from the ECO database build/batting_epm_eco/final.odb, lane from the frozen build/epm_lane' handoff
+
