@@ -17,6 +17,12 @@ the 384.384 um outline and its clock plan, worked on the floorplan and grid
 databases of commit f1a5744 and on the placed and clock-tree databases built
 from them. Rows S6 and M10 to M12 come from a review of the top's second
 M7 pair and bump array, worked on the grid and placed databases of run 32.
+Rows C1 and C2 of section 1 and C3 to C8 of section 2 come from a review of
+release 1.2's change (interface document sections 6.2, 7.2, 7.3, 9 and 10,
+specification sections 1, 4, 5.2, 6 and 16) against its change request,
+worked case by case on the patched RTL with a short bench of the table
+engine alone. Their covering runs are the bench runs of the release 1.2
+sign-off configuration, on the patched RTL and bench.
 
 Covering runs name the testbench run, the check or the flow report that
 shows the fix. All twelve testbench runs pass on the RTL under the sign-off
@@ -196,6 +202,34 @@ below.
        sign-off.
      - run 32 (placement, diagnostic) and top sign-off ``ir`` of the
        closure build
+   * - C1
+     - The first draft cleared the flags on a core reset, while the tables
+       keep their contents. A firmware that cleared the tables at power-up,
+       saw burst entry 4 of lane 0 saturate and then lived through a core
+       reset read 0 at index 0x87 and trusted a prediction built on a
+       saturated entry. Nothing at the ports told it of the reset.
+     - serious
+     - The core reset sets all twelve flags, at power-up as well, so a flag
+       reads clear only after its table has been cleared since the last
+       core reset (interface document sections 6.2 and 9).
+     - bench runs core_ring_reset (first 0x87 read after a core reset in
+       traffic returns 0xFFF, saturated entries kept), broken_windows
+       (0xFFF after its core reset) and ring (0xFFF after power-up, 0xFF8
+       after a clear of lane 0's tables)
+   * - C2
+     - The outcome table said that a table write of 2\ :sup:`32` - 1
+       leaves the first 0x87 read as before, and section 9 that a flag
+       returns after a core reset only when a record meets a saturated
+       entry. Under traffic, the first record after a preset to
+       2\ :sup:`32` - 2 writes 2\ :sup:`32` - 1 and sets the flag in its
+       write cycle, long before the first read can be taken.
+     - serious
+     - The write itself changes no flag, and a record that updates the
+       entry afterwards, possibly before the first read, sets it. The core
+       reset rule was replaced by C1's.
+     - bench run tables (presets of 2\ :sup:`32` - 1 and of one below
+       saturation set no flag; each of the twelve flags set alone by a
+       preset one below saturation and one record)
 
 2. Minor faults
 ===============
@@ -322,3 +356,51 @@ below.
      - None. The copies lie over lane pins, away from the SRAM row where
        the drop peaks, and sign-off's own reading of the grid judges it.
      - top sign-off ``drc`` and ``ir`` of the closure build
+   * - C3
+     - Section 7.3 still said that a counter read of a lane whose lane
+       clock domain is in reset completes with abort, while index 0x87
+       does not abort, and left 0x80 to 0x86 and the unused indexes open.
+     - minor
+     - Only indexes 0 to 15 abort for a lane in reset.
+     - bench run lane_reset (0x87 answered, not aborted, while the named
+       lane is in reset and as its reset ends)
+   * - C4
+     - The request's bits 15:8 were given as the entry of a table read
+       only, although a table write takes its entry there, and the new
+       cases preset chosen entries that way.
+     - minor
+     - Bits 15:8 are the entry of a table read or write.
+     - bench run tables (presets by table write at chosen entries)
+   * - C5
+     - The sentence on the other counter indexes followed the release 1.1
+       note of index 0x87 and read as part of it.
+     - minor
+     - Indexes 16 to 0x7F and 0x88 to 0xFF are named, with result 0 in
+       both releases.
+     - bench run ring (index 0x88 reads 0, in place of release 1.1's check
+       that 0x87 reads 0)
+   * - C6
+     - Nothing said that a read of index 0x87 takes no table slot, while
+       section 6.1 lists a firmware read among a slot's contents.
+     - minor
+     - Section 6.2 says that the ring bridge serves the read and that
+       polling it never delays a record.
+     - none: a lost slot is not seen at the ports within the bench's table
+       rate slack, so no run shows it (a listed weakness)
+   * - C7
+     - The budget of the new path from the SRAM output to the flag flops
+       was not derived. Formed from the write word, the set term adds a
+       32-input AND and the flag's mux behind the 490 ps of the
+       read-modify-write path, about 630 to 700 ps against 672 ps.
+     - minor
+     - The set terms are formed from the read word beside the increment,
+       about 7 levels or 250 ps (specification sections 5.2 and 11.3).
+     - setup slack of the flag flops in the ECO's sign-off run
+   * - C8
+     - Specification section 16 promised setup and hold of the path from
+       the held request word to the result register, which is part of the
+       RCLK to CCLK crossing with a maximum delay and no hold check.
+     - minor
+     - The section names setup and hold for the CCLK paths only, and the
+       crossing's bound for the request word.
+     - none (a document)
