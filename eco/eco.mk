@@ -53,7 +53,7 @@ $(ECO)/1_synth.v: $(ECO_SRC)/design.json FORCE
 # 1.2's folder holds the frozen lane and the ECO'd top under those names, as
 # links, so that both run unchanged with BUILD=$(RELEASE_ECO).
 RELEASE_ECO  := $(BUILD)/release_1.2
-ECO_SCAN_STAGE ?= final
+ECO_SCAN_STAGE ?= 9_eco_1_edit
 ECO_VIEWS    := final.v final.def final.gds $(VIEW_CORNERS:%=final_%.spef) batting_epm.lef \
                 $(VIEW_CORNERS:%=batting_epm_%.lib) scan_chains.rpt
 ECO_FINAL    := $(ECO)/final.v $(ECO)/final.gds
@@ -88,3 +88,4 @@ eco-handoff: eco-release-folder
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk BUILD=$(RELEASE_ECO) RUN='$(RUN)' \
 	    RELEASE='1.2: top from the ECO database build/batting_epm_eco/final.odb, lane from the frozen build/epm_lane' handoff
 
+include eco/layout.mk
