@@ -72,8 +72,11 @@ eco-release-folder:
 # Sign-off and own checks of the ECO'd top
 # ------------------------------------------------------------------------------
 
+# ECO_SIGNOFF_ARGS passes --record to the ECO's run alone.
+ECO_SIGNOFF_ARGS ?=
+
 signoff-eco: eco-sources $(ECO_FINAL) $(ECO_VIEW_FILES)
-	signoff run signoff/batting_epm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/batting_epm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)
 
 # The four-state check runs on the patched RTL and bench.
 eco-checks: eco-sources eco-release-folder
