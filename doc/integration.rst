@@ -547,12 +547,15 @@ Each figure that rests on the SRAM views is an estimate, as follows.
 11. Open items
 ==============
 
-The items below are open on run 36.
+The items below are open on runs 36 and 38.
 
 === ======================================================== ======================================================
 No. Item                                                     State
 === ======================================================== ======================================================
 1   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
+2   Release 1.2 is not signed off (section 12).              Run 38's ECO sign-off failed on equivalence, gate
+                                                             simulation, clock-pin slew and slew; the faults and
+                                                             their fixes are listed in the runs record of the ECO.
 === ======================================================== ======================================================
 
 Run 36 closed the flat CCLK insertion, 354.8 ps at SS in run 31 against
@@ -575,3 +578,39 @@ views give every clock pin a latency above zero with the max above the min.
 The top's abstract shows the M9 straps as pins. Its flat CCLK tree read
 73 ps of skew and 346 ps of insertion at SS, before the clock ECO stage put
 repeaters beside the lanes' ``core_clk`` pins.
+
+12. Release 1.2
+===============
+
+Release 1.2 changes the top's logic by an ECO on release 1.1's routed
+database. It is not signed off: the ECO's sign-off in run 38 failed, and the
+hand-off set of release 1.1 remains the released one (section 11). It adds a saturation flag for each table, read at counter index
+0x87, and the ID register reads 0x4550_4D02 (interface document, section
+10). No port, pin, pin shape, outline, supply pin or lane view changes, and
+no cell of release 1.1 moves (the ``frozen`` check of run 38). In run 38
+the ECO added 607 cells and removed 103 dead ones, and 3,728 nets were
+routed differently (``build/batting_epm_eco/eco_patch.rpt``). Later runs of
+the ECO stage can change these figures.
+
+The twelve flag flops are scan flops on the top's CCLK chains. In run 38
+three chains got longer, as listed below, and the other chains kept the
+lengths of section 8. The scan shift simulation shifted every pattern
+intact through all 24 chains (25,654 flops) in run 38.
+
+================== ============ ============ ===================================
+Chain              Release 1.1  Release 1.2  Flops added
+================== ============ ============ ===================================
+``scan_in[1]``     382          388          lanes 0 and 1 (six flags)
+``scan_in[4]``     381          384          lane 2 (three flags)
+``scan_in[5]``     381          384          lane 3 (three flags)
+================== ============ ============ ===================================
+
+The lengths count elements of the top's chain report, in which the lane at
+the head of chain 1 counts as one, so chain 1 holds 510 + 387 = 897 flops.
+
+The views that change are those of the top: its GDS, netlist, SPEF, timing
+views, abstract and resolved constraints. The lane's views are those of
+release 1.1. ``make eco-handoff RUN=NAME`` builds release 1.2's hand-off
+set from the ECO's database and the frozen lane into
+``$(BUILD)/release_1.2/handoff/``, and its manifest names the release and
+the database of each level.

@@ -40,24 +40,30 @@ $(ECO)/9_eco.odb: $(ECO)/9_eco_1_edit.odb FORCE
 	    flow/extract.tcl flow/report.tcl flow/fillers.tcl $(call level_inputs,batting_epm) -- \
 	    $(ECO_ENV) $(OPENROAD) flow/eco_rounds.tcl
 
+# A round for the slew and capacitance limits, in a session a step
+$(ECO)/9_1_eco.odb: $(ECO)/9_eco.odb FORCE
+	@$(STAGE) $@ $(ECO)/9_1_eco.log $(ECO)/9_eco.odb.stamp flow/eco_electrical.tcl flow/eco.tcl \
+	    flow/extract.tcl flow/report.tcl flow/fillers.tcl $(call level_inputs,batting_epm) -- \
+	    $(ECO_ENV) $(OPENROAD) flow/eco_electrical.tcl
+
 # ------------------------------------------------------------------------------
 # Final outputs and views
 # ------------------------------------------------------------------------------
 
-$(ECO)/final.v: $(ECO)/9_eco.odb FORCE
-	@$(STAGE) $@ $(ECO)/final.log $(ECO)/9_eco.odb.stamp flow/final.tcl $(call level_inputs,batting_epm) -- \
-	    $(ECO_ENV) SOURCE=9_eco CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/final.tcl
+$(ECO)/final.v: $(ECO)/9_1_eco.odb FORCE
+	@$(STAGE) $@ $(ECO)/final.log $(ECO)/9_1_eco.odb.stamp flow/final.tcl $(call level_inputs,batting_epm) -- \
+	    $(ECO_ENV) SOURCE=9_1_eco CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/final.tcl
 
 # The lane's own GDS, as in the frozen top
 $(ECO)/final.gds: $(ECO)/final.v FORCE
 	@$(STAGE) $@ $(ECO)/stream.log $(ECO)/final.v.stamp $(LANE)/final.gds $(LANE)/epm_lane.lef flow/stream.py -- \
 	    env LEVEL=batting_epm BUILD_DIR=$(ECO) $(KLAYOUT) -zz -r flow/stream.py
 
-$(ECO)/batting_epm.lef: $(ECO)/9_eco.odb FORCE
-	@$(STAGE) $@ $(ECO)/abstract_lef.log $(ECO)/9_eco.odb.stamp flow/abstract.tcl flow/lef_supply_pins.py \
-	    $(call level_inputs,batting_epm) -- $(ECO_ENV) SOURCE=9_eco VIEW=lef CORNERS=ss \
+$(ECO)/batting_epm.lef: $(ECO)/9_1_eco.odb FORCE
+	@$(STAGE) $@ $(ECO)/abstract_lef.log $(ECO)/9_1_eco.odb.stamp flow/abstract.tcl flow/lef_supply_pins.py \
+	    $(call level_inputs,batting_epm) -- $(ECO_ENV) SOURCE=9_1_eco VIEW=lef CORNERS=ss \
 	    sh -c '$(OPENROAD) flow/abstract.tcl && python3 flow/lef_supply_pins.py $@ M9'
 
-$(ECO)/batting_epm_%.lib: $(ECO)/9_eco.odb FORCE
-	@$(STAGE) $@ $(ECO)/abstract_$*.log $(ECO)/9_eco.odb.stamp flow/abstract.tcl \
-	    $(call level_inputs,batting_epm) -- $(ECO_ENV) SOURCE=9_eco VIEW=lib CORNERS=$* $(OPENROAD) flow/abstract.tcl
+$(ECO)/batting_epm_%.lib: $(ECO)/9_1_eco.odb FORCE
+	@$(STAGE) $@ $(ECO)/abstract_$*.log $(ECO)/9_1_eco.odb.stamp flow/abstract.tcl \
+	    $(call level_inputs,batting_epm) -- $(ECO_ENV) SOURCE=9_1_eco VIEW=lib CORNERS=$* $(OPENROAD) flow/abstract.tcl

@@ -540,6 +540,22 @@ proc cone_prefix {flop} {
 # scan pins after them.
 set endpoints $rewired
 
+# Leaf nets of the core clock tree, each with its driver's position
+set core_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    if {$leaf eq "NULL" || [dict exists $core_leaves [$leaf getName]]} continue
+    if {[clock_root $clock_pin] ne $clock_trunk_port} continue
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            dict set core_leaves [$leaf getName] [list $x $y]
+        }
+    }
+}
+
 set scan_edits {}
 dict for {name register} $new_flops {
     set flop [$block findInst $name]
@@ -554,6 +570,14 @@ dict for {name register} $new_flops {
         if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $added_names [$inst getName]]} continue
         if {![string match $prefix.* [$inst getName]] || ![dict exists $chain_of [$inst getName]]} continue
         if {[dict get $chain_domain [dict get $chain_of [$inst getName]]] ne $clock_trunk_port} continue
+
+        # Only a flop whose output reaches the next scan input without a
+        # buffer: the hold buffers on a scan hop can also feed functional
+        # loads, which must stay on the neighbour's output.
+        set chain_in [dict get $chain_of [$inst getName]]
+        set chain_out [lindex $chain_ports [expr {[lsearch -exact $chain_ports $chain_in] + 1}]]
+        lassign [next_element [[$inst findITerm QN] getNet] $chain_out] element first
+        if {$element ne $first} continue
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $fx) + abs($y - $fy)}]
         if {$distance < $best_distance} {
@@ -565,10 +589,21 @@ dict for {name register} $new_flops {
         stage_fail "no core clock chain flop of $prefix for $name"
     }
 
-    # Clock leaf and scan enable of the neighbour
-    set clock_net [[$best findITerm CLK] getNet]
-    if {[clock_root [$best findITerm CLK]] ne $clock_trunk_port} {
-        stage_fail "[$best getName] is not on the core clock"
+    # Clock leaf nearest the new flop, of the core clock's leaves, so that
+    # its clock wire stays as short as a leaf's own; scan enable of the
+    # neighbour
+    set clock_net ""
+    set clock_distance 1e18
+    dict for {leaf driver_xy} $core_leaves {
+        lassign $driver_xy x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        if {$distance < $clock_distance} {
+            set clock_net [$block findNet $leaf]
+            set clock_distance $distance
+        }
+    }
+    if {$clock_net eq ""} {
+        stage_fail "no core clock leaf for $name"
     }
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect [[$best findITerm SE] getNet]

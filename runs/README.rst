@@ -33,7 +33,12 @@ its sign-off and own checks, and run 37 is ``signoff run --release`` at
 both levels on run 36's databases (``closure_third.rst``). Release 1.1 is
 commit e98728a, which carries run 36's record. The
 wall-time column gives hours and minutes of the stage or sign-off run, where
-it was taken. Run 28's stages are timed one by one in ``closure.rst``.
+it was taken. Run 28's stages are timed one by one in ``closure.rst``. Run 38 is ``make signoff`` on an empty build folder on a
+new machine: both frozen levels again with SIGNOFF PASS, then release 1.2's
+functional ECO of the top, whose sign-off failed (SIGNOFF FAIL, seven
+checks), and run 39 ``signoff run --release`` of the lane on run 38's
+database (``eco_release_1_2.rst``). The ECO row gives the ECO's
+sign-off figures; its DRC is the router's count of its one round.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record                     Wall
@@ -91,4 +96,8 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 36        3cd1280   top      sign-off     +12.9   0      +4.6   0        0     3,342    ``closure_third.rst``      0:36
 37        e98728a   lane     release      +33.8   0      +2.0   0        0     4,653    ``closure_third.rst``      0:28
 37        e98728a   top      release      +12.9   0      +4.6   0        0     3,342    ``closure_third.rst``      0:36
+38        540e509   lane     sign-off     +33.8   0      +2.0   0        0     4,653    ``eco_release_1_2.rst``    n/a
+38        540e509   top      sign-off     +12.9   0      +4.6   0        0     3,342    ``eco_release_1_2.rst``    0:33
+38        4cc0508   ECO      sign-off     +9.2    0      +2.8   n/a      0     3,391    ``eco_release_1_2.rst``    0:36
+39        1c7ec44   lane     release      +33.8   0      +2.0   0        0     4,653    ``eco_release_1_2.rst``    0:27
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

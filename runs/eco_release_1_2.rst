@@ -1,0 +1,210 @@
+.. ============================================================================
+.. eco_release_1_2.rst   Release 1.2 functional ECO: runs 38 to 40
+.. ============================================================================
+
+=======================================================
+Release 1.2 functional ECO: runs 38, 39 and 40
+=======================================================
+
+Release 1.2 adds a saturation flag for each table, read at counter index
+0x87, and changes the ID to 0x4550_4D02 (interface document, sections 6.2,
+7.3 and 10). It is made as an ECO on release 1.1's routed top. Run 38 is
+``make signoff`` on one empty build folder on a new machine: both frozen
+levels from RTL to GDS and sign-off, the ECO stage on the rebuilt top's
+final database, the ECO's sign-off with ``--record`` and every own check on
+the ECO'd top. Run 39 is ``signoff run --release`` of the lane on run 38's
+database, and run 40 that of the ECO's configuration.
+
+The patch
+---------
+
+``eco/rtl.patch`` changes four files of the frozen RTL. ``table_engine``
+gains three flags, set in a record's write cycle from terms of the read word
+(specification, section 5.2), cleared by the last step of a clear of their
+table, and set by the core reset. ``ring_bridge`` returns the twelve flags at
+index 0x87 in its at-once result, ``ring_node`` carries the new ID and the
+top wires the flags across. ``eco/tb.patch`` and ``eco/model.patch`` add the
+flags to the bench's model and to the reference model, with checks in the
+existing runs (the bench holds its limit of twelve runs). Make applies the
+patches to a copy under ``build/batting_epm_eco/src``, and the copy is
+synthesized with the frozen ``flow/synth.tcl``: 17,364 cells against the
+frozen 17,162.
+
+ABC maps the patched netlist differently far from the change. A structural
+comparison of the two synthesized netlists found about 2,350 registers
+whose gate cones differ, the write decode of ``u_ring.act_err`` among them.
+The changed registers are therefore proved, not compared:
+``flow/eco_registers.tcl`` reads both RTLs at Yosys's generic level and
+proves every register equal with ``equiv_simple`` and ``equiv_induct``.
+What stays unproved is the change:
+
+.. code-block:: text
+
+   changed u_bridge.result_data[0] ... u_bridge.result_data[11]
+   changed u_ring.read_word[0], u_ring.read_word[1]
+   new     saturated[0] ... saturated[11]
+   renamed u_ring.shadow_ctrl[0][4] u_ring.shadow_ctrl[1][0]  (12 such pairs)
+
+Synthesis names the ``shadow_ctrl`` array differently in the two netlists,
+so a match by name would have wired the new ID logic to the wrong flops;
+the proof pairs that array by function and the cone copy uses the pairs.
+
+The ECO stage
+-------------
+
+``flow/eco_patch.tcl`` reads release 1.1's final database and, through
+``flow/eco_cones.py``, copies each changed register's cone from the patched
+netlist. A cone stops at nets that already exist with the same function:
+outputs of unchanged registers, ports, lane and SRAM outputs, and the nets
+at input pins of unchanged registers, lanes and SRAMs. The sweep then
+removes the gates that the changed registers no longer read. The twelve
+flags are SDFHx1 scan flops, each placed after the nearest flop of its
+engine on a CCLK chain and clocked from that flop's leaf of the tree. The
+57 SRAM read-data nets that the flags tap get a buffer each, so that the
+read-modify-write path does not see the new load. New cells are placed
+with every start cell locked. ``flow/eco_rounds.tcl`` routes in the frozen
+ECO stage's rounds (``flow/eco.tcl``), extracts and times the new paths.
+
+Figures of run 38, from ``build/batting_epm_eco/eco_patch.rpt``:
+
+.. code-block:: text
+
+   Cells added: 607     (530 copied gates, 12 SDFHx1, 57 read taps, 8 hold buffers)
+   Cells removed: 103   (dead gates of the old result_data and read_word cones)
+   ECO: start cells moved or changed 0, removed 103; cells added 607
+   Nets whose wires were taken off: 3378, with those of 1150 start cells beside new cells
+   ECO round 1: 0 router violations
+   Nets whose routing differs from the start: 3728
+
+Sign-off's ``frozen`` check of run 38 counted 607 cells added, 103 removed,
+0 moved, 0 resized and 3,217 nets rerouted, within the goals set before the
+run (0 moved, at most 700 added and 9,700 rerouted).
+
+The wires of the start cells next to new cells are taken off as well: on a
+development copy without that halo, detailed routing stopped on a pin
+without an access point (DRT-1231) after 27 minutes. One round routed with
+0 violations, and no new path needed a second.
+
+Scan chains, elements of the top's chain report:
+
+.. code-block:: text
+
+   core_clk   scan_in[1]     382   388
+   core_clk   scan_in[4]     381   384
+   core_clk   scan_in[5]     381   384
+
+Timing before and after
+-----------------------
+
+The table compares release 1.1's final database (run 38's rebuild, its
+stage report) with the ECO's, on the extraction of each, in ps.
+
+================================ ============ ============
+Figure                           Release 1.1  Release 1.2
+================================ ============ ============
+setup WNS at SS                  +12.9        +9.2
+hold WNS at SS                   +15.3        +15.7
+hold WNS at FF                   +5.3         +2.8
+new paths, setup at SS           n/a          +46.7
+new paths, hold at FF            n/a          +9.9
+================================ ============ ============
+
+The worst setup path moved from lane 1's spacing table (+12.9 ps, SRAM
+``rd_out[0]`` to ``wd_in``) to lane 2's pattern table (+9.2 ps, from
+``u_engine2.u_pattern.u_macro/rd_out[50]``, a read-data pin that now drives
+five loads, one of them a read tap, through the increment to ``wd_in[52]``).
+That path is not among the worst paths of the start's report, so its slack
+before the ECO was not read, and the 3.7 ps loss is not split between the
+new load and the rerouted wires.
+
+Run 38: ``make signoff``
+------------------------
+
+Run 38 ran ``make signoff`` on an empty build folder on a new machine, with
+the frozen stages at the content of 540e509 and the ECO stage as committed
+in 4cc0508. Its wall time was 4 h 52 min in all; the lane build took
+2 h 03 min (1 h 45 min of it before the top could start). Wall times vary
+with the machine. The frozen levels came out as in release 1.1:
+
+.. code-block:: text
+
+   SIGNOFF PASS epm_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS batting_epm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   CLOCK_TREE PASS: ss, skew/insertion CCLK 65/328 ps, ... RCLK 91/360 ps
+   FLAT_TIMING PASS: func ss, setup WNS 12.9 ps TNS 0.0 ps, hold WNS 18.1 ps TNS 0.0 ps
+
+``record`` passed on both frozen levels (18 of 18 figures within 2%), so
+the rebuild gives release 1.1's figures. Run 39, ``signoff run --release``
+of the lane on run 38's database, gave ``SIGNOFF PASS epm_lane: 28
+passed`` in 1,594 s.
+
+The ECO's sign-off, run with ``--record``, failed:
+
+.. code-block:: text
+
+   FAIL  electrical   1 of 13 items passed
+         fail slew/func/SS: 150 pins over; worst hold3830/A 0.768 ns (at most 0.32)
+         fail capacitance/func/SS: 2 pins over; worst saturated[9]$_SDFF_PN1_/QN 52.85 fF (at most 46.08)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 230.4 ps (at most 60), saturated[10]$_SDFF_PN1_/CLK; 6 of 3870 pins over
+   FAIL  equiv        4 of 6 items passed
+         fail registers: 89 of 3876 registers' next states differ from the synthesised netlist
+         fail macros: 3 of 1020 macro inputs differ: u_engine3.u_spacing.u_macro/wd_in[9], ...
+   FAIL  gatesim      15 of 24 items passed
+         fail final/test=workload: lane 3 table 0 entry 0 is 0x200, expected 0x0
+   ERROR power, ir    the workload fails on the final netlist
+   PASS  frozen 6 of 6, goals 5 of 5, drc, lvs, bench, mutants, coverage, slack 42 of 42
+   SIGNOFF FAIL batting_epm_eco (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, clocks, electrical
+
+The own checks on the ECO'd top passed flat timing (setup +9.2 ps at SS,
+hold +2.8 ps func and +2.0 ps shift at FF), capture spread, macro pin slew,
+SLVT share, channels, M7 reservation, scan shift (24 chains, 25,654 flops)
+and the four-state check. They failed the flat CCLK tree (118 ps skew,
+382 ps insertion at SS) and utilization (56.2% on the patch stage).
+
+Diagnosis
+---------
+
+- Function. In the start, ``u_engine3.op_wdata_held[9]`` drives a chain
+  of hold buffers (``hold3830``, ``hold3625``) that feeds both the next
+  scan input and, through ``hold3831``, a functional inverter. The stitch
+  moved the head of that chain onto the new flop's output, so lane 3's
+  write data bit 9 took the flag's value: the final netlist has
+  ``hold3830 (.A(eco_net_12))`` where the start has ``.A(_02819_)``. The
+  bench on the final netlist shows it at once (entry 0 reads 0x200).
+  Fix: a new flop joins the chain only after a flop whose output reaches
+  the next scan input without a buffer, and only that scan input moves.
+- Clock-pin slew and the flat CCLK tree. Each flag flop took the clock
+  leaf of its chain neighbour, up to the far side of the engine, and its
+  clock wire read 230 ps of slew at TT. Fix: the leaf whose buffer is
+  nearest the new flop.
+- Slew and capacitance. The copied gates hang on existing nets across the
+  engines, and the flag flops drive the bridge across the die, while the
+  timing rounds repair only setup and hold of the new endpoints. Fix: a
+  round of its own, ``flow/eco_electrical.tcl``, puts a BUFx4f beside the
+  driver of every net over a limit, with all loads behind it for a new
+  driver and only the new loads for a start driver, so that no start cell
+  changes. On run 38's ECO database it found 28 such nets.
+- Names. Four ``u_ring.shadow_ctrl`` flops and eight unnamed flops of the
+  start have no partner in the patched synthesis, which names them
+  differently, and ``equiv`` and ``rtl`` list the registers behind them as
+  unproved. This fault is not fixed.
+- Utilization. The own check reads the start's scan stage as the starting
+  figure; the ECO has none, and its patch stage holds the clock tree and
+  the repair cells of the routed start. This is not settled.
+
+Run 40, the ECO stage with the three fixes, was started on run 38's build
+folder; its results are not in this record. Release 1.2 is not signed off,
+and the pending list gives each miss with its run 38 figure.
+
+Weaknesses
+----------
+
+- The changed registers come from a proof on the generic netlists; its
+  pairing of the ``shadow_ctrl`` array by function rests on the proof's
+  pairs, and eight unnamed flops cannot be paired at all.
+- The ECO takes the wires off the nets of 1,150 start cells beside new
+  cells, so 3,728 nets were rerouted for 607 cells.
+- Run 38's ECO database was built by the ECO stage as committed in
+  4cc0508, whose stitch fault the sign-off found; no ECO database has
+  passed sign-off.

@@ -57,6 +57,39 @@ levels on those databases (`runs/closure_third.rst`).
 `make handoff RUN=run36` builds the hand-off set from run 36's databases
 (section Building).
 
+### Release 1.2: functional ECO, not signed off
+
+Release 1.2 adds a saturation flag for each table, read at counter index
+0x87, and the ID 0x4550_4D02 (interface document, section 10). It is an
+ECO: `rtl/`, the bench, the model and the frozen flow stay as released, the
+change is a patch in `eco/` that make applies to a copy, and the ECO stage
+(`flow/eco_patch.tcl`, `flow/eco_rounds.tcl`, `flow/eco_electrical.tcl`)
+works on release 1.1's routed top, with its own sign-off configuration
+`signoff/batting_epm_eco.toml` (same limits, a `[frozen]` table and goals).
+Run 38 (`make signoff` on an empty folder, 4 h 52 min on this machine; wall
+times vary with the machine) rebuilt both frozen levels with SIGNOFF PASS
+and record, and run 39 gave SIGNOFF PASS epm_lane with `--release`. **The
+ECO's sign-off in run 38 failed** (gatesim, equiv, rtl, power, ir, clocks,
+electrical): a scan stitch fault broke lane 3's write data bit 9, the flag
+flops' clock wires were too long, and the stage had no slew round. The
+fixes are committed and their run is not recorded; each miss stands in
+`signoff/pending` with its run 38 figure (`runs/eco_release_1_2.rst`).
+
+| ECO target (run 38, commit 4cc0508) | Limit | Measured | State |
+|---|---|---|---|
+| Cells moved | 0 (goal) | 0 | met |
+| Cells added | <= 700 (goal) | 607 (530 copied gates, 12 flag flops, 57 read taps, 8 hold buffers); 103 removed | met |
+| Nets rerouted | <= 9,700 (goal) | 3,217 | met |
+| Pins, pin order, outline, placement, ports | unchanged | unchanged (`frozen` 6 of 6) | met |
+| Equivalence with the patched RTL's synthesis | every register | 89 registers differ | open |
+| Gate simulation of the bench | 12 runs pass | 9 of 12 fail (stitch fault) | open |
+| Setup, hold (all modes and corners) | slack >= 0 | +9.2 ps, +2.8 ps (`slack` 42 of 42) | met |
+| Clock-pin slew at TT | <= 60 ps | 230.4 ps at a flag flop | open |
+| Slew, capacitance | 320 ps, Liberty | 150 pins, 2 pins over | open |
+| Flat CCLK tree at SS | 80 / 350 ps | 118 / 382 ps | open |
+| DRC, LVS, mutants, coverage | as the top | pass; 29 of 30, 19 of 20; 100% and 99.6% | met |
+| Scan shift, four-state check | intact, no X | 24 chains, 25,654 flops; pass | met |
+
 ## Targets and measured results
 
 Each figure names the commit and the run that gave it (`runs/README.rst`).
@@ -109,6 +142,7 @@ and runs it.
 | `make top` | the top from RTL to GDS on the lane's views | 1 h 44 min on the lane's views (34 min to fill, 53 min ECO, 15 min clock ECO); the clock ECO stage of 3cd1280 took 21 min in run 36 |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at both levels and every own check | about 4 h 5 min from an empty folder (run 31); lane sign-off about 32 min beside the top's build, top sign-off 34 min beside the own checks |
 | `make handoff RUN=<name>` | the hand-off set in `build/handoff/` from the finished databases, with its checks and manifest | 3 min 48 s (run 31); 2 min 18 s for the top's files (run 36) |
+| `make eco-layout`, `make signoff-eco`, `make eco-checks`, `make eco-handoff RUN=<name>` | release 1.2: the ECO stage on the top's final database, its sign-off, the own checks on the ECO'd top, and its hand-off set in `build/release_1.2/handoff/` | ECO stage 31 min, its sign-off 36 min beside the own checks (run 38) |
 | `make checks` | the project's own measurements alone (flat timing, capture spread, clock trees, macro pin slew, SLVT, utilization, channels, M7 reservation, scan shift) | part of `make signoff` |
 | `make -f model/model.mk model-test` | the reference model's own tests | under a minute |
 
