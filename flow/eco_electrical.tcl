@@ -65,9 +65,16 @@ if {$step eq "repair"} {
     }
     close $stream
 
+    # The timing rounds leave their dont_touch marks in the database, and a
+    # marked load cannot be moved behind a buffer. No start cell is resized
+    # here, so the marks are dropped.
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+        $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
     }
     remove_fillers
     global_route -start_incremental
