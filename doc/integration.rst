@@ -547,15 +547,15 @@ Each figure that rests on the SRAM views is an estimate, as follows.
 11. Open items
 ==============
 
-The items below are open on runs 36 and 38.
+The items below are open on runs 36 and 40.
 
 === ======================================================== ======================================================
 No. Item                                                     State
 === ======================================================== ======================================================
 1   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
-2   Release 1.2 is not signed off (section 12).              Run 38's ECO sign-off failed on equivalence, gate
-                                                             simulation, clock-pin slew and slew; the faults and
-                                                             their fixes are listed in the runs record of the ECO.
+2   Release 1.2 is not signed off (section 12).              Run 40's ECO sign-off fails on slew alone (7 pins,
+                                                             worst 574 ps at SS); the runs record of the ECO gives
+                                                             the faults of run 38 and their fixes.
 === ======================================================== ======================================================
 
 Run 36 closed the flat CCLK insertion, 354.8 ps at SS in run 31 against
@@ -583,19 +583,20 @@ repeaters beside the lanes' ``core_clk`` pins.
 ===============
 
 Release 1.2 changes the top's logic by an ECO on release 1.1's routed
-database. It is not signed off: the ECO's sign-off in run 38 failed, and the
-hand-off set of release 1.1 remains the released one (section 11). It adds a saturation flag for each table, read at counter index
+database. It is not signed off: the ECO's sign-off in run 40 passed every
+check but the slew limit, with 7 pins over 320 ps, and the hand-off set of
+release 1.1 remains the released one (section 11). It adds a saturation flag for each table, read at counter index
 0x87, and the ID register reads 0x4550_4D02 (interface document, section
 10). No port, pin, pin shape, outline, supply pin or lane view changes, and
-no cell of release 1.1 moves (the ``frozen`` check of run 38). In run 38
-the ECO added 607 cells and removed 103 dead ones, and 3,728 nets were
-routed differently (``build/batting_epm_eco/eco_patch.rpt``). Later runs of
-the ECO stage can change these figures.
+no cell of release 1.1 moves (the ``frozen`` check of run 40). In run 40
+the ECO added 624 cells and removed 103 dead ones, and 3,220 nets were
+routed differently
+(``build/batting_epm_eco/eco_patch.rpt`` and ``eco_electrical.rpt``).
 
-The twelve flag flops are scan flops on the top's CCLK chains. In run 38
+The twelve flag flops are scan flops on the top's CCLK chains. In run 40
 three chains got longer, as listed below, and the other chains kept the
 lengths of section 8. The scan shift simulation shifted every pattern
-intact through all 24 chains (25,654 flops) in run 38.
+intact through all 24 chains (25,654 flops) in run 40.
 
 ================== ============ ============ ===================================
 Chain              Release 1.1  Release 1.2  Flops added

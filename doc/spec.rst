@@ -1131,5 +1131,8 @@ flops and its new length, and the slack of the new paths. The CCLK paths run
 from the SRAM outputs through the set logic to the flags and from the flags
 to the result register of ``ring_bridge``, with setup and hold checks. The
 path from the held request word to that register is part of the RCLK to CCLK
-crossing, which has a maximum delay and no hold check (section 6). No run of
-the ECO is recorded yet, so this section gives none of its figures.
+crossing, which has a maximum delay and no hold check (section 6). In run 40
+the ECO added 624 cells, among them the 12 flag flops on CCLK chains 1, 4
+and 5 (388, 384 and 384 elements), and its new paths met setup by 49.9 ps
+at SS and hold by 19.4 ps at FF. Its sign-off left the slew limit open, so
+release 1.2 is not signed off.

@@ -37,8 +37,10 @@ it was taken. Run 28's stages are timed one by one in ``closure.rst``. Run 38 is
 new machine: both frozen levels again with SIGNOFF PASS, then release 1.2's
 functional ECO of the top, whose sign-off failed (SIGNOFF FAIL, seven
 checks), and run 39 ``signoff run --release`` of the lane on run 38's
-database (``eco_release_1_2.rst``). The ECO row gives the ECO's
-sign-off figures; its DRC is the router's count of its one round.
+database (``eco_release_1_2.rst``). Run 40 rebuilt the ECO stage with its
+fixes on run 38's folder and ran the ECO's sign-off with ``--record``: slew
+is its one open check. The ECO rows give the ECO's sign-off figures; their
+DRC is the router's count of the ECO rounds.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record                     Wall
@@ -100,4 +102,5 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 38        540e509   top      sign-off     +12.9   0      +4.6   0        0     3,342    ``eco_release_1_2.rst``    0:33
 38        4cc0508   ECO      sign-off     +9.2    0      +2.8   n/a      0     3,391    ``eco_release_1_2.rst``    0:36
 39        1c7ec44   lane     release      +33.8   0      +2.0   0        0     4,653    ``eco_release_1_2.rst``    0:27
+40        06e1b46+  ECO      sign-off     +10.0   0      +3.0   n/a      0     3,394    ``eco_release_1_2.rst``    0:35
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

@@ -193,9 +193,74 @@ Diagnosis
   figure; the ECO has none, and its patch stage holds the clock tree and
   the repair cells of the routed start. This is not settled.
 
-Run 40, the ECO stage with the three fixes, was started on run 38's build
-folder; its results are not in this record. Release 1.2 is not signed off,
-and the pending list gives each miss with its run 38 figure.
+Run 40: the ECO stage with the fixes
+------------------------------------
+
+Run 40 rebuilt the ECO stage on run 38's build folder with the stitch and
+clock-leaf fixes (06e1b46) and the slew round, whose first attempt stopped
+on the timing rounds' dont_touch marks (fixed in the commit after
+06e1b46). Every new flop now joins its chain after a flop with a direct
+scan hop. The slew round buffered 21 nets. ``make signoff-eco
+ECO_SIGNOFF_ARGS=--record`` and ``make eco-checks`` then ran side by side.
+
+.. code-block:: text
+
+   ECO: 603 cells added, 103 removed, 3372 nets to route
+   ECO round 1: new paths at ss, setup -7.1 ps, hold 53.8 ps
+   ECO round 2: 1 new endpoints short of setup
+   ECO round 2: new paths at ss, setup 49.9 ps, hold 53.8 ps
+   ECO round e: before repair 127 slew and 0 capacitance misses at SS
+   ECO round e: 21 nets over a limit, 21 buffered, 0 left
+   ECO round e: 0 router violations
+   ECO round e: 7 slew and 0 capacitance misses at ss
+   ECO round e: start cells moved or changed 0
+
+The flags' new clock leaves made one new path 7.1 ps short of setup after
+the first round, and the second round mended it. Sign-off of the ECO:
+
+.. code-block:: text
+
+   PASS  frozen, equiv, rtl, gatesim, bench, coverage, clocks, power, ir, slack 42 of 42, lvs
+         fail slew/func/SS: 7 pins over; worst eco_20/C 0.5739 ns (at most 0.32), eco_308/C 0.4941 ns
+   SIGNOFF FAIL batting_epm_eco (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, clocks; open: electrical
+
+The six failed checks failed only on pending rows of run 38 under which
+nothing failed any more ("nothing fails under the pending row ...: remove
+the row"); the rows are removed, and slew is the one open check. Sign-off
+counted 624 cells added, 103 removed, 0 moved, 0 resized and 3,220 nets
+rerouted, within the goals; mutants 29 of 30 and 19 of 20, coverage 100%
+and 99.6%, power 105.2 mW at TT (an estimate, as release 1.1's). The run
+took 2,117 s and wrote the ECO's rows of ``runs/signoff.csv``.
+
+Own checks on the ECO'd top: ``CLOCK_TREE PASS: ss, skew/insertion CCLK
+67/332 ps``, ``FF 43/210 ps``; flat timing setup +10.0 ps at SS, hold
++3.0 ps func and +2.0 ps shift at FF; capture spread 4.4 and 4.6 ps; macro
+pin slew worst 254 ps; SRAM clock pins 53 ps; SLVT 0.7%; channels
+6.912 um; M7 reservation; scan shift of 24 chains and 25,654 flops; the
+four-state check. Utilization reads 56.2% on the patch stage and fails.
+
+Timing before and after, run 40:
+
+================================ ============ ============
+Figure                           Release 1.1  Release 1.2
+================================ ============ ============
+setup WNS at SS (stage report)   +12.9        +10.0
+hold WNS at FF (stage report)    +5.3         +2.5
+new paths, setup at SS           n/a          +49.9
+new paths, hold at FF            n/a          +19.4
+================================ ============ ============
+
+Still open
+----------
+
+- Slew: 7 pins over 320 ps after one slew round, inputs of copied gates
+  at the far end of long new nets (worst ``eco_20/C``, 574 ps at SS). The
+  buffer beside the driver is not enough there; a second round with
+  buffers near the loads is the next step, not run.
+- Utilization: no scan-stage figure exists for an ECO, and the check on
+  the patch stage counts the start's tree and repair cells.
+- No ``--release`` run of the ECO's configuration was made, and release
+  1.2 is not signed off. The pending list gives each miss.
 
 Weaknesses
 ----------
@@ -206,5 +271,7 @@ Weaknesses
 - The ECO takes the wires off the nets of 1,150 start cells beside new
   cells, so 3,728 nets were rerouted for 607 cells.
 - Run 38's ECO database was built by the ECO stage as committed in
-  4cc0508, whose stitch fault the sign-off found; no ECO database has
-  passed sign-off.
+  4cc0508, whose stitch fault the sign-off found. Run 40's database passes
+  every sign-off check but ``electrical``.
+- Run 40 is not a whole ``make signoff``: it rebuilt the ECO stage from the
+  patch on run 38's frozen databases.

@@ -68,25 +68,31 @@ works on release 1.1's routed top, with its own sign-off configuration
 `signoff/batting_epm_eco.toml` (same limits, a `[frozen]` table and goals).
 Run 38 (`make signoff` on an empty folder, 4 h 52 min on this machine; wall
 times vary with the machine) rebuilt both frozen levels with SIGNOFF PASS
-and record, and run 39 gave SIGNOFF PASS epm_lane with `--release`. **The
-ECO's sign-off in run 38 failed** (gatesim, equiv, rtl, power, ir, clocks,
-electrical): a scan stitch fault broke lane 3's write data bit 9, the flag
-flops' clock wires were too long, and the stage had no slew round. The
-fixes are committed and their run is not recorded; each miss stands in
-`signoff/pending` with its run 38 figure (`runs/eco_release_1_2.rst`).
+and record, and run 39 gave SIGNOFF PASS epm_lane with `--release`. Run
+38's ECO failed its sign-off on a scan stitch fault, long clock wires of
+the flag flops and missing slew repair. Run 40 rebuilt the ECO stage with
+the fixes on run 38's folder and ran its sign-off with `--record` and the
+own checks on the ECO'd top: **equivalence, gate simulation, clocks, power
+and the flat CCLK tree now pass, and 7 pins stay over the slew limit**, so
+release 1.2 is not signed off. Its verdict read SIGNOFF FAIL because the
+pending list still held run 38's rows for checks that then passed; those
+rows are removed, which leaves the slew limit as its one open check. The open items stand in `signoff/pending`
+(`runs/eco_release_1_2.rst`). No `--release` run of the ECO was made.
 
-| ECO target (run 38, commit 4cc0508) | Limit | Measured | State |
+| ECO target (run 40 unless named) | Limit | Measured | State |
 |---|---|---|---|
 | Cells moved | 0 (goal) | 0 | met |
-| Cells added | <= 700 (goal) | 607 (530 copied gates, 12 flag flops, 57 read taps, 8 hold buffers); 103 removed | met |
-| Nets rerouted | <= 9,700 (goal) | 3,217 | met |
+| Cells added | <= 700 (goal) | 624 (530 copied gates, 12 flag flops, 57 read taps, 4 hold buffers, 21 slew buffers); 103 removed | met |
+| Nets rerouted | <= 9,700 (goal) | 3,220 | met |
 | Pins, pin order, outline, placement, ports | unchanged | unchanged (`frozen` 6 of 6) | met |
-| Equivalence with the patched RTL's synthesis | every register | 89 registers differ | open |
-| Gate simulation of the bench | 12 runs pass | 9 of 12 fail (stitch fault) | open |
-| Setup, hold (all modes and corners) | slack >= 0 | +9.2 ps, +2.8 ps (`slack` 42 of 42) | met |
-| Clock-pin slew at TT | <= 60 ps | 230.4 ps at a flag flop | open |
-| Slew, capacitance | 320 ps, Liberty | 150 pins, 2 pins over | open |
-| Flat CCLK tree at SS | 80 / 350 ps | 118 / 382 ps | open |
+| Equivalence with the patched RTL's synthesis, and with the RTL | every register | proved (`equiv`, `rtl`) | met |
+| Gate simulation of the bench | every run passes | pass | met |
+| Setup, hold (all modes and corners) | slack >= 0 | +10.0 ps, +3.0 ps (`slack` 42 of 42) | met |
+| Clock-pin slew at TT | <= 60 ps | pass (run 38: 230.4 ps) | met |
+| Slew, capacitance | 320 ps, Liberty | 7 pins over slew (worst 574 ps), none over capacitance (run 38: 150 and 2) | open |
+| Flat CCLK tree at SS | 80 / 350 ps | 67 / 332 ps (run 38: 118 / 382 ps) | met |
+| Flat timing | slack >= 0 | setup +10.0 ps SS, hold +3.0 ps func and +2.0 ps shift FF | met |
+| Starting utilization | 52% within 1 point | 56.2% on the ECO's patch stage, not a scan-stage figure | open |
 | DRC, LVS, mutants, coverage | as the top | pass; 29 of 30, 19 of 20; 100% and 99.6% | met |
 | Scan shift, four-state check | intact, no X | 24 chains, 25,654 flops; pass | met |
 
