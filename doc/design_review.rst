@@ -385,8 +385,14 @@ below.
      - minor
      - Section 6.2 says that the ring bridge serves the read and that
        polling it never delays a record.
-     - none: a lost slot is not seen at the ports within the bench's table
-       rate slack, so no run shows it (a listed weakness)
+     - the ring bridge's unit bench as release 1.2 patches it
+       (``make eco-unit-test``, in CI): sixteen reads of 0x87, each flag
+       alone, all, none and random sets, under every lane and table field,
+       each checked for the flag word and for no engine operation and no
+       status read started. The whole bench still shows no lost slot at
+       the ports, which its table-rate slack hides. The unit bench fails on
+       the frozen bridge (0x87 reads 0) and on a bridge that starts a status
+       read for 0x87 (16 FAIL lines each way).
    * - C7
      - The budget of the new path from the SRAM output to the flag flops
        was not derived. Formed from the write word, the set term adds a

@@ -6,23 +6,23 @@ ECO      := $(BUILD)/batting_epm_eco
 ECO_SRC  := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-sources eco-model-test
+.PHONY: eco-sources eco-model-test eco-unit-test
 
 # ------------------------------------------------------------------------------
 # Patched sources
 # ------------------------------------------------------------------------------
 
-# The frozen RTL, bench and model are copied and patched under the build
-# folder. Files are replaced only where their content changes, so that a
+# The frozen RTL, bench, unit benches and model are copied and patched under
+# the build folder; the test cases are read through a link. Files are replaced only where their content changes, so that a
 # stage that hashes them is not redone for nothing.
 eco-sources: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: FORCE
 	@set -e; tmp=$$(mktemp -d); \
-	    mkdir -p $$tmp/src; cp -r rtl tb model $$tmp/src/; \
+	    mkdir -p $$tmp/src/tests; cp -r rtl tb model $$tmp/src/; cp -r tests/unit $$tmp/src/tests/; \
 	    for patch in $(ECO_PATCHES); do patch -s -p1 -d $$tmp/src < $$patch; done; \
 	    python3 eco/design_json.py design.json $(ECO_SRC) > $$tmp/src/design.json; \
-	    ln -s $(CURDIR)/tests $$tmp/src/tests; \
+	    ln -s $(CURDIR)/tests/cases $$tmp/src/tests/cases; \
 	    mkdir -p $(ECO_SRC); rsync -rlc --delete $$tmp/src/ $(ECO_SRC)/; rm -rf $$tmp
 
 # The patched model's tests, run in the copy, which reads the project's
@@ -32,6 +32,21 @@ eco-model-test: eco-sources
 	@cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest discover -s model -t . -p 'test_*.py' -v \
 	    > $(CURDIR)/$(ECO)/model/test.log 2>&1 || { tail -n 40 $(CURDIR)/$(ECO)/model/test.log; exit 1; }
 	@tail -n 3 $(ECO)/model/test.log
+
+# The patched unit bench of the ring bridge: index 0x87 returns the flags and
+# starts no engine operation or status read. It passes on its own PASS line
+# with no FAIL line.
+ECO_UNIT_RTL = $(addprefix $(ECO_SRC)/rtl/,epm_pkg.sv reset_sync.sv sync_2ff.sv flush_handshake.sv ring_bridge.sv)
+
+eco-unit-test: eco-sources
+	@mkdir -p $(ECO)/unit
+	@iverilog -g2012 -o $(ECO)/unit/ring_bridge.vvp $(ECO_UNIT_RTL) $(ECO_SRC)/tests/unit/ring_bridge_tb.sv \
+	    > $(ECO)/unit/ring_bridge_build.log 2>&1 || { cat $(ECO)/unit/ring_bridge_build.log; exit 1; }
+	@timeout 600 vvp -n $(ECO)/unit/ring_bridge.vvp > $(ECO)/unit/ring_bridge.log 2>&1; \
+	    grep '^FAIL' $(ECO)/unit/ring_bridge.log; \
+	    grep -q '^PASS ring_bridge_tb' $(ECO)/unit/ring_bridge.log && ! grep -q '^FAIL' $(ECO)/unit/ring_bridge.log \
+	    || { echo "eco-unit-test: ring bridge unit bench FAILED, see $(ECO)/unit/ring_bridge.log"; exit 1; }
+	@echo "eco-unit-test: PASS ring_bridge_tb (patched)"
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -53,7 +68,7 @@ $(ECO)/1_synth.v: $(ECO_SRC)/design.json FORCE
 # 1.2's folder holds the frozen lane and the ECO'd top under those names, as
 # links, so that both run unchanged with BUILD=$(RELEASE_ECO).
 RELEASE_ECO  := $(BUILD)/release_1.2
-ECO_SCAN_STAGE ?= 9_eco_1_edit
+ECO_SCAN_STAGE ?= 3_scan
 ECO_VIEWS    := final.v final.def final.gds $(VIEW_CORNERS:%=final_%.spef) batting_epm.lef \
                 $(VIEW_CORNERS:%=batting_epm_%.lib) scan_chains.rpt
 ECO_FINAL    := $(ECO)/final.v $(ECO)/final.gds
@@ -79,7 +94,7 @@ signoff-eco: eco-sources $(ECO_FINAL) $(ECO_VIEW_FILES)
 	signoff run signoff/batting_epm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)
 
 # The four-state check runs on the patched RTL and bench.
-eco-checks: eco-sources eco-release-folder
+eco-checks: eco-sources eco-release-folder $(ECO)/$(ECO_SCAN_STAGE).odb
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 -f scripts/checks.mk BUILD=$(RELEASE_ECO) checks || status=1; \
 	$(MAKE) --no-print-directory -f tb/tb.mk TB_BUILD=$(ECO)/tb TB_RTL="$(ECO_RTL)" \

@@ -47,6 +47,23 @@ $(ECO)/9_1_eco.odb: $(ECO)/9_eco.odb FORCE
 	    $(ECO_ENV) $(OPENROAD) flow/eco_electrical.tcl
 
 # ------------------------------------------------------------------------------
+# Starting utilization of the patched netlist
+# ------------------------------------------------------------------------------
+
+# Utilization is a starting figure, read from the scan stage. The ECO's
+# patch stage holds the routed start's clock tree and repair cells, so the
+# patched synthesis goes through the frozen floorplan and scan stages on its
+# own. Only the utilization check reads these two databases; the ECO's
+# layout starts from the released final database as above.
+$(ECO)/2_floorplan.odb: $(ECO)/1_synth.v FORCE
+	@$(STAGE) $@ $(ECO)/2_floorplan.log $(ECO)/1_synth.v.stamp flow/floorplan.tcl flow/floorplan_batting_epm.tcl \
+	    $(call level_inputs,batting_epm) -- $(ECO_ENV) $(OPENROAD) flow/floorplan.tcl
+
+$(ECO)/3_scan.odb: $(ECO)/2_floorplan.odb FORCE
+	@$(STAGE) $@ $(ECO)/3_scan.log $(ECO)/2_floorplan.odb.stamp flow/scan.tcl \
+	    $(call level_inputs,batting_epm) -- $(ECO_ENV) $(OPENROAD) flow/scan.tcl
+
+# ------------------------------------------------------------------------------
 # Final outputs and views
 # ------------------------------------------------------------------------------
 

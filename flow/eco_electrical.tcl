@@ -31,6 +31,7 @@ proc electrical_misses {} {
 # net driven by a start cell only its new loads, so that no start cell is
 # resized or moved. Only new cells move in legalization.
 set repair_buffer BUFx4f_ASAP7_75t_L
+set repeat_um     80.0
 
 if {$step eq "repair"} {
     source flow/fillers.tcl
@@ -79,6 +80,7 @@ if {$step eq "repair"} {
     remove_fillers
     global_route -start_incremental
     set count 0
+    set repeaters 0
     set unrepaired 0
     dict for {name flag} $nets {
         set net [$block findNet $name]
@@ -114,8 +116,38 @@ if {$step eq "repair"} {
         if {$buffer eq "NULL" || $buffer eq ""} {
             stage_fail "no buffer inserted on $name"
         }
+        # A buffer beside the driver still drives the whole wire: run 40 left
+        # loads 160 to 210 um away at up to 574 ps. Each load farther than
+        # repeat_um from its driver gets repeaters on the straight line
+        # towards it, one every repeat_um, each driving that load alone.
+        foreach pin $moved {
+            set load [sta::sta_to_db_pin $pin]
+            set dx [ord::dbu_to_microns $x]
+            set dy [ord::dbu_to_microns $y]
+            lassign [$load getAvgXY] found lx ly
+            set lx [ord::dbu_to_microns $lx]
+            set ly [ord::dbu_to_microns $ly]
+            while {1} {
+                set span [expr {abs($lx - $dx) + abs($ly - $dy)}]
+                if {$span <= $repeat_um} break
+                set fraction [expr {$repeat_um / $span}]
+                set dx [expr {$dx + ($lx - $dx) * $fraction}]
+                set dy [expr {$dy + ($ly - $dy) * $fraction}]
+                incr repeaters
+                set load_net [get_nets -quiet [[$load getNet] getName]]
+                if {![llength $load_net]} {
+                    stage_fail "net [[$load getNet] getName] not found"
+                }
+                set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell $repair_buffer \
+                    -net $load_net -load_pins [list $pin] -location [list $dx $dy] \
+                    -buffer_name eco_patch_repeat_${repeaters}_ -net_name eco_patch_repeat_net_${repeaters}_]]
+                if {$repeater eq "NULL" || $repeater eq ""} {
+                    stage_fail "no repeater inserted towards [get_full_name $pin]"
+                }
+            }
+        }
     }
-    puts "ECO round $round: [dict size $nets] nets over a limit, $count buffered, $unrepaired left"
+    puts "ECO round $round: [dict size $nets] nets over a limit, $count buffered, $repeaters repeaters towards far loads, $unrepaired left"
 
     set added {}
     set nets {}
