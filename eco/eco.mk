@@ -101,9 +101,19 @@ eco-checks: eco-sources eco-release-folder $(ECO)/$(ECO_SCAN_STAGE).odb
 	    XCHECK_TB=$(ECO_SRC)/tb/x_check_tb.sv xcheck || status=1; \
 	exit $$status
 
-# Release 1.2's hand-off set: the ECO'd top and the frozen lane.
+# Release 1.2's hand-off set: the ECO'd top and the frozen lane. It is the
+# released set, so make handoff builds it; make handoff-1.1 builds release
+# 1.1's from the frozen databases of both levels.
+.PHONY: handoff handoff-1.1
+
+handoff: eco-handoff
+
+handoff-1.1:
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk BUILD=$(BUILD) RUN='$(RUN)' \
+	    RELEASE='1.1: both levels from the frozen build' handoff-set
+
 eco-handoff: eco-release-folder
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk BUILD=$(RELEASE_ECO) RUN='$(RUN)' \
-	    RELEASE='1.2: top from the ECO database build/batting_epm_eco/final.odb, lane from the frozen build/epm_lane' handoff
+	    RELEASE='1.2: top from the ECO database build/batting_epm_eco/final.odb, lane from the frozen build/epm_lane' handoff-set
 
 include eco/layout.mk

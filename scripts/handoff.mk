@@ -5,12 +5,13 @@
 BUILD ?= build
 RUN   ?= unnamed
 
-.PHONY: handoff handoff-negative
+.PHONY: handoff-set handoff-negative
 
 # The hand-off runs in a make of its own that reads only this file, so the
 # flow's rules can never rebuild a signed-off database under it. A missing
-# input then has no rule and stops the run.
-handoff:
+# input then has no rule and stops the run. handoff-set builds the set of
+# the levels under BUILD; the Makefile's handoff names the release.
+handoff-set:
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=yes BUILD=$(BUILD) RUN='$(RUN)' RELEASE='$(RELEASE)' handoff-views
 
 handoff-negative:
