@@ -66,7 +66,10 @@ $(ECO)/1_synth.v: $(ECO_SRC)/design.json FORCE
 
 # The own checks and the hand-off read a level from $(BUILD)/LEVEL. Release
 # 1.2's folder holds the frozen lane and the ECO'd top under those names, as
-# links, so that both run unchanged with BUILD=$(RELEASE_ECO).
+# links, so that both run unchanged with BUILD=$(RELEASE_ECO). The checks take
+# the newest stage database by the link's own date, so the scan stage's link
+# is dated back: in run 41 it was made in the same second as the final
+# database's and the layout checks read the scan stage.
 RELEASE_ECO  := $(BUILD)/release_1.2
 ECO_SCAN_STAGE ?= 3_scan
 ECO_VIEWS    := final.v final.def final.gds $(VIEW_CORNERS:%=final_%.spef) batting_epm.lef \
@@ -82,6 +85,7 @@ eco-release-folder:
 	@for file in $(ECO_VIEWS); do ln -sfn ../../batting_epm_eco/$$file $(RELEASE_ECO)/batting_epm/$$file; done
 	@ln -sfn ../../batting_epm_eco/final.odb $(RELEASE_ECO)/batting_epm/9_9_eco.odb
 	@ln -sfn ../../batting_epm_eco/$(ECO_SCAN_STAGE).odb $(RELEASE_ECO)/batting_epm/3_scan.odb
+	@touch -h -d '2000-01-01 00:00:00' $(RELEASE_ECO)/batting_epm/3_scan.odb
 
 # ------------------------------------------------------------------------------
 # Sign-off and own checks of the ECO'd top
