@@ -18,19 +18,19 @@ batting_epm,wire_length_um,283061
 batting_epm_eco,bench_lane_checked_per_cycle,2.66667
 batting_epm_eco,bench_traffic_end_ns,15355
 batting_epm_eco,bench_traffic_start_ns,6675
-batting_epm_eco,cell_area_um2,3393.66
+batting_epm_eco,cell_area_um2,3395.99
 batting_epm_eco,core_area_um2,52928
 batting_epm_eco,die_area_um2,53137.2
 batting_epm_eco,excepted_endpoints,1264
 batting_epm_eco,exceptions,32
-batting_epm_eco,hold_slack_ns,0.003041
+batting_epm_eco,hold_slack_ns,0.003747
 batting_epm_eco,max_delays_ns,11.903
 batting_epm_eco,period_ns,0.90334
 batting_epm_eco,power_mw,105.186
-batting_epm_eco,setup_slack_ns,0.009992
+batting_epm_eco,setup_slack_ns,0.010047
 batting_epm_eco,synth_cells,17348
 batting_epm_eco,timed_endpoints,17480
-batting_epm_eco,wire_length_um,299812
+batting_epm_eco,wire_length_um,300175
 epm_lane,bench_lane_checked_per_cycle,2.66667
 epm_lane,bench_traffic_end_ns,15355
 epm_lane,bench_traffic_start_ns,6675
