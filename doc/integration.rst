@@ -35,8 +35,10 @@ run number, and it was taken on the former 399.168 um outline.
 1. Hand-off views
 =================
 
-``make handoff`` builds the views from the final databases of both levels
-into ``$(BUILD)/handoff/``. It runs in a make of its own, which never
+``make handoff-1.1`` builds release 1.1's views from the final databases
+of both levels into ``$(BUILD)/handoff/``, and ``make handoff`` builds
+release 1.2's set, the same files with the top's from the ECO's database,
+into ``$(BUILD)/release_1.2/handoff/`` (section 12). It runs in a make of its own, which never
 rebuilds a stage, and it stops when an input is missing or a check fails.
 ``RUN`` names the run in the manifest. None of the views is kept in the
 repository. The folder holds the files below.
@@ -108,7 +110,8 @@ constraints      ``scripts/handoff_sdc.tcl``            the written file holds t
 checks failing on bad inputs, and the manifest refusing a failed check log.
 The constraint step writes a file and is not tested on a bad input.
 
-``make handoff RUN=run36`` wrote the top's files of run 36 and ran their
+The release 1.1 run, ``make handoff RUN=run36`` (then the name of
+``make handoff-1.1``), wrote the top's files of run 36 and ran their
 checks in 138 s; the lane's files and checks were up to date from run 31's
 hand-off, whose inputs had not changed. The manifest lists the 24 files and
 14 passed checks, with commit e98728a and run run36. The results are listed
@@ -547,16 +550,16 @@ Each figure that rests on the SRAM views is an estimate, as follows.
 11. Open items
 ==============
 
-The items below are open on runs 36 and 40.
+The item below is open on runs 36 and 41.
 
 === ======================================================== ======================================================
 No. Item                                                     State
 === ======================================================== ======================================================
 1   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
-2   Release 1.2 is not signed off (section 12).              Run 40's ECO sign-off fails on slew alone (7 pins,
-                                                             worst 574 ps at SS); the runs record of the ECO gives
-                                                             the faults of run 38 and their fixes.
 === ======================================================== ======================================================
+
+Run 41 closed release 1.2's last item, the slew limit of the ECO's new
+nets (7 pins over 320 ps in run 40, none in run 41; section 12).
 
 Run 36 closed the flat CCLK insertion, 354.8 ps at SS in run 31 against
 350 ps: the clock ECO stage feeds each lane's clock buffer beside the CCLK
@@ -583,20 +586,21 @@ repeaters beside the lanes' ``core_clk`` pins.
 ===============
 
 Release 1.2 changes the top's logic by an ECO on release 1.1's routed
-database. It is not signed off: the ECO's sign-off in run 40 passed every
-check but the slew limit, with 7 pins over 320 ps, and the hand-off set of
-release 1.1 remains the released one (section 11). It adds a saturation flag for each table, read at counter index
-0x87, and the ID register reads 0x4550_4D02 (interface document, section
-10). No port, pin, pin shape, outline, supply pin or lane view changes, and
-no cell of release 1.1 moves (the ``frozen`` check of run 40). In run 40
-the ECO added 624 cells and removed 103 dead ones, and 3,220 nets were
-routed differently
-(``build/batting_epm_eco/eco_patch.rpt`` and ``eco_electrical.rpt``).
+database, and is signed off: run 41 (``make signoff``) gave SIGNOFF PASS on
+the ECO's configuration with 30 checks, and run 43 SIGNOFF PASS with
+``--release`` (31 checks, at 05cecaf). It adds a saturation flag for each table, read
+at counter index 0x87, and the ID register reads 0x4550_4D02 (interface
+document, section 10). No port, pin, pin shape, outline, supply pin or lane
+view changes, and no cell of release 1.1 moves (the ``frozen`` check of run
+41). In run 41 the ECO had added 644 cells and removed 103 dead ones, and
+3,244 nets were routed differently (``build/batting_epm_eco/eco_patch.rpt``
+and ``eco_electrical.rpt``). The ECO'd top meets setup by 10.0 ps at SS and
+hold by 3.7 ps at FF in sign-off, and drops 1.23% (VDD) and 1.71% (VSS).
 
-The twelve flag flops are scan flops on the top's CCLK chains. In run 40
-three chains got longer, as listed below, and the other chains kept the
-lengths of section 8. The scan shift simulation shifted every pattern
-intact through all 24 chains (25,654 flops) in run 40.
+The twelve flag flops are scan flops on the top's CCLK chains. In runs 40
+and 41 three chains got longer, as listed below, and the other chains kept
+the lengths of section 8. The scan shift simulation shifted every pattern
+intact through all 24 chains (25,654 flops) in run 41.
 
 ================== ============ ============ ===================================
 Chain              Release 1.1  Release 1.2  Flops added
@@ -611,7 +615,9 @@ the head of chain 1 counts as one, so chain 1 holds 510 + 387 = 897 flops.
 
 The views that change are those of the top: its GDS, netlist, SPEF, timing
 views, abstract and resolved constraints. The lane's views are those of
-release 1.1. ``make eco-handoff RUN=NAME`` builds release 1.2's hand-off
-set from the ECO's database and the frozen lane into
+release 1.1. ``make handoff RUN=NAME`` builds release 1.2's hand-off set
+from the ECO's database and the frozen lane into
 ``$(BUILD)/release_1.2/handoff/``, and its manifest names the release and
-the database of each level.
+the database of each level; ``make handoff-1.1 RUN=NAME`` builds release
+1.1's set into ``$(BUILD)/handoff/``. ``make handoff RUN=run43`` built release 1.2's set
+(24 files, 14 checks passed) in 3 min 57 s.

@@ -1105,8 +1105,10 @@ figures are setup +31.9 ps at SS, clock skew 24.8 ps and insertion 202 ps,
 static IR drop 0.30% on VDD and 0.22% on VSS (estimate) and 9.29 mW at TT.
 After a hold ECO the lane's run 11 (commit fcffa0e) gave SIGNOFF PASS. The
 top is routed to GDS at commit 5220c3d with no router violations, and its
-first full sign-off run (run 16) ended with SIGNOFF FAIL on ten checks. The
-design is not signed off as a whole.
+first full sign-off run (run 16) ended with SIGNOFF FAIL on ten checks.
+Later runs signed off both levels: the top in run 24, both levels of
+release 1.0 in run 31, of release 1.1 in run 36, and release 1.2's ECO in
+run 41 (runs table).
 
 16. Release 1.2
 ===============
@@ -1131,8 +1133,15 @@ flops and its new length, and the slack of the new paths. The CCLK paths run
 from the SRAM outputs through the set logic to the flags and from the flags
 to the result register of ``ring_bridge``, with setup and hold checks. The
 path from the held request word to that register is part of the RCLK to CCLK
-crossing, which has a maximum delay and no hold check (section 6). In run 40
-the ECO added 624 cells, among them the 12 flag flops on CCLK chains 1, 4
-and 5 (388, 384 and 384 elements), and its new paths met setup by 49.9 ps
-at SS and hold by 19.4 ps at FF. Its sign-off left the slew limit open, so
-release 1.2 is not signed off.
+crossing, which has a maximum delay and no hold check (section 6). In run 41
+the ECO had added 644 cells, among them the 12 flag flops on CCLK chains 1,
+4 and 5 (388, 384 and 384 elements), 21 slew buffers beside drivers and 20
+repeaters towards far loads, and its new paths met setup by 49.9 ps at SS
+and hold by 19.4 ps at FF. Its sign-off gave SIGNOFF PASS (30 checks), so
+release 1.2 is signed off; the release run is run 43.
+
+The starting utilization of release 1.2 is that of the patched netlist: its
+synthesis goes through the frozen floorplan and scan scripts on the
+released outline, and the utilization check reads that scan stage, 52.4%
+in run 41 against release 1.1's 52.3%. The ECO's layout does not start from
+that stage but from release 1.1's final database.

@@ -39,8 +39,13 @@ functional ECO of the top, whose sign-off failed (SIGNOFF FAIL, seven
 checks), and run 39 ``signoff run --release`` of the lane on run 38's
 database (``eco_release_1_2.rst``). Run 40 rebuilt the ECO stage with its
 fixes on run 38's folder and ran the ECO's sign-off with ``--record``: slew
-is its one open check. The ECO rows give the ECO's sign-off figures; their
-DRC is the router's count of the ECO rounds.
+is its one open check. Run 41 is ``make signoff`` with the final ECO
+scripts on run 38's folder, every database up to date by content: SIGNOFF
+PASS at both frozen levels and on the ECO's configuration; its ECO slew
+round (``9_1_eco``) was rebuilt by ``make eco-layout`` just before it.
+Runs 42 and 43 are ``signoff run --release`` of the lane and of the ECO's
+configuration on run 41's databases, release 1.2. The ECO rows give the
+ECO's sign-off figures; their DRC is the router's count of the ECO rounds.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record                     Wall
@@ -103,4 +108,10 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 38        4cc0508   ECO      sign-off     +9.2    0      +2.8   n/a      0     3,391    ``eco_release_1_2.rst``    0:36
 39        1c7ec44   lane     release      +33.8   0      +2.0   0        0     4,653    ``eco_release_1_2.rst``    0:27
 40        06e1b46+  ECO      sign-off     +10.0   0      +3.0   n/a      0     3,394    ``eco_release_1_2.rst``    0:35
+41        22d9f8b   ECO      9_1_eco      +10.0   0      +3.1   n/a      0     n/a      ``eco_release_1_2.rst``    0:17
+41        a4178c9   lane     sign-off     +33.8   0      +2.0   0        0     4,653    ``eco_release_1_2.rst``    0:28
+41        a4178c9   top      sign-off     +12.9   0      +4.6   0        0     3,342    ``eco_release_1_2.rst``    0:33
+41        a4178c9   ECO      sign-off     +10.0   0      +3.7   n/a      0     3,396    ``eco_release_1_2.rst``    0:38
+42        05cecaf   lane     release      +33.8   0      +2.0   0        0     4,653    ``eco_release_1_2.rst``    0:27
+43        05cecaf   ECO      release      +10.0   0      +3.7   n/a      0     3,396    ``eco_release_1_2.rst``    0:37
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

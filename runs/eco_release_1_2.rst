@@ -1,9 +1,9 @@
 .. ============================================================================
-.. eco_release_1_2.rst   Release 1.2 functional ECO: runs 38 to 40
+.. eco_release_1_2.rst   Release 1.2 functional ECO: runs 38 to 43
 .. ============================================================================
 
 =======================================================
-Release 1.2 functional ECO: runs 38, 39 and 40
+Release 1.2 functional ECO: runs 38 to 43
 =======================================================
 
 Release 1.2 adds a saturation flag for each table, read at counter index
@@ -13,7 +13,11 @@ Release 1.2 adds a saturation flag for each table, read at counter index
 levels from RTL to GDS and sign-off, the ECO stage on the rebuilt top's
 final database, the ECO's sign-off with ``--record`` and every own check on
 the ECO'd top. Run 39 is ``signoff run --release`` of the lane on run 38's
-database, and run 40 that of the ECO's configuration.
+database. Run 40 rebuilt the ECO stage with the fixes of run 38's faults
+and ran the ECO's sign-off, which left the slew limit open. Run 41 is
+``make signoff`` with the final ECO scripts on run 38's build folder, and
+runs 42 and 43 are ``signoff run --release`` of the lane and of the ECO's
+configuration on run 41's databases.
 
 The patch
 ---------
@@ -250,28 +254,159 @@ new paths, setup at SS           n/a          +49.9
 new paths, hold at FF            n/a          +19.4
 ================================ ============ ============
 
+Run 41: ``make signoff`` with the final ECO scripts
+---------------------------------------------------
+
+Three changes went in before run 41 (22d9f8b):
+
+- Slew. In run 40 the buffer beside each driver still drove the whole
+  wire, and the seven pins over 320 ps were loads 160 to 210 um from it.
+  The slew round now also puts a BUFx4f every 80 um on the straight line
+  from the driver to each load farther away, each driving that load
+  alone. On run 40's ECO database the round found the same 21 nets and
+  added 20 such repeaters; ``make eco-layout`` rebuilt ``9_1_eco.odb``
+  and the views in 1,041 s plus 3 min:
+
+  .. code-block:: text
+
+     ECO round e: before repair 127 slew and 0 capacitance misses at SS
+     ECO round e: 21 nets over a limit, 21 buffered, 20 repeaters towards far loads, 0 left
+     ECO round e: 41 cells added or resized, 62 nets to route
+     ECO round e: 0 router violations
+     ECO round e: 0 slew and 0 capacitance misses at ss
+     ECO round e: 0 slew and 0 capacitance misses at ff
+     ECO round e: start cells moved or changed 0
+
+- Utilization. The figure is a starting one, read from a scan stage
+  (specification, section 8). The patched synthesis now goes through the
+  frozen floorplan and scan scripts into ``build/batting_epm_eco/3_scan.odb``,
+  which only the utilization check reads; the ECO's layout still starts
+  from release 1.1's final database. It reads 52.4% (8,410.7 of
+  16,039.8 um2) against release 1.1's 52.3% (8,387.9 um2).
+- Design review C6. The ring bridge's unit bench, patched by
+  ``eco/unit.patch`` and run by ``make eco-unit-test`` in CI, reads index
+  0x87 sixteen times (each flag alone, all, none, random sets, every lane
+  and table field) and checks the flag word and that no engine operation
+  and no status read started. It failed on the frozen bridge (0x87 reads
+  0) and on a copy that starts a status read for 0x87, 16 FAIL lines each.
+
+Run 41 ran ``make signoff ECO_SIGNOFF_ARGS=--record`` at a4178c9 on run
+38's build folder, where every frozen stage and the ECO stage were up to
+date by content, so make rebuilt no database and ran every sign-off and own
+check. It took 5,922 s (1 h 39 min) on this machine; wall times vary with
+the machine.
+
+.. code-block:: text
+
+   signoff step lane build: 1 s, status 0
+   SIGNOFF PASS epm_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff step lane sign-off beside top build: 1669 s, status 0
+   SIGNOFF PASS batting_epm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff step top sign-off beside own checks and the ECO: 1956 s, status 0
+   PASS  frozen       6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS batting_epm_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff step ECO sign-off beside its own checks: 2296 s, status 0
+
+The frozen top passed ``record`` (18 of 18 figures), so it still gives
+release 1.1's figures. The ECO's ``record`` wrote its 16 figures to
+``runs/signoff.csv`` (05cecaf). Figures of the ECO's sign-off:
+
+.. code-block:: text
+
+   frozen: cells added 644, removed 103, resized 0, moved 0; nets rerouted 3,244
+   goals: cells_moved 0 (at most 0), cells_added 644 (at most 700), nets_rerouted 3244 (at most 9700)
+   slack: setup +10.0 ps func SS (u_engine2.u_pattern.u_macro/rd_out[50] to wd_in[52]); hold +3.7 ps FF
+   electrical: slew 0 pins over, worst eco_355/A2 315.5 ps at SS; capacitance worst eco_21/Y 17.5 fF of 23.0
+   clocks: clock-pin slew 56.1 ps at TT, CCLK port skew 5.8 ps at SS
+   ir: VDD 1.23%, VSS 1.71%; power 105.2 mW at TT (estimate)
+   mutants 29 of 30 and 19 of 20; coverage 100% lines, 99.6% branches
+
+The own checks of step 4 passed, but the SLVT, channel and M7 checks of the
+ECO'd top read ``3_scan.odb`` in place of the final database: the checks
+take the newest stage database by date, and the release folder's two links
+were made in the same second. The link of the scan stage is now dated back
+(0752f55), and ``make eco-checks`` ran again on run 41's databases beside
+runs 42 and 43:
+
+.. code-block:: text
+
+   FLAT_TIMING PASS: func ss, setup WNS 10.0 ps TNS 0.0 ps, hold WNS 17.2 ps TNS 0.0 ps
+   FLAT_TIMING PASS: func ff, hold WNS 3.7 ps TNS 0.0 ps
+   FLAT_TIMING PASS: shift ff, hold WNS 2.0 ps TNS 0.0 ps
+   CAPTURE_SPREAD PASS: ss, worst lane 4.4 ps; ff, worst lane 4.6 ps, limit 40.0 ps
+   CLOCK_TREE PASS: ss, skew/insertion CCLK 67/332 ps, LCLK0-3 26/233 ps, RCLK 95/367 ps
+   CLOCK_TREE PASS: ff, skew/insertion CCLK 43/210 ps, LCLK0-3 26/143 ps, RCLK 79/252 ps
+   MACRO_PIN_SLEW PASS: ss, 0 of 1012 macro input pins above 320 ps, worst u_lane0/cfg_data[26] at 254 ps
+   MACRO_PIN_SLEW PASS: tt, 0 of 12 SRAM clock pins above 60 ps, worst 53 ps
+   SLVT_SHARE PASS: batting_epm, 156 of 23133 standard cells SLVT, 0.7%, limit 32%
+   UTILIZATION PASS: batting_epm, 52.4% (8410.7 of 16039.8 um2), target 52% within 1 point
+   CHANNELS PASS: u_lane0-u_lane1 6.912 um, u_lane1-u_lane2 6.912 um, u_lane2-u_lane3 6.912 um
+   M7_RESERVATION PASS: batting_epm, 2002 of 6006 M7 tracks reserved in 26 bands (layout and abstract)
+   SCAN_SHIFT PASS: batting_epm, 24 chains, 25654 flops shifted at 10 ns with scan_en 1, every pattern intact
+   XCHECK PASS (patched RTL and bench)
+
+The layout checks now read ``9_9_eco.odb``, the link to the ECO's final
+database, and ``make eco-checks`` ended with status 0 in 1,689 s.
+
+Timing before and after, run 41:
+
+================================ ============ ============
+Figure                           Release 1.1  Release 1.2
+================================ ============ ============
+setup WNS at SS (sign-off)       +12.9        +10.0
+hold WNS (sign-off, FF)          +4.6         +3.7
+flat setup WNS at SS             +12.9        +10.0
+flat hold WNS at FF, func        +4.0         +3.7
+new paths, setup at SS           n/a          +49.9
+new paths, hold at FF            n/a          +19.4
+================================ ============ ============
+
+Runs 42 and 43: release runs
+----------------------------
+
+Both ran at 05cecaf on run 41's databases, side by side with the repeat
+of ``make eco-checks``, each with its own ``--out`` under
+``build/signoff_release/``:
+
+.. code-block:: text
+
+   run 42: SIGNOFF PASS epm_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (1,649 s)
+   run 43: SIGNOFF PASS batting_epm_eco: 31 passed; not applicable: antenna, rebuilt, faults                    (2,245 s)
+   run 43: PASS record 18 of 18 items passed; frozen: cells added 644, removed 103, resized 0, moved 0, nets rerouted 3244
+
+Run 43's ``record`` compared the ECO's figures with the rows that run 41
+wrote, 18 of 18 within their bars. Release 1.2 is the top of run 41's ECO
+database with the lane of run 38, both built by ``make signoff`` at the
+content of the release commit.
+
+``make handoff RUN=run43`` then built release 1.2's hand-off set in
+``build/release_1.2/handoff/`` in 3 min 57 s: 24 files, 14 checks passed,
+commit 05cecaf, and the manifest's note ``release 1.2: top from the ECO
+database build/batting_epm_eco/final.odb, lane from the frozen
+build/epm_lane``.
+
 Still open
 ----------
 
-- Slew: 7 pins over 320 ps after one slew round, inputs of copied gates
-  at the far end of long new nets (worst ``eco_20/C``, 574 ps at SS). The
-  buffer beside the driver is not enough there; a second round with
-  buffers near the loads is the next step, not run.
-- Utilization: no scan-stage figure exists for an ECO, and the check on
-  the patch stage counts the start's tree and repair cells.
-- No ``--release`` run of the ECO's configuration was made, and release
-  1.2 is not signed off. The pending list gives each miss.
+- Nothing of the ECO's targets. The worst slew pin, ``eco_355/A2``, has
+  4.5 ps to spare at SS.
 
 Weaknesses
 ----------
 
 - The changed registers come from a proof on the generic netlists; its
   pairing of the ``shadow_ctrl`` array by function rests on the proof's
-  pairs, and eight unnamed flops cannot be paired at all.
+  pairs, and eight unnamed flops cannot be paired at all. Sign-off's
+  ``equiv`` and ``rtl`` prove the whole ECO'd netlist, which covers them.
 - The ECO takes the wires off the nets of 1,150 start cells beside new
-  cells, so 3,728 nets were rerouted for 607 cells.
-- Run 38's ECO database was built by the ECO stage as committed in
-  4cc0508, whose stitch fault the sign-off found. Run 40's database passes
-  every sign-off check but ``electrical``.
-- Run 40 is not a whole ``make signoff``: it rebuilt the ECO stage from the
-  patch on run 38's frozen databases.
+  cells, so 3,244 nets were rerouted for 644 cells.
+- Run 41 rebuilt no database: the frozen levels' databases are run 38's,
+  from an empty folder, and the ECO stage's are those of run 40 with the
+  slew round rebuilt by ``make eco-layout`` just before run 41 at the
+  content of 22d9f8b. A ``make signoff`` on an empty folder with the final
+  ECO scripts was not run.
+- The whole-chip bench still cannot see a table slot lost to a read of
+  0x87 (design review C6); the unit bench of the ring bridge covers it.

@@ -54,10 +54,17 @@ levels on those databases (`runs/closure_third.rst`).
   input pin above 320 ps (worst 254 ps), SRAM clock pins within 60 ps at TT
   (worst 53 ps), every ECO round routed with 0 violations.
 
-`make handoff RUN=run36` builds the hand-off set from run 36's databases
+- **Release 1.2 is signed off** (section below): a functional ECO of the
+  top, SIGNOFF PASS batting_epm_eco in run 41 (`make signoff`) and run 43
+  (`--release`), with the lane of release 1.1 (run 42 with `--release`).
+  The release commit is the one that carries runs 41 to 43's record; it
+  and the commits after 05cecaf change no build file or check.
+
+`make handoff RUN=<name>` builds release 1.2's hand-off set, and
+`make handoff-1.1 RUN=<name>` release 1.1's from run 36's databases
 (section Building).
 
-### Release 1.2: functional ECO, not signed off
+### Release 1.2: functional ECO, signed off (runs 41 and 43)
 
 Release 1.2 adds a saturation flag for each table, read at counter index
 0x87, and the ID 0x4550_4D02 (interface document, section 10). It is an
@@ -66,35 +73,43 @@ change is a patch in `eco/` that make applies to a copy, and the ECO stage
 (`flow/eco_patch.tcl`, `flow/eco_rounds.tcl`, `flow/eco_electrical.tcl`)
 works on release 1.1's routed top, with its own sign-off configuration
 `signoff/batting_epm_eco.toml` (same limits, a `[frozen]` table and goals).
-Run 38 (`make signoff` on an empty folder, 4 h 52 min on this machine; wall
-times vary with the machine) rebuilt both frozen levels with SIGNOFF PASS
-and record, and run 39 gave SIGNOFF PASS epm_lane with `--release`. Run
-38's ECO failed its sign-off on a scan stitch fault, long clock wires of
-the flag flops and missing slew repair. Run 40 rebuilt the ECO stage with
-the fixes on run 38's folder and ran its sign-off with `--record` and the
-own checks on the ECO'd top: **equivalence, gate simulation, clocks, power
-and the flat CCLK tree now pass, and 7 pins stay over the slew limit**, so
-release 1.2 is not signed off. Its verdict read SIGNOFF FAIL because the
-pending list still held run 38's rows for checks that then passed; those
-rows are removed, which leaves the slew limit as its one open check. The open items stand in `signoff/pending`
-(`runs/eco_release_1_2.rst`). No `--release` run of the ECO was made.
 
-| ECO target (run 40 unless named) | Limit | Measured | State |
+- **Run 41**, `make signoff` at a4178c9 on run 38's build folder (every
+  database up to date by content; 1 h 39 min on this machine, wall times
+  vary with the machine): SIGNOFF PASS epm_lane (28 checks), SIGNOFF PASS
+  batting_epm (30, record 18 of 18, release 1.1's figures) and **SIGNOFF
+  PASS batting_epm_eco (30 checks)**, with every own check on both tops.
+- **Release runs at 05cecaf on run 41's databases**: run 42 SIGNOFF PASS
+  epm_lane (28 checks) and run 43 **SIGNOFF PASS batting_epm_eco (31
+  checks, record 18 of 18)** with `--release`. `make handoff RUN=run43`
+  built the hand-off set (24 files, 14 checks) in 3 min 57 s.
+- Run 38 built both frozen levels from an empty folder (4 h 52 min), and
+  its ECO failed sign-off; run 40 fixed the ECO stage and left 7 pins over
+  the slew limit, which run 41's slew round closes with repeaters towards
+  far loads (`runs/eco_release_1_2.rst`).
+- `make handoff RUN=<name>` builds release 1.2's hand-off set from the
+  ECO's database and the frozen lane into `build/release_1.2/handoff/`;
+  `make handoff-1.1` builds release 1.1's.
+
+![Routed top of release 1.2, M1 to M7, run 41](runs/batting_epm_eco.png)
+
+| ECO target (run 41 unless named) | Limit | Measured | State |
 |---|---|---|---|
 | Cells moved | 0 (goal) | 0 | met |
-| Cells added | <= 700 (goal) | 624 (530 copied gates, 12 flag flops, 57 read taps, 4 hold buffers, 21 slew buffers); 103 removed | met |
-| Nets rerouted | <= 9,700 (goal) | 3,220 | met |
+| Cells added | <= 700 (goal) | 644 (530 copied gates, 12 flag flops, 57 read taps, 4 hold buffers, 21 slew buffers, 20 repeaters); 103 removed | met |
+| Nets rerouted | <= 9,700 (goal) | 3,244 | met |
 | Pins, pin order, outline, placement, ports | unchanged | unchanged (`frozen` 6 of 6) | met |
 | Equivalence with the patched RTL's synthesis, and with the RTL | every register | proved (`equiv`, `rtl`) | met |
-| Gate simulation of the bench | every run passes | pass | met |
-| Setup, hold (all modes and corners) | slack >= 0 | +10.0 ps, +3.0 ps (`slack` 42 of 42) | met |
-| Clock-pin slew at TT | <= 60 ps | pass (run 38: 230.4 ps) | met |
-| Slew, capacitance | 320 ps, Liberty | 7 pins over slew (worst 574 ps), none over capacitance (run 38: 150 and 2) | open |
-| Flat CCLK tree at SS | 80 / 350 ps | 67 / 332 ps (run 38: 118 / 382 ps) | met |
-| Flat timing | slack >= 0 | setup +10.0 ps SS, hold +3.0 ps func and +2.0 ps shift FF | met |
-| Starting utilization | 52% within 1 point | 56.2% on the ECO's patch stage, not a scan-stage figure | open |
+| Gate simulation of the bench | every run passes | pass (24 of 24) | met |
+| Setup, hold (all modes and corners) | slack >= 0 | +10.0 ps SS, +3.7 ps FF (`slack` 42 of 42) | met |
+| Clock-pin slew at TT | <= 60 ps | 56.1 ps (run 38: 230.4 ps) | met |
+| Slew, capacitance | 320 ps, Liberty | 0 pins over; worst slew 315.5 ps (`eco_355/A2`), worst load 17.5 of 23.0 fF (run 40: 7 pins over slew) | met |
+| Static IR drop | 2.5% | 1.23% VDD, 1.71% VSS | met |
+| Flat CCLK tree at SS | 80 / 350 ps | 67 / 332 ps; RCLK 95 / 367 ps against 100 / 595 ps; lanes 26 / 233 ps (run 38: CCLK 118 / 382 ps) | met |
+| Flat timing | slack >= 0 | setup +10.0 ps SS, hold +3.7 ps func and +2.0 ps shift FF; capture spread 4.4 / 4.6 ps; macro pins worst 254 ps; SLVT 0.7%; channels 6.912 um; M7 26 bands | met |
+| Starting utilization | 52% within 1 point | 52.4%, patched netlist at the frozen scan stage (run 40: 56.2% on the patch stage) | met |
 | DRC, LVS, mutants, coverage | as the top | pass; 29 of 30, 19 of 20; 100% and 99.6% | met |
-| Scan shift, four-state check | intact, no X | 24 chains, 25,654 flops; pass | met |
+| Scan shift, four-state check | intact, no X | 24 chains, 25,654 flops (chains 1, 4, 5: 388, 384, 384 elements); pass | met |
 
 ## Targets and measured results
 
@@ -141,14 +156,14 @@ and runs it.
 
 ## Building
 
-| Command | Result | Wall time (run 31, 15 cores) |
+| Command | Result | Wall time (15 cores; varies with the machine) |
 |---|---|---|
-| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels, lane through global placement with its floorplan check, early sign-off of both levels | about 15 min (CI) |
+| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels and on release 1.2's ECO configuration, the patched model's tests and ring bridge unit bench, lane through global placement with its floorplan check, early sign-off of both levels | about 15 min (CI; 844 s at 0108d8f on a machine shared with run 41) |
 | `make lane` | the lane from RTL to GDS, with its abstract and timing views | 1 h 59 min from an empty folder (25 min to fill, 1 h 25 min ECO) |
 | `make top` | the top from RTL to GDS on the lane's views | 1 h 44 min on the lane's views (34 min to fill, 53 min ECO, 15 min clock ECO); the clock ECO stage of 3cd1280 took 21 min in run 36 |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` at both levels and every own check | about 4 h 5 min from an empty folder (run 31); lane sign-off about 32 min beside the top's build, top sign-off 34 min beside the own checks |
-| `make handoff RUN=<name>` | the hand-off set in `build/handoff/` from the finished databases, with its checks and manifest | 3 min 48 s (run 31); 2 min 18 s for the top's files (run 36) |
-| `make eco-layout`, `make signoff-eco`, `make eco-checks`, `make eco-handoff RUN=<name>` | release 1.2: the ECO stage on the top's final database, its sign-off, the own checks on the ECO'd top, and its hand-off set in `build/release_1.2/handoff/` | ECO stage 31 min, its sign-off 36 min beside the own checks (run 38) |
+| `make signoff` | both frozen levels from a clean checkout to GDS and views, release 1.2's ECO stage, `signoff run` on `epm_lane`, `batting_epm` and `batting_epm_eco`, and every own check on both tops | 4 h 52 min from an empty folder (run 38); 1 h 39 min with every database up to date (run 41) |
+| `make handoff RUN=<name>` | release 1.2's hand-off set in `build/release_1.2/handoff/` (the ECO's top, the frozen lane), with its checks and manifest; `make handoff-1.1 RUN=<name>` builds release 1.1's in `build/handoff/` | 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
+| `make eco-layout`, `make signoff-eco`, `make eco-checks`, `make eco-unit-test` | release 1.2 alone: the ECO stage on the top's final database, its sign-off, the own checks on the ECO'd top, the patched ring bridge unit bench | ECO stage 31 min (run 38), slew round 17 min (run 41); its sign-off 38 min beside the own checks (run 41) |
 | `make checks` | the project's own measurements alone (flat timing, capture spread, clock trees, macro pin slew, SLVT, utilization, channels, M7 reservation, scan shift) | part of `make signoff` |
 | `make -f model/model.mk model-test` | the reference model's own tests | under a minute |
 
