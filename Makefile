@@ -283,3 +283,4 @@ include ci.mk
 include scripts/checks.mk
 -include scripts/handoff.mk
 include eco/eco.mk
+include tests/unit/unit.mk

@@ -14,6 +14,7 @@ ci:
 	$(MAKE) --no-print-directory -f model/model.mk model-test
 	$(MAKE) --no-print-directory eco-model-test
 	$(MAKE) --no-print-directory eco-unit-test
+	$(MAKE) --no-print-directory fifo-balance-test-known-miss
 	$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-lane ci-function-eco ci-layout
 	@echo "ci: every landing check passed"
 

@@ -410,3 +410,35 @@ below.
      - The section names setup and hold for the CCLK paths only, and the
        crossing's bound for the request word.
      - none (a document)
+   * - M13
+     - Status word 8 misses lost records once more than 63 wait to be
+       counted. ``error_event`` sends one lost pulse a lane cycle and holds
+       the rest in a 6-bit backlog that stops at 63, while a window of
+       sixteen one-error bursts at gap 0 loses its four bursts beyond the
+       twelfth at once and every record that meets a full FIFO. During a
+       clear of a lane's tables the engine takes one of that lane's records
+       every fourth CCLK cycle, 2.7 a window, so with such windows back to
+       back the backlog grows by 1.3 a window and stops after about 50
+       windows. At a 904 ps lane period the unit bench finds 62 of 1,600
+       records neither taken nor counted lost. The testbench run fifo_full
+       clears lane 0 during its 80 windows, and lane 0's backlog peaks at 62
+       at 0.90334 ns. The run misses 1, 2 and 2 of lane 0's records at lane
+       periods of 0.88, 0.86 and 0.85333 ns, and 51 at 0.90334 ns when it
+       sends 120 windows (scratch runs of the release 1.2 bench,
+       2026-12-25).
+     - minor
+     - None in release 1.2. The fix belongs to a later functional ECO, in
+       which ``error_event`` passes the count of records lost in a cycle (0
+       to 5) and ``lane_ctrl`` adds it to word 8, so that nothing waits. A
+       wider backlog alone would still stop under a long core reset, during
+       which every record meets a full FIFO.
+     - listed miss ``make fifo-balance-test-known-miss`` (in ``make
+       ci``): the unit bench fifo_balance_tb on
+       release 1.2's ``error_event``, ``event_fifo`` and ``table_engine``
+       balances a table-rate case and fails the clear case with 62 records
+       unaccounted. The target prints FAIL and exits 0 only when exactly
+       these FAIL lines return, so that CI can run it, and exits 1 on a
+       pass or any other outcome. It exits 1 on an 8-bit backlog (the bench
+       passes), on a mutant that counts one burst beyond the twelfth too few
+       (100 records short in both cases of the bench) and on an expected
+       figure of 61.

@@ -550,13 +550,27 @@ Each figure that rests on the SRAM views is an estimate, as follows.
 11. Open items
 ==============
 
-The item below is open on runs 36 and 41.
+The items below are open.
 
 === ======================================================== ======================================================
 No. Item                                                     State
 === ======================================================== ======================================================
 1   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
+2   Status word 8 can under-count lost records (below).      Open in releases 1.1 to 1.3, for a later functional
+                                                             ECO.
 === ======================================================== ======================================================
+
+Status word 8 can under-count lost event records when a lane carries
+windows of 15 or 16 error bursts back to back while its event FIFO cannot
+drain at the table rate. ``error_event`` passes lost records to the counter
+one per lane cycle and holds at most 63 waiting, and any excess is never
+counted. A clear of the lane's tables during such traffic is enough,
+because it halves the lane's drain rate for 1,024 ns. At a 904 ps lane
+clock the unit bench ``fifo_balance_tb`` finds 62 of 1,600 records neither
+taken nor counted lost (``make fifo-balance-test-known-miss``, design
+review M13). The tables themselves stay correct. Firmware should clear a
+lane's tables while that lane carries no overload traffic, or treat word 8
+as a lower bound when a clear overlapped overload.
 
 Run 41 closed release 1.2's last item, the slew limit of the ECO's new
 nets (7 pins over 320 ps in run 40, none in run 41; section 12).
