@@ -214,11 +214,13 @@ bumps: $(TOP)/4_pdn.odb
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Both levels to GDS and views, then release 1.2's ECO of the top, signoff on
-# each level and on the ECO, and the project's own measurements on both tops. The lane's sign-off runs beside the top's build, and the own
+# Both levels to GDS and views, release 1.2's ECO of the top and release
+# 1.3's recovery of both levels, signoff on each, and the project's own
+# measurements on every top. The lane's sign-off runs beside the top's build, and the own
 # checks beside the top's sign-off. Every step runs, and the first failure
 # sets the status. Each step's wall time is printed, for the runs table.
 SIGNOFF_JOBS ?= 4
+comma := ,
 SIGNOFF_ARGS ?=
 timed = start=$$(date +%s); $(1); code=$$?; echo "signoff step $(2): $$(( $$(date +%s) - start )) s, status $$code"; [ $$code -eq 0 ]
 
@@ -232,8 +234,9 @@ signoff:
 	@status=0; \
 	$(call timed,$(MAKE) --no-print-directory lane,lane build) || status=1; \
 	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-lane top-views,lane sign-off beside top build) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory -k -j 3 signoff-top signoff-checks eco-layout,top sign-off beside own checks and the ECO) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-eco eco-checks,ECO sign-off beside its own checks) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 4 signoff-top signoff-checks eco-layout power-lane,top sign-off beside own checks$(comma) the ECO and the lane's recovery) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 4 signoff-eco eco-checks signoff-power-lane power-top,ECO and recovered lane sign-off beside the ECO's checks and the top's recovery) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-power-top power-checks,recovered top sign-off beside its own checks) || status=1; \
 	exit $$status
 
 top-views: $(TOP_FINAL) $(TOP_VIEW_FILES)
@@ -284,3 +287,5 @@ include scripts/checks.mk
 -include scripts/handoff.mk
 include eco/eco.mk
 include tests/unit/unit.mk
+include scripts/pictures.mk
+include eco/power.mk

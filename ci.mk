@@ -5,7 +5,7 @@
 CI_DIR  := $(BUILD)/ci
 CI_JOBS ?= 5
 
-.PHONY: ci ci-model ci-function ci-function-top ci-function-lane ci-function-eco ci-layout
+.PHONY: ci ci-model ci-function ci-function-top ci-function-lane ci-function-eco ci-function-power ci-layout
 
 # Function checks of both levels and the placed lane run side by side.
 ci:
@@ -15,7 +15,7 @@ ci:
 	$(MAKE) --no-print-directory eco-model-test
 	$(MAKE) --no-print-directory eco-unit-test
 	$(MAKE) --no-print-directory fifo-balance-test-known-miss
-	$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-lane ci-function-eco ci-layout
+	$(MAKE) --no-print-directory -j 5 ci-function-top ci-function-lane ci-function-eco ci-function-power ci-layout
 	@echo "ci: every landing check passed"
 
 # ------------------------------------------------------------------------------
@@ -44,6 +44,19 @@ ci-function-eco:
 	    --out $(CI_DIR)/function_eco > $(CI_DIR)/function_eco.log 2>&1 \
 	    || { cat $(CI_DIR)/function_eco.log; exit 1; }
 	@cat $(CI_DIR)/function_eco.log
+
+# Release 1.3's configurations: the released function under the new layouts
+ci-function-power:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/epm_lane_power.toml --only lock,design,bench -j 2 \
+	    --out $(CI_DIR)/function_power_lane > $(CI_DIR)/function_power_lane.log 2>&1 \
+	    || { cat $(CI_DIR)/function_power_lane.log; exit 1; }
+	@cat $(CI_DIR)/function_power_lane.log
+	signoff run signoff/batting_epm_power.toml --only lock,design,bench -j 2 \
+	    --out $(CI_DIR)/function_power_top > $(CI_DIR)/function_power_top.log 2>&1 \
+	    || { cat $(CI_DIR)/function_power_top.log; exit 1; }
+	@cat $(CI_DIR)/function_power_top.log
 
 # ------------------------------------------------------------------------------
 # Lane through global placement, floorplan check, early sign-off

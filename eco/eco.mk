@@ -105,12 +105,12 @@ eco-checks: eco-sources eco-release-folder $(ECO)/$(ECO_SCAN_STAGE).odb
 	    XCHECK_TB=$(ECO_SRC)/tb/x_check_tb.sv xcheck || status=1; \
 	exit $$status
 
-# Release 1.2's hand-off set: the ECO'd top and the frozen lane. It is the
-# released set, so make handoff builds it; make handoff-1.1 builds release
-# 1.1's from the frozen databases of both levels.
-.PHONY: handoff handoff-1.1
+# Release 1.2's hand-off set: the ECO'd top and the frozen lane (make
+# handoff-1.2). make handoff-1.1 builds release 1.1's from the frozen
+# databases of both levels, and make handoff the newest release's.
+.PHONY: handoff handoff-1.1 handoff-1.2
 
-handoff: eco-handoff
+handoff-1.2: eco-handoff
 
 handoff-1.1:
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk BUILD=$(BUILD) RUN='$(RUN)' \
