@@ -1045,13 +1045,14 @@ The threshold flavours are used as follows.
 Vt   Use                                    Limit           Target
 ==== ====================================== =============== =========
 LVT  base, flops, clock buffers, ties
-RVT  not used
+RVT  clock tree buffers, release 1.3
 SLVT only where a path needs it, mainly the 32% of cells at under 25%
      ACS loop                               each level
 ==== ====================================== =============== =========
 
 RVT cells are kept out of mapping and repair, so that repair can only step
-from LVT up to SLVT. The SLVT share is measured at each level after placement
+from LVT up to SLVT. Release 1.3's recovery takes clock tree buffers from
+LVT to RVT in place where the clock checks allow it (section 17). The SLVT share is measured at each level after placement
 and after routing. The lane measured 0.6% after global routing and 0.4% after
 the ECO stage at commit c4d638c.
 

@@ -56,8 +56,13 @@ set access_attempts 3
 
 if {$step eq "drive"} {
     source flow/report.tcl
-    if {[run_step edit ${stage}_edit.log]} {
-        stage_fail "edit failed; see ${stage}_edit.log"
+
+    # POWER_RESUME=1 routes the edit database of an earlier run whose route
+    # stopped, as the edit step gives the same database again.
+    if {![info exists ::env(POWER_RESUME)]} {
+        if {[run_step edit ${stage}_edit.log]} {
+            stage_fail "edit failed; see ${stage}_edit.log"
+        }
     }
     puts [exec grep {^POWER:} $build_dir/${stage}_edit.log]
     for {set attempt 0} {1} {incr attempt} {
@@ -126,8 +131,11 @@ if {$step eq "access"} {
     read_db $build_dir/${stage}_edit.odb
     set block [ord::get_db_block]
     set pin $::env(PIN)
-    set name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
         stage_fail "no cell $name for pin $pin"
     }
@@ -660,8 +668,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A buffer whose output holds the removal margin is tried: its loads move,
-# and move back where an end of its paths falls below the lines.
+# A buffer whose output holds the removal margin is tried: its loads move
+# and its input comes off the net, and both go back where an end of its
+# paths falls below the lines.
 proc try_bypass {name} {
     global hold_removal_ps hold_line report
     set cell [get_cells $name]
@@ -678,13 +687,15 @@ proc try_bypass {name} {
     set ends [net_ends [[output_iterm $inst] getNet]]
     set before [slacks $ends]
     move_loads $out_net $in_net $loads
+    disconnect_pin $in_net $input
     set fault [slack_ok $before [slacks $ends]]
     if {$fault ne ""} {
+        connect_pin $in_net $input
         move_loads $in_net $out_net $loads
         puts $report "kept hold buffer $name: $fault"
         return {}
     }
-    return [list $name $in_net $out_net $loads]
+    return [list $name $in_net $out_net $loads $input]
 }
 
 # Bypasses go in groups, each timed afresh as a whole; a group that moves
@@ -701,7 +712,8 @@ proc bypass_group {names depth} {
     set fault [global_ok 1]
     if {$fault ne ""} {
         foreach entry $done {
-            lassign $entry name in_net out_net loads
+            lassign $entry name in_net out_net loads input
+            connect_pin $in_net $input
             move_loads $in_net $out_net $loads
         }
         puts $::report "kept group of [llength $done] hold buffers from [lindex $names 0]: $fault"
