@@ -30,7 +30,7 @@ TOP      := $(BUILD)/batting_epm
 
 .PHONY: all lane top synth floorplan place route gds views abstract ci-flow check-floorplan \
         check-floorplan-negative early ci-early bumps signoff signoff-lane signoff-top signoff-checks \
-        top-views clean-lane clean-top FORCE
+        top-views signoff-eco-layout clean-lane clean-top FORCE
 .SECONDARY:
 
 all: lane top
@@ -234,7 +234,7 @@ signoff:
 	@status=0; \
 	$(call timed,$(MAKE) --no-print-directory lane,lane build) || status=1; \
 	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-lane top-views,lane sign-off beside top build) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory -k -j 4 signoff-top signoff-checks eco-layout power-lane,top sign-off beside own checks$(comma) the ECO and the lane's recovery) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 4 signoff-top signoff-checks signoff-eco-layout power-lane,top sign-off beside own checks$(comma) the ECO and the lane's recovery) || status=1; \
 	$(call timed,$(MAKE) --no-print-directory -k -j 4 signoff-eco eco-checks signoff-power-lane power-top,ECO and recovered lane sign-off beside the ECO's checks and the top's recovery) || status=1; \
 	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-power-top power-checks,recovered top sign-off beside its own checks) || status=1; \
 	exit $$status
@@ -251,7 +251,14 @@ signoff-lane: $(LANE_FINAL) $(LANE_VIEW_FILES)
 signoff-top: $(TOP_FINAL) $(TOP_VIEW_FILES)
 	signoff run signoff/batting_epm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-checks:
+# The own checks and the ECO wait for the top's files. In run 44 the top's
+# global route crashed once (signal 11 in the router) in the step before,
+# and the checks and the ECO beside the top's rebuild then read files that
+# were not there yet.
+signoff-eco-layout: $(TOP_FINAL) $(TOP_VIEW_FILES)
+	@$(MAKE) --no-print-directory eco-layout
+
+signoff-checks: $(TOP_FINAL) $(TOP_VIEW_FILES)
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 -f scripts/checks.mk checks || status=1; \
 	$(MAKE) --no-print-directory -f tb/tb.mk TB_BUILD=$(BUILD)/tb xcheck || status=1; \

@@ -98,7 +98,8 @@ signoff-eco: eco-sources $(ECO_FINAL) $(ECO_VIEW_FILES)
 	signoff run signoff/batting_epm_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(ECO_SIGNOFF_ARGS)
 
 # The four-state check runs on the patched RTL and bench.
-eco-checks: eco-sources eco-release-folder $(ECO)/$(ECO_SCAN_STAGE).odb
+eco-checks: eco-sources $(ECO_FINAL) $(ECO_VIEW_FILES) $(ECO)/$(ECO_SCAN_STAGE).odb
+	@$(MAKE) --no-print-directory eco-release-folder
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 -f scripts/checks.mk BUILD=$(RELEASE_ECO) checks || status=1; \
 	$(MAKE) --no-print-directory -f tb/tb.mk TB_BUILD=$(ECO)/tb TB_RTL="$(ECO_RTL)" \

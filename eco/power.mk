@@ -118,7 +118,8 @@ signoff-power-lane: $(LANE_POWER_FINAL) $(LANE_POWER_VIEWS)
 signoff-power-top: eco-sources $(TOP_POWER_FINAL) $(TOP_POWER_VIEWS)
 	signoff run signoff/batting_epm_power.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(POWER_SIGNOFF_ARGS)
 
-power-checks: eco-sources power-release-folder $(TOP_POWER_FINAL)
+power-checks: eco-sources $(TOP_POWER_FINAL) $(TOP_POWER_VIEWS) $(LANE_POWER_FINAL)
+	@$(MAKE) --no-print-directory power-release-folder
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 -f scripts/checks.mk BUILD=$(RELEASE_POWER) checks || status=1; \
 	$(MAKE) --no-print-directory -f tb/tb.mk TB_BUILD=$(TOP_POWER)/tb TB_RTL="$(ECO_RTL)" \

@@ -317,6 +317,7 @@ proc net_ends {net} {
             lappend ends "[$inst getName]/[[$iterm getMTerm] getName]"
             continue
         }
+        if {$::collect_interface} { dict set ::interface_cells [$inst getName] 1 }
         foreach other [$inst getITerms] {
             if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
                 lappend ends {*}[net_ends [$other getNet]]
@@ -344,6 +345,7 @@ proc net_starts {net {seen {}}} {
             lappend starts [$inst getName]
             continue
         }
+        if {$::collect_interface} { dict set ::interface_cells [$inst getName] 1 }
         foreach other [$inst getITerms] {
             if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
                 lappend starts {*}[net_starts [$other getNet]]
@@ -363,10 +365,15 @@ proc clock_pins_of {name} {
     return $pins
 }
 
-# A partition's registers at its ports set the arcs of its timing view, so
-# their clocks are left alone there.
+# A partition's registers at its ports and the logic between them and the
+# ports set the arcs of its timing view, so they are left alone there. Run 45
+# stepped a lane's scan-out buffers down within the lane's own budgets, and
+# the top then missed setup at lane0_scan_out[1] by 17.4 ps.
 set frozen_sinks {}
+set ::interface_cells {}
+set ::collect_interface 0
 if {$level eq "epm_lane"} {
+    set ::collect_interface 1
     set clock_ports {scan_en}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -386,7 +393,9 @@ if {$level eq "epm_lane"} {
             }
         }
     }
-    puts "POWER: [dict size $frozen_sinks] interface register clock pins held"
+    set ::collect_interface 0
+    set fanout_cache {}
+    puts "POWER: [dict size $frozen_sinks] interface register clock pins and [dict size $::interface_cells] port-path cells held"
 }
 
 # ------------------------------------------------------------------------------
@@ -736,7 +745,11 @@ proc bypass_group {names depth} {
     }
 }
 
-set hold_names [lsort $hold_names]
+set candidates {}
+foreach name [lsort $hold_names] {
+    if {![dict exists $::interface_cells $name]} { lappend candidates $name }
+}
+set hold_names $candidates
 for {set first 0} {$first < [llength $hold_names]} {incr first 100} {
     bypass_group [lrange $hold_names $first [expr {$first + 99}]] 0
 }
@@ -747,6 +760,7 @@ set order {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isSequential] || [dict exists $::tree_cells [$inst getName]]} continue
+    if {[dict exists $::interface_cells [$inst getName]]} continue
     if {[$master getType] ne "CORE" || ![llength [smaller $inst]]} continue
     set output [output_iterm $inst]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
