@@ -635,3 +635,29 @@ from the ECO's database and the frozen lane into
 the database of each level; ``make handoff-1.1 RUN=NAME`` builds release
 1.1's set into ``$(BUILD)/handoff/``. ``make handoff RUN=run43`` built release 1.2's set
 (24 files, 14 checks passed) in 3 min 57 s.
+
+13. Release 1.3
+===============
+
+Release 1.3 recovers power and area on release 1.2's routed databases, at
+both levels, and is not yet signed off: release 1.2 stays the delivered
+design. It changes no port, pin, pin shape, outline, supply pin, function
+or ID. Cells are removed or resized in place and no cell moves (the
+``frozen`` check, 7 of 7 on the lane of run 45). The lane's abstract keeps
+its pins and outline and gains only the RVT implant layers in its
+obstructions, since some of its clock tree buffers become RVT cells.
+
+Every view will change: the GDS, netlists, SPEF and timing views of both
+levels, and the top's abstract and resolved constraints, so the chip must
+take the lane's and the top's views of the same release together. ``make
+handoff RUN=NAME`` builds release 1.3's hand-off set into
+``$(BUILD)/release_1.3/handoff/`` once its databases are built; ``make
+handoff-1.2 RUN=NAME`` builds release 1.2's set into
+``$(BUILD)/release_1.2/handoff/``.
+
+The lane's first recovery (run 45) read 9.050 mW at TT on the workload
+against 9.286 mW, and 4,491.3 um2 of cells against 4,653.5 um2. It stepped
+buffers on the lane's port paths down, and the top then missed setup at
+``lane0_scan_out[1]`` by 17.4 ps on its views, so the lane is built again
+with its port paths held (``runs/power_release_1_3.rst``). Power figures of
+release 1.3 are given here once it is signed off.

@@ -13,12 +13,59 @@ The design has two levels: the lane partition `epm_lane` (90.72 x 83.7 um,
 hardened once, placed four times) and the top `batting_epm`
 (384.384 x 138.24 um: tables, lane merge, ring).
 
-![Routed top batting_epm, M1 to M7, run 36](runs/batting_epm.png)
+![Floorplan of release 1.2's top batting_epm](runs/batting_epm_floorplan.png)
 
-The picture shows the routed top of run 36 with its four lanes, drawn by
-`scripts/layout_picture.py` from its GDS, M1 to M7.
+The floorplan of release 1.2's top (run 41's database), drawn by
+`scripts/floorplan_picture.py` (`make floorplan-pictures
+PICTURE_LANE=build/epm_lane PICTURE_TOP=build/batting_epm_eco PICTURE_LABEL='release 1.2'`)
+from `build/batting_epm_eco/final.def`, with the lanes' cells from
+`build/epm_lane/final.def`. The four lane partitions `u_lane0` to `u_lane3`
+sit along the south edge with 6.912 um channels between them, and the
+twelve SRAMs (`u_engine0` to `u_engine3`, each with `u_pattern`, `u_burst`
+and `u_spacing`) along the north edge. The white band between them has no
+rows. Placed cells are coloured by class: registers, clock tree cells, hold
+and capture delay buffers, and other logic. Fillers, taps, decaps, pins,
+routing, the M7 reservation blockages and power straps are not drawn, and a
+single row is less than one pixel at this scale.
+
+![Floorplan of the lane partition epm_lane, release 1.2](runs/epm_lane_floorplan.png)
+
+The lane partition of release 1.2 (run 38's database), drawn by the same
+script from `build/epm_lane/final.def`, with its cells coloured as above.
+Each cell is drawn a third of a row short, so that the rows stay apart.
 
 ## Status
+
+### Release 1.3: power and area recovery, in progress
+
+Release 1.3 recovers power and area on release 1.2's routed databases at
+both levels, with one ECO stage a level (`flow/power_recovery.tcl`, `make
+power-lane power-top`), sign-off configurations of their own
+(`signoff/epm_lane_power.toml`, `signoff/batting_epm_power.toml`) and the
+analysis of `make power-analysis` (`runs/power_release_1_3.rst`). **It is not
+signed off**, and release 1.2 below stays the released design.
+
+- The analysis at TT on the workload puts most of what can go in the clock
+  networks: dummy loads of the tree builder (0.158 mW lane, 0.230 mW top),
+  oversized tree buffers, and their flavour. Leakage is 0.5% of the lane's
+  9.286 mW and 0.6% of the top's 6.173 mW of own cells.
+- Run 45, the lane's first recovery (at 9d1ada6 and 427b6e1), read 9.050 mW
+  (2.5% less) and 4,491 um2 of cells (3.5% less), routed with 0 violations,
+  and passed the first 11 sign-off checks (frozen 7 of 7, equiv, lvs,
+  routing) before it was stopped. On its views the top read -17.7 ps of
+  setup at `lane0_scan_out[1]`: the lane had stepped port-path buffers down
+  within its own budgets. The stage now holds the lane's port paths, and
+  run 46 builds the lane again, then the top.
+- A development edit of the top on release 1.2's lane views read 5.311 mW
+  for its own cells against 6.173 mW (14% less) before routing; it is not a
+  release figure.
+- Open: the recovered lane and top, their sign-off and `--release` runs,
+  the own checks on the recovered top, and a `make signoff` from an empty
+  folder with release 1.3. Run 44, `make signoff` of 908c099 from an empty
+  folder, had built the lane and reached the top's ECO stage when the
+  session ended (section Building).
+
+### Release 1.2 and earlier
 
 The RTL is frozen. The outline is 384.384 x 138.24 um (53,137 um2, 26 M7
 periods), moved once after the freeze for the reason in specification
@@ -60,7 +107,7 @@ levels on those databases (`runs/closure_third.rst`).
   The release commit is the one that carries runs 41 to 43's record; it
   and the commits after 05cecaf change no build file or check.
 
-`make handoff RUN=<name>` builds release 1.2's hand-off set, and
+`make handoff-1.2 RUN=<name>` builds release 1.2's hand-off set, and
 `make handoff-1.1 RUN=<name>` release 1.1's from run 36's databases
 (section Building).
 
@@ -87,7 +134,7 @@ works on release 1.1's routed top, with its own sign-off configuration
   its ECO failed sign-off; run 40 fixed the ECO stage and left 7 pins over
   the slew limit, which run 41's slew round closes with repeaters towards
   far loads (`runs/eco_release_1_2.rst`).
-- `make handoff RUN=<name>` builds release 1.2's hand-off set from the
+- `make handoff-1.2 RUN=<name>` builds release 1.2's hand-off set from the
   ECO's database and the frozen lane into `build/release_1.2/handoff/`;
   `make handoff-1.1` builds release 1.1's.
 
@@ -158,11 +205,13 @@ and runs it.
 
 | Command | Result | Wall time (15 cores; varies with the machine) |
 |---|---|---|
-| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels and on release 1.2's ECO configuration, the patched model's tests and ring bridge unit bench, lane through global placement with its floorplan check, early sign-off of both levels | about 15 min (CI; 844 s at 0108d8f on a machine shared with run 41) |
+| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels and on release 1.2's ECO configuration, lock, design and bench on release 1.3's two configurations, the patched model's tests, the ring bridge unit bench, the lane FIFO balance bench (a listed miss, design review M13), lane through global placement with its floorplan check, early sign-off of both levels | about 17 min (1,009 s at 427b6e1 on a machine shared with runs 44 and 45) |
 | `make lane` | the lane from RTL to GDS, with its abstract and timing views | 1 h 59 min from an empty folder (25 min to fill, 1 h 25 min ECO) |
 | `make top` | the top from RTL to GDS on the lane's views | 1 h 44 min on the lane's views (34 min to fill, 53 min ECO, 15 min clock ECO); the clock ECO stage of 3cd1280 took 21 min in run 36 |
-| `make signoff` | both frozen levels from a clean checkout to GDS and views, release 1.2's ECO stage, `signoff run` on `epm_lane`, `batting_epm` and `batting_epm_eco`, and every own check on both tops | 4 h 52 min from an empty folder (run 38); 1 h 39 min with every database up to date (run 41) |
-| `make handoff RUN=<name>` | release 1.2's hand-off set in `build/release_1.2/handoff/` (the ECO's top, the frozen lane), with its checks and manifest; `make handoff-1.1 RUN=<name>` builds release 1.1's in `build/handoff/` | 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
+| `make signoff` | both frozen levels from a clean checkout to GDS and views, release 1.2's ECO stage, release 1.3's recovery of both levels, `signoff run` on `epm_lane`, `batting_epm`, `batting_epm_eco`, `epm_lane_power` and `batting_epm_power`, and every own check on each top | 4 h 52 min from an empty folder up to release 1.2 (run 38); run 44 (908c099, empty folder): lane 1 h 50 min, lane sign-off 25 min, top and its sign-off 2 h 9 min, then the ECO, unfinished in the session; not yet run with release 1.3 |
+| `make power-lane`, `make power-top`, `make power-analysis`, `make power-clock-slew` | release 1.3 alone: each level's recovery stage on release 1.2's routed database with its views, the power and area tables by group and origin before and after, and the clock-pin slew at TT | lane stage 1 h 14 min (run 45) |
+| `make floorplan-pictures` | the floorplan pictures of `runs/` from the routed DEFs (`PICTURE_LANE`, `PICTURE_TOP` name the release's folders) | 14 s |
+| `make handoff RUN=<name>` | the newest release's hand-off set, release 1.3's in `build/release_1.3/handoff/` once its databases are built; `make handoff-1.2 RUN=<name>` builds release 1.2's in `build/release_1.2/handoff/` (the ECO's top, the frozen lane) and `make handoff-1.1 RUN=<name>` release 1.1's in `build/handoff/` | 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
 | `make eco-layout`, `make signoff-eco`, `make eco-checks`, `make eco-unit-test` | release 1.2 alone: the ECO stage on the top's final database, its sign-off, the own checks on the ECO'd top, the patched ring bridge unit bench | ECO stage 31 min (run 38), slew round 17 min (run 41); its sign-off 38 min beside the own checks (run 41) |
 | `make checks` | the project's own measurements alone (flat timing, capture spread, clock trees, macro pin slew, SLVT, utilization, channels, M7 reservation, scan shift) | part of `make signoff` |
 | `make -f model/model.mk model-test` | the reference model's own tests | under a minute |
