@@ -1458,45 +1458,30 @@ except = [
     "hold5993",
     "hold5999",
     "hold6002",
-    "hold6003",
     "hold6004",
     "hold6005",
     "hold6006",
-    "hold6012",
     "hold6014",
-    "hold6015",
     "hold6017",
-    "hold6019",
     "hold6020",
-    "hold6021",
     "hold6022",
     "hold6024",
     "hold6025",
     "hold6026",
-    "hold6027",
-    "hold6028",
-    "hold6029",
     "hold6030",
     "hold6031",
-    "hold6032",
     "hold6033",
-    "hold6034",
     "hold6035",
-    "hold6038",
     "hold6039",
-    "hold6041",
     "hold6043",
     "hold6044",
-    "hold6045",
     "hold6049",
-    "hold6053",
     "hold6054",
     "hold6057",
     "hold6060",
     "hold6061",
     "hold6062",
     "hold6063",
-    "hold6066",
     "hold6067",
     "hold6069",
     "hold6070",
@@ -1512,11 +1497,9 @@ except = [
     "hold6084",
     "hold6085",
     "hold6087",
-    "hold6088",
     "hold6089",
     "hold6090",
     "hold6092",
-    "hold6093",
     "hold6094",
     "hold6095",
     "hold6097",
@@ -1614,12 +1597,12 @@ reason = "release 1.3 recovers power on release 1.2's routed lane; the removed s
 # Recovery targets
 # ------------------------------------------------------------------------------
 
-# Estimates of the recovery stage's edit, read at TT with release 1.2's
-# workload activity before routing (make power-analysis reads the same after
-# it): 9.054 mW against 9.286 mW, and 4,491 um2 of cells against 4,653 um2.
-# The edit removed 295 dummy loads and 1,124 hold buffers, resized 618 cells
-# and took the wires of 1,913 nets off; the router moves neighbours too, up
-# to 2.7 nets for each net taken off in release 1.2's development copy.
+# Estimates of the recovery stage's edit in run 46, read at TT with release
+# 1.2's workload activity before routing: 9.054 mW against 9.286 mW, and
+# 4,495.7 um2 of cells against 4,653.5 um2. The edit removed 295 dummy loads
+# and 1,107 hold buffers, resized 509 cells and took the wires of 1,694 nets
+# off; the router moves neighbours too, up to 2.7 nets for each net taken
+# off in release 1.2's development copy, or 4,574.
 [[goal]]
 figure = "power_mw"
 max    = 9.10
@@ -1638,12 +1621,12 @@ max    = 0
 
 [[goal]]
 figure = "cells_removed"
-max    = 1419
+max    = 1402
 
 [[goal]]
 figure = "cells_resized"
-max    = 618
+max    = 509
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5200
+max    = 5000
