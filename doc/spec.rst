@@ -1151,3 +1151,38 @@ synthesis goes through the frozen floorplan and scan scripts on the
 released outline, and the utilization check reads that scan stage, 52.4%
 in run 41 against release 1.1's 52.3%. The ECO's layout does not start from
 that stage but from release 1.1's final database.
+
+17. Release 1.3
+===============
+
+Release 1.3 recovers power and area on release 1.2's routed databases at
+both levels. The function, the RTL, the bench and the outline are release
+1.2's, and so are the ports, pins and pin order. Each level's recovery is a
+script on its routed database that removes or resizes cells in place and
+reroutes only the nets that it touches. The top's recovery reads the
+recovered lane's views. Each level has a sign-off configuration of its own,
+with its limits, a ``[frozen]`` table whose start is release 1.2's final
+database, and goals for power, cell area and the size of the change.
+
+Power is not bought with margin. The setup and hold slack of each level and
+of the flat design must stay no lower than release 1.2's (lane +33.8 ps
+setup and +2.0 ps hold, top +10.0 ps and +3.7 ps, flat +10.0 ps setup and
++3.7 ps func and +2.0 ps shift hold at FF), and every slew, capacitance,
+clock tree, capture spread and IR figure must stay within its limit. A
+change is kept only where the endpoints that it reaches keep their slack or
+stay 5 ps (setup) and 2 ps (hold) above the start's worst, where clock-pin
+slew stays under 59 ps at SS and each clock's sink arrivals stay within the
+start's window. The 59 ps follow from the SS to TT ratio of the clock-pin
+slew, at least 1.19 on both levels, which keeps the TT figure under 50 ps
+against the 60 ps limit. The lane's registers at its ports, their clocks
+and the logic between them and the ports keep their cells, so that the
+lane's timing views keep their arcs.
+
+The power at TT on the workload lies mostly in the registers' clock pins
+and the clock networks (section 9.2). Leakage is 0.5% of the lane's power
+and 0.6% of the top's own cells, so flavour changes pay through internal
+power alone. The aim is 5% off the standard-cell power of each level. The
+lane's first recovery reached 2.5% (run 45), limited by the registers'
+4.36 mW, which the smallest scan flop already sets, by the clock wires' and
+pins' switching power, and by the hold slack that register and logic
+flavour changes would spend.

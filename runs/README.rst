@@ -49,9 +49,10 @@ ECO's sign-off figures; their DRC is the router's count of the ECO rounds.
 Run 44 is ``make signoff`` of 908c099 on a fresh clone and an empty build
 folder: both frozen levels again with SIGNOFF PASS and final DEFs equal to
 run 38's, then the release 1.2 ECO, which was still building when the
-session ended. Run 45 is release 1.3's first recovery of the lane, and run
-46 the lane's recovery again with its port paths held, then the top's
-(``power_release_1_3.rst``). The power rows give the flow's own timing of
+session ended. Run 45 is release 1.3's first recovery of the lane, run 46
+the lane's recovery again with its port paths held, then the top's, run 47
+the recovered lane's sign-off with ``--record`` and run 48 its
+``--release`` run (``power_release_1_3.rst``). The power rows give the flow's own timing of
 the recovery stage.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
@@ -124,4 +125,6 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 44        908c099   lane     sign-off     +33.8   0      +2.0   0        0     4,654    ``power_release_1_3.rst``  n/a
 44        908c099   top      sign-off     +12.9   0      +4.6   0        0     3,342    ``power_release_1_3.rst``  n/a
 45        427b6e1+  lane     9_power      +35.5   0      +3.3   n/a      0     4,491    ``power_release_1_3.rst``  1:14
+46        c8d1e18   lane     9_power      +36.0   0      +4.7   n/a      0     4,496    ``power_release_1_3.rst``  0:53
+47        1d4467a   lane     sign-off     +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:19
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

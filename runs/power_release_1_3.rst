@@ -106,11 +106,11 @@ each full check.
 3. Runs
 =======
 
-Run 45 is the lane's recovery stage at 9d1ada6 and 427b6e1 (the edit at
+Run 45 is the lane's first recovery stage at 9d1ada6 and 427b6e1 (the edit at
 9d1ada6, its route resumed at 427b6e1 with ``POWER_RESUME=1`` after the
 access step had looked the router's escaped pin name up without its
 escapes; ``flow/stage.sh`` stamped it from the edit database). Run 46 is the
-same stage after the fix of section 3.2. Wall times are this machine's,
+lane's stage after the fix of section 3.2, followed by the top's. Wall times are this machine's,
 shared with run 44, and vary with the machine.
 
 3.1 Run 45, lane
@@ -153,7 +153,86 @@ arcs. Run
 46 builds the lane again with that rule, and the top's recovery follows on
 its views.
 
-3.3 Run 44, make signoff from an empty folder
+3.3 Run 46, lane with its port paths held
+-----------------------------------------
+
+Run 46 is the lane's stage at c8d1e18 (``make power-lane``). The edit held
+150 register clock pins and 284 port-path cells, took 22 minutes, and the
+route 31 minutes with one access retry at the same scan pin as in run 45,
+ending with 0 router violations. Its changes are listed below.
+
+=================================== ======= ==============================
+Change                              Cells   Detail
+=================================== ======= ==============================
+Dummy loads removed                 295     18 held
+Hold buffers removed                1,107   of 2,471
+Tree buffers stepped down           337     mostly BUFx12f to BUFx5 and
+                                            BUFx6f, BUFx8 to BUFx4f
+Logic stepped down                  119     buffers and inverters
+Tree buffers to RVT                 53      357 kept, 145 held
+Nets whose wires were taken off     1,694
+=================================== ======= ==============================
+
+The lane's power and area after the recovery, with its own extraction, are
+listed below against the start.
+
+================= ============ ============ ============ ============
+Group             Start mW     Run 46 mW    Start um2    Run 46 um2
+================= ============ ============ ============ ============
+Clock network     2.448        2.195        186.8        112.0
+Registers         4.356        4.379        1,988.2      1,988.2
+Combinational     2.483        2.477        2,478.5      2,395.5
+Total             9.286        9.050        4,653.5      4,495.7
+================= ============ ============ ============ ============
+
+That is 0.236 mW (2.5%) and 157.8 um2 (3.4%) less. The registers draw a
+little more, as their clock edges are slower. The flow's own timing read
+setup +36.0 ps at SS (start +33.8 ps) and hold +4.7 ps at FF (start
++4.0 ps). Register clock pins read 39.9 ps at TT at worst (release 1.2:
+31.2 ps, limit 60 ps). A tree buffer's own input reads 68.3 ps at TT, as
+one did 65.4 ps in release 1.2; sign-off judges the register and SRAM
+pins. The lane's abstract differs from release 1.2's only in two
+obstruction shapes of the RVT implant layers.
+
+On run 46's views the top's recovery starts at setup +10.0 ps and hold
++3.7 ps, release 1.2's figures.
+
+3.4 Runs 47 and 48, the lane's sign-off
+---------------------------------------
+
+Run 47 is ``signoff run signoff/epm_lane_power.toml --record`` at 1d4467a
+on run 46's lane, 19 minutes. Its last lines are below.
+
+::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS epm_lane_power: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Its figures against release 1.2's lane (run 42) are listed below.
+
+============================ ============= =============
+Figure                       Release 1.2   Run 47
+============================ ============= =============
+Power at TT (mW)             9.286         9.050
+Clock network (mW)           2.448         2.195
+Registers (mW)               4.356         4.379
+Combinational (mW)           2.483         2.477
+Cell area (um2)              4,653.5       4,495.7
+Setup, func SS (ps)          +33.8         +36.0
+Hold, func FF (ps)           +4.0          +4.7
+Hold, shift FF (ps)          +2.0          +2.7
+Clock-pin slew at TT (ps)    31.2          39.9
+Clock skew (ps)              31.5          29.1
+IR drop (%)                  0.30          0.28
+Mutants (of 30, of 20)       26, 16        26, 16
+Coverage, lines and branches 100%, 99.4%   100%, 99.4%
+============================ ============= =============
+
+The frozen check passed 7 of 7 with 1,402 cells removed, 468 resized, none
+added or moved and 4,412 nets rerouted, within the goals of 1,402, 509, 0,
+0 and 5,000. Run 48 is its ``--release`` run.
+
+3.5 Run 44, make signoff from an empty folder
 ---------------------------------------------
 
 Run 44 is ``make signoff`` of 908c099 (release 1.2's commit) on a fresh

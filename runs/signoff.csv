@@ -47,3 +47,19 @@ epm_lane,setup_slack_ns,0.033831
 epm_lane,synth_cells,25540
 epm_lane,timed_endpoints,22107
 epm_lane,wire_length_um,117070
+epm_lane_power,bench_lane_checked_per_cycle,2.66667
+epm_lane_power,bench_traffic_end_ns,15355
+epm_lane_power,bench_traffic_start_ns,6675
+epm_lane_power,cell_area_um2,4495.68
+epm_lane_power,core_area_um2,7221.18
+epm_lane_power,die_area_um2,7593.26
+epm_lane_power,excepted_endpoints,932
+epm_lane_power,exceptions,34
+epm_lane_power,hold_slack_ns,0.00267
+epm_lane_power,max_delays_ns,2.803
+epm_lane_power,period_ns,0.90334
+epm_lane_power,power_mw,9.05047
+epm_lane_power,setup_slack_ns,0.035952
+epm_lane_power,synth_cells,25540
+epm_lane_power,timed_endpoints,22107
+epm_lane_power,wire_length_um,116383

@@ -42,28 +42,36 @@ Release 1.3 recovers power and area on release 1.2's routed databases at
 both levels, with one ECO stage a level (`flow/power_recovery.tcl`, `make
 power-lane power-top`), sign-off configurations of their own
 (`signoff/epm_lane_power.toml`, `signoff/batting_epm_power.toml`) and the
-analysis of `make power-analysis` (`runs/power_release_1_3.rst`). **It is not
-signed off**, and release 1.2 below stays the released design.
+analysis of `make power-analysis` (`runs/power_release_1_3.rst`). **The
+recovered lane is signed off; the recovered top is not**, so release 1.2
+below stays the released design.
 
+- **Run 47, SIGNOFF PASS epm_lane_power (28 checks, goals 8 of 8)** at
+  1d4467a on run 46's lane: 9.050 mW against 9.286 mW (2.5% less), 4,495.7
+  um2 of cells against 4,653.5 um2 (3.4% less), 1,402 cells removed (295
+  dummy loads, 1,107 hold buffers), 468 resized, 0 added or moved, 4,412
+  nets rerouted; setup +36.0 ps (release 1.2: +33.8), hold +2.7 ps shift and
+  +4.7 ps func at FF (+2.0 and +4.0), clock-pin slew 39.9 ps at TT, IR
+  0.28%. The top's recovery starts on these views at release 1.2's +10.0 ps
+  setup and +3.7 ps hold.
 - The analysis at TT on the workload puts most of what can go in the clock
   networks: dummy loads of the tree builder (0.158 mW lane, 0.230 mW top),
   oversized tree buffers, and their flavour. Leakage is 0.5% of the lane's
-  9.286 mW and 0.6% of the top's 6.173 mW of own cells.
-- Run 45, the lane's first recovery (at 9d1ada6 and 427b6e1), read 9.050 mW
-  (2.5% less) and 4,491 um2 of cells (3.5% less), routed with 0 violations,
-  and passed the first 11 sign-off checks (frozen 7 of 7, equiv, lvs,
-  routing) before it was stopped. On its views the top read -17.7 ps of
-  setup at `lane0_scan_out[1]`: the lane had stepped port-path buffers down
-  within its own budgets. The stage now holds the lane's port paths, and
-  run 46 builds the lane again, then the top.
+  9.286 mW and 0.6% of the top's 6.173 mW of own cells. The lane's 5% aim is
+  not reached: its registers' 4.36 mW and its clock wires' switching are
+  fixed, and register and logic flavour changes broke hold.
+- Run 45, the lane's first recovery, stepped port-path buffers down, and the
+  top read -17.7 ps of setup at `lane0_scan_out[1]` on its views; the stage
+  now holds the lane's port paths (run 46).
 - A development edit of the top on release 1.2's lane views read 5.311 mW
   for its own cells against 6.173 mW (14% less) before routing; it is not a
   release figure.
-- Open: the recovered lane and top, their sign-off and `--release` runs,
-  the own checks on the recovered top, and a `make signoff` from an empty
-  folder with release 1.3. Run 44, `make signoff` of 908c099 from an empty
-  folder, had built the lane and reached the top's ECO stage when the
-  session ended (section Building).
+- Open: the top's recovery on run 46's views (running when the session
+  ended), its sign-off, the own checks on the recovered top, the `--release`
+  runs, release 1.2's configurations on the same build, and a `make
+  signoff` from an empty folder with release 1.3. Run 44, `make signoff` of
+  908c099 from an empty folder, rebuilt both frozen levels equal to run 38's
+  with SIGNOFF PASS before the session ended (section Building).
 
 ### Release 1.2 and earlier
 
