@@ -660,7 +660,8 @@ against 9.286 mW, and 4,491.3 um2 of cells against 4,653.5 um2. It stepped
 buffers on the lane's port paths down, and the top then missed setup at
 ``lane0_scan_out[1]`` by 17.4 ps on its views, so the lane is built again
 with its port paths held (``runs/power_release_1_3.rst``). That lane (run
-46) is signed off on its own (run 47, SIGNOFF PASS, 28 checks): 9.050 mW
+46) is signed off on its own (run 47, SIGNOFF PASS, 28 checks; run 48 with
+``--release``, 29 checks): 9.050 mW
 at TT, 4,495.7 um2 of cells, setup +36.0 ps and hold +2.7 ps. Its views
 keep release 1.2's arcs at the ports closely enough that the top starts its
 recovery on them at release 1.2's slack (+10.0 ps setup, +3.7 ps hold).

@@ -127,4 +127,5 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 45        427b6e1+  lane     9_power      +35.5   0      +3.3   n/a      0     4,491    ``power_release_1_3.rst``  1:14
 46        c8d1e18   lane     9_power      +36.0   0      +4.7   n/a      0     4,496    ``power_release_1_3.rst``  0:53
 47        1d4467a   lane     sign-off     +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:19
+48        e374fb5   lane     release      +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:22
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

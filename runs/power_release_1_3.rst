@@ -230,7 +230,9 @@ Coverage, lines and branches 100%, 99.4%   100%, 99.4%
 
 The frozen check passed 7 of 7 with 1,402 cells removed, 468 resized, none
 added or moved and 4,412 nets rerouted, within the goals of 1,402, 509, 0,
-0 and 5,000. Run 48 is its ``--release`` run.
+0 and 5,000. Run 48, ``signoff run --release`` at e374fb5 with its own
+``--out``, gave SIGNOFF PASS epm_lane_power with 29 checks, the record
+among them, in 22 minutes.
 
 3.5 Run 44, make signoff from an empty folder
 ---------------------------------------------

@@ -47,7 +47,8 @@ recovered lane is signed off; the recovered top is not**, so release 1.2
 below stays the released design.
 
 - **Run 47, SIGNOFF PASS epm_lane_power (28 checks, goals 8 of 8)** at
-  1d4467a on run 46's lane: 9.050 mW against 9.286 mW (2.5% less), 4,495.7
+  1d4467a on run 46's lane, and **run 48 SIGNOFF PASS with `--release` (29
+  checks, record included)** at e374fb5: 9.050 mW against 9.286 mW (2.5% less), 4,495.7
   um2 of cells against 4,653.5 um2 (3.4% less), 1,402 cells removed (295
   dummy loads, 1,107 hold buffers), 468 resized, 0 added or moved, 4,412
   nets rerouted; setup +36.0 ps (release 1.2: +33.8), hold +2.7 ps shift and
@@ -66,7 +67,9 @@ below stays the released design.
 - A development edit of the top on release 1.2's lane views read 5.311 mW
   for its own cells against 6.173 mW (14% less) before routing; it is not a
   release figure.
-- Open: the top's recovery on run 46's views (running when the session
+- Open: the top's recovery on run 46's views (its edit removed 155 dummy
+  loads and 1,512 hold buffers and resized 1,600 cells, 5.311 mW of own
+  cells against 6.173 mW before routing; it was routing when the session
   ended), its sign-off, the own checks on the recovered top, the `--release`
   runs, release 1.2's configurations on the same build, and a `make
   signoff` from an empty folder with release 1.3. Run 44, `make signoff` of
