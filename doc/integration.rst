@@ -665,4 +665,6 @@ with its port paths held (``runs/power_release_1_3.rst``). That lane (run
 at TT, 4,495.7 um2 of cells, setup +36.0 ps and hold +2.7 ps. Its views
 keep release 1.2's arcs at the ports closely enough that the top starts its
 recovery on them at release 1.2's slack (+10.0 ps setup, +3.7 ps hold).
-Power figures of the top are given here once it is signed off.
+The top's recovery on those views (run 46) routed clean but missed hold
+by up to 4.3 ps in the flow's timing, and is not signed off. Power figures
+of the top are given here once it is.

@@ -47,9 +47,8 @@ Runs 42 and 43 are ``signoff run --release`` of the lane and of the ECO's
 configuration on run 41's databases, release 1.2. The ECO rows give the
 ECO's sign-off figures; their DRC is the router's count of the ECO rounds.
 Run 44 is ``make signoff`` of 908c099 on a fresh clone and an empty build
-folder: both frozen levels again with SIGNOFF PASS and final DEFs equal to
-run 38's, then the release 1.2 ECO, which was still building when the
-session ended. Run 45 is release 1.3's first recovery of the lane, run 46
+folder: both frozen levels and release 1.2's ECO again with SIGNOFF PASS
+and final DEFs equal to runs 38 and 41. Run 45 is release 1.3's first recovery of the lane, run 46
 the lane's recovery again with its port paths held, then the top's, run 47
 the recovered lane's sign-off with ``--record`` and run 48 its
 ``--release`` run (``power_release_1_3.rst``). The power rows give the flow's own timing of
@@ -124,8 +123,10 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 43        05cecaf   ECO      release      +10.0   0      +3.7   n/a      0     3,396    ``eco_release_1_2.rst``    0:37
 44        908c099   lane     sign-off     +33.8   0      +2.0   0        0     4,654    ``power_release_1_3.rst``  n/a
 44        908c099   top      sign-off     +12.9   0      +4.6   0        0     3,342    ``power_release_1_3.rst``  n/a
+44        908c099   ECO      sign-off     +10.0   0      +3.7   n/a      0     3,396    ``power_release_1_3.rst``  n/a
 45        427b6e1+  lane     9_power      +35.5   0      +3.3   n/a      0     4,491    ``power_release_1_3.rst``  1:14
 46        c8d1e18   lane     9_power      +36.0   0      +4.7   n/a      0     4,496    ``power_release_1_3.rst``  0:53
 47        1d4467a   lane     sign-off     +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:19
 48        e374fb5   lane     release      +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:22
+46        c8d1e18   top      9_power      +9.9    0      -4.3   n/a      0     3,198    ``power_release_1_3.rst``  1:00
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

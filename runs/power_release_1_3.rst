@@ -234,7 +234,32 @@ added or moved and 4,412 nets rerouted, within the goals of 1,402, 509, 0,
 ``--out``, gave SIGNOFF PASS epm_lane_power with 29 checks, the record
 among them, in 22 minutes.
 
-3.5 Run 44, make signoff from an empty folder
+3.5 Run 46, top
+---------------
+
+The top's stage ran on run 46's lane views (``make power-top``) from
+release 1.2's start at +10.0 ps of setup and +3.7 ps of hold. The edit took
+about 38 minutes and the route about 20, with 0 router violations. It
+removed 155 dummy loads and 1,512 of 2,837 hold buffers, stepped 352 tree
+buffers and 1,063 logic cells down and took 185 tree buffers to RVT, and
+took the wires of 2,919 nets off. With its own extraction the top's cells
+drew 5.306 mW at TT against 6.173 mW (14.0% less), the clock network 2.078
+mW against 2.953 mW, and the cells covered 3,198.1 um2 against 3,396.0 um2.
+
+The flow's timing of the routed top missed hold, so it is not signed off:
+
+::
+
+    hold_wns_ps_ss         -4.3     u_ring.shadow_ctrl[1][6] to u_ring.read_word[5], RCLK
+    hold_wns_ps_ff         -1.3     op_data[179] to op_data[189], CCLK scan path
+    wns_ps_ss              9.9
+
+The edit had judged the bypassed hold buffers with the start's extraction,
+in which the moved loads have no wire, and the rerouted nets came out
+faster. The top's stage needs a hold round on its routed database, as
+release 1.2's ECO rounds have, and its sign-off was stopped at its start.
+
+3.6 Run 44, make signoff from an empty folder
 ---------------------------------------------
 
 Run 44 is ``make signoff`` of 908c099 (release 1.2's commit) on a fresh
@@ -249,11 +274,12 @@ Lane sign-off beside the top's build             25 min      SIGNOFF PASS epm_la
                                                              in a clone without the locked copy)
 Top sign-off beside own checks and the ECO       2 h 9 min   SIGNOFF PASS batting_epm (29 checks); own
                                                              checks and ECO failed, see below
-Release 1.2's ECO and its sign-off               not ended   ECO stage built when the session ended
+Release 1.2's ECO and its sign-off               1 h 40 min  SIGNOFF PASS batting_epm_eco (29 checks)
 ================================================ =========== ===========================================
 
-Both frozen levels came out equal to run 38's: their final DEFs match line
-for line. In the second step the top's global route stopped with signal 11
+Both frozen levels came out equal to run 38's and the ECO'd top equal to
+run 41's: their final DEFs match line for line. The whole run took 6 h 4
+min on a machine shared with the recovery. In the second step the top's global route stopped with signal 11
 in the router (``GlobalRouter::adjustTileSet``), and the third step built
 it again from that stage without a fault. The own checks and the ECO of
 the third step ran beside that rebuild and read files that were not there

@@ -64,17 +64,18 @@ below stays the released design.
 - Run 45, the lane's first recovery, stepped port-path buffers down, and the
   top read -17.7 ps of setup at `lane0_scan_out[1]` on its views; the stage
   now holds the lane's port paths (run 46).
-- A development edit of the top on release 1.2's lane views read 5.311 mW
-  for its own cells against 6.173 mW (14% less) before routing; it is not a
-  release figure.
-- Open: the top's recovery on run 46's views (its edit removed 155 dummy
-  loads and 1,512 hold buffers and resized 1,600 cells, 5.311 mW of own
-  cells against 6.173 mW before routing; it was routing when the session
-  ended), its sign-off, the own checks on the recovered top, the `--release`
-  runs, release 1.2's configurations on the same build, and a `make
-  signoff` from an empty folder with release 1.3. Run 44, `make signoff` of
-  908c099 from an empty folder, rebuilt both frozen levels equal to run 38's
-  with SIGNOFF PASS before the session ended (section Building).
+- The top's recovery on run 46's lane views (run 46) routed with 0
+  violations and read 5.306 mW for its own cells against 6.173 mW (14.0%
+  less) and 3,198 um2 against 3,396 um2, but **missed hold in the flow's
+  timing** (-4.3 ps at SS on an RCLK path, -1.3 ps at FF on a CCLK scan
+  path): the bypassed hold buffers were judged on the start's extraction.
+  It needs a hold round on its routed database before its sign-off.
+- Open: that hold round, the top's sign-off and `--release` run, the own
+  checks on the recovered top, release 1.2's configurations on the same
+  build, and a `make signoff` from an empty folder with release 1.3. Run
+  44, `make signoff` of 908c099 from an empty folder, rebuilt both frozen
+  levels and release 1.2's ECO equal to runs 38 and 41, with SIGNOFF PASS on
+  all three configurations (`runs/power_release_1_3.rst`).
 
 ### Release 1.2 and earlier
 
