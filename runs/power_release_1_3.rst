@@ -279,11 +279,18 @@ Release 1.2's ECO and its sign-off               1 h 40 min  SIGNOFF PASS battin
 
 Both frozen levels came out equal to run 38's and the ECO'd top equal to
 run 41's: their final DEFs match line for line. The whole run took 6 h 4
-min on a machine shared with the recovery. In the second step the top's global route stopped with signal 11
-in the router (``GlobalRouter::adjustTileSet``), and the third step built
-it again from that stage without a fault. The own checks and the ECO of
-the third step ran beside that rebuild and read files that were not there
-yet (``MACRO_PIN_SLEW FAIL: netlist build/batting_epm/final.v is missing``,
-the ECO's start database). ``make signoff`` now makes the own checks, the
-ECO and every release's checks wait for the files they read. A ``make
+min on a machine shared with the recovery. In the second step the top's
+global route stopped with signal 11 in the router
+(``GlobalRouter::adjustTileSet``), and the third step built it again from
+that stage without a fault. The own checks and the ECO of the third step
+ran beside that rebuild and read files that were not there yet
+(``MACRO_PIN_SLEW FAIL: netlist build/batting_epm/final.v is missing``,
+the ECO's start database), and the ECO's own checks failed the same way in
+the fourth step. ``make signoff`` now makes the own checks, the ECO and
+every release's checks wait for the files they read. Both steps' own checks
+then ran again on run 44's folder at 9a216a7 (``make -k -j 2
+signoff-checks eco-checks``, 22 minutes, every stage up to date), and every
+check passed on both tops, among them flat hold +2.0 ps shift at FF, the
+flat CCLK tree at 65/328 ps (release 1.1) and 67/332 ps (release 1.2) at
+SS, and scan shift through 24 chains (25,642 and 25,654 flops). A ``make
 signoff`` from an empty folder with release 1.3 has not been run.

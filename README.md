@@ -75,7 +75,8 @@ below stays the released design.
   build, and a `make signoff` from an empty folder with release 1.3. Run
   44, `make signoff` of 908c099 from an empty folder, rebuilt both frozen
   levels and release 1.2's ECO equal to runs 38 and 41, with SIGNOFF PASS on
-  all three configurations (`runs/power_release_1_3.rst`).
+  all three configurations and every own check on both tops
+  (`runs/power_release_1_3.rst`).
 
 ### Release 1.2 and earlier
 
