@@ -82,24 +82,35 @@ $(TOP_POWER)/9_power.odb: $(ECO)/9_1_eco.odb $(LANE_POWER_VIEWS) FORCE
 	    $(call level_inputs,batting_epm) -- \
 	    $(top_power_env) START=$(ECO)/9_1_eco.odb START_SPEF=$(ECO)/9_1_eco.spef $(OPENROAD) flow/power_recovery.tcl
 
-$(TOP_POWER)/final.v: $(TOP_POWER)/9_power.odb FORCE
-	@$(STAGE) $@ $(TOP_POWER)/final.log $(TOP_POWER)/9_power.odb.stamp flow/final.tcl $(LANE_POWER_VIEWS) \
+# The recovery judges its changes on the start's extraction. Routed and
+# extracted afresh, run 46's top missed hold at ring-clock scan-in pins by
+# up to 4.3 ps (SS), so a timing stage brings every endpoint back to the
+# start's lines in routed rounds. The lane's recovery met them as routed.
+TOP_POWER_STAGE := 9_power_hold
+
+$(TOP_POWER)/9_power_hold.odb: $(TOP_POWER)/9_power.odb FORCE
+	@$(STAGE) $@ $(TOP_POWER)/9_power_hold.log $(TOP_POWER)/9_power.odb.stamp $(LANE_POWER_VIEWS) \
+	    flow/power_hold.tcl flow/extract.tcl flow/report.tcl flow/fillers.tcl $(call level_inputs,batting_epm) -- \
+	    $(top_power_env) $(OPENROAD) flow/power_hold.tcl
+
+$(TOP_POWER)/final.v: $(TOP_POWER)/$(TOP_POWER_STAGE).odb FORCE
+	@$(STAGE) $@ $(TOP_POWER)/final.log $(TOP_POWER)/$(TOP_POWER_STAGE).odb.stamp flow/final.tcl $(LANE_POWER_VIEWS) \
 	    $(call level_inputs,batting_epm) -- \
-	    $(top_power_env) SOURCE=9_power CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/final.tcl
+	    $(top_power_env) SOURCE=$(TOP_POWER_STAGE) CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/final.tcl
 
 $(TOP_POWER)/final.gds: $(TOP_POWER)/final.v $(LANE_POWER_FINAL) FORCE
 	@$(STAGE) $@ $(TOP_POWER)/stream.log $(TOP_POWER)/final.v.stamp $(LANE_POWER)/final.gds.stamp \
 	    $(LANE_POWER)/epm_lane.lef.stamp flow/stream.py -- \
 	    env LEVEL=batting_epm BUILD_DIR=$(TOP_POWER) BLOCK_DIR=$(RELEASE_POWER) $(KLAYOUT) -zz -r flow/stream.py
 
-$(TOP_POWER)/batting_epm.lef: $(TOP_POWER)/9_power.odb FORCE
-	@$(STAGE) $@ $(TOP_POWER)/abstract_lef.log $(TOP_POWER)/9_power.odb.stamp flow/abstract.tcl flow/lef_supply_pins.py \
-	    $(LANE_POWER_VIEWS) $(call level_inputs,batting_epm) -- $(top_power_env) SOURCE=9_power VIEW=lef CORNERS=ss \
+$(TOP_POWER)/batting_epm.lef: $(TOP_POWER)/$(TOP_POWER_STAGE).odb FORCE
+	@$(STAGE) $@ $(TOP_POWER)/abstract_lef.log $(TOP_POWER)/$(TOP_POWER_STAGE).odb.stamp flow/abstract.tcl flow/lef_supply_pins.py \
+	    $(LANE_POWER_VIEWS) $(call level_inputs,batting_epm) -- $(top_power_env) SOURCE=$(TOP_POWER_STAGE) VIEW=lef CORNERS=ss \
 	    sh -c '$(OPENROAD) flow/abstract.tcl && python3 flow/lef_supply_pins.py $@ M9'
 
-$(TOP_POWER)/batting_epm_%.lib: $(TOP_POWER)/9_power.odb FORCE
-	@$(STAGE) $@ $(TOP_POWER)/abstract_$*.log $(TOP_POWER)/9_power.odb.stamp flow/abstract.tcl \
-	    $(LANE_POWER_VIEWS) $(call level_inputs,batting_epm) -- $(top_power_env) SOURCE=9_power VIEW=lib CORNERS=$* \
+$(TOP_POWER)/batting_epm_%.lib: $(TOP_POWER)/$(TOP_POWER_STAGE).odb FORCE
+	@$(STAGE) $@ $(TOP_POWER)/abstract_$*.log $(TOP_POWER)/$(TOP_POWER_STAGE).odb.stamp flow/abstract.tcl \
+	    $(LANE_POWER_VIEWS) $(call level_inputs,batting_epm) -- $(top_power_env) SOURCE=$(TOP_POWER_STAGE) VIEW=lib CORNERS=$* \
 	    $(OPENROAD) flow/abstract.tcl
 
 # ------------------------------------------------------------------------------
@@ -108,9 +119,10 @@ $(TOP_POWER)/batting_epm_%.lib: $(TOP_POWER)/9_power.odb FORCE
 
 # The cells that each recovery removed stand under [frozen] except in its
 # configuration, written from the stage's change list.
-power-except: $(LANE_POWER)/9_power.odb $(TOP_POWER)/9_power.odb
+power-except: $(LANE_POWER)/9_power.odb $(TOP_POWER)/$(TOP_POWER_STAGE).odb
 	python3 eco/power_except.py $(LANE_POWER)/9_power_changes.txt signoff/epm_lane_power.toml
-	python3 eco/power_except.py $(TOP_POWER)/9_power_changes.txt signoff/batting_epm_power.toml
+	python3 eco/power_except.py $(TOP_POWER)/9_power_changes.txt signoff/batting_epm_power.toml \
+	    $(TOP_POWER)/9_power_hold_changes.txt
 
 signoff-power-lane: $(LANE_POWER_FINAL) $(LANE_POWER_VIEWS)
 	signoff run signoff/epm_lane_power.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(POWER_SIGNOFF_ARGS)
@@ -142,7 +154,7 @@ groups_run = env LEVEL=$(1) BLOCK_DIR=$(2) MODE=$(3) DB=$(4) OUT=$(5) $(6) \
 
 .PHONY: power-analysis
 
-power-analysis: $(LANE_POWER)/9_power.odb $(TOP_POWER)/9_power.odb
+power-analysis: $(LANE_POWER)/9_power.odb $(TOP_POWER)/$(TOP_POWER_STAGE).odb
 	@mkdir -p $(POWER_ANALYSIS)
 	@for stage in $(LANE_ORIGIN_STAGES); do \
 	    $(call groups_run,epm_lane,$(BUILD),cells,$(LANE)/$$stage.odb,$(POWER_ANALYSIS)/lane_$$stage.tsv); done
@@ -154,15 +166,15 @@ power-analysis: $(LANE_POWER)/9_power.odb $(TOP_POWER)/9_power.odb
 	    SDC=$(LANE_POWER)/9_power.sdc SPEF=$(LANE_POWER)/9_power.spef ACTIVITY=$(BUILD)/signoff/epm_lane/activity/activity.tcl)
 	@$(call groups_run,batting_epm,$(BUILD),power,$(ECO)/9_1_eco.odb,$(POWER_ANALYSIS)/top_start.tsv,\
 	    SDC=$(ECO)/9_1_eco.sdc SPEF=$(ECO)/9_1_eco.spef ACTIVITY=$(BUILD)/signoff/batting_epm_eco/activity/activity.tcl)
-	@$(call groups_run,batting_epm,$(RELEASE_POWER),power,$(TOP_POWER)/9_power.odb,$(POWER_ANALYSIS)/top_after.tsv,\
-	    SDC=$(TOP_POWER)/9_power.sdc SPEF=$(TOP_POWER)/9_power.spef ACTIVITY=$(BUILD)/signoff/batting_epm_eco/activity/activity.tcl)
+	@$(call groups_run,batting_epm,$(RELEASE_POWER),power,$(TOP_POWER)/$(TOP_POWER_STAGE).odb,$(POWER_ANALYSIS)/top_after.tsv,\
+	    SDC=$(TOP_POWER)/$(TOP_POWER_STAGE).sdc SPEF=$(TOP_POWER)/$(TOP_POWER_STAGE).spef ACTIVITY=$(BUILD)/signoff/batting_epm_eco/activity/activity.tcl)
 	@python3 scripts/power_report.py --before $(POWER_ANALYSIS)/lane_start.tsv --after $(POWER_ANALYSIS)/lane_after.tsv \
 	    $(foreach stage,$(LANE_ORIGIN_STAGES),--origin $(stage)=$(POWER_ANALYSIS)/lane_$(stage).tsv) \
 	    --changes $(LANE_POWER)/9_power_changes.txt > $(POWER_ANALYSIS)/lane.txt
 	@python3 scripts/power_report.py --before $(POWER_ANALYSIS)/top_start.tsv --after $(POWER_ANALYSIS)/top_after.tsv \
 	    $(foreach stage,$(TOP_ORIGIN_STAGES),--origin $(stage)=$(POWER_ANALYSIS)/top_$(stage).tsv) \
 	    --origin eco=$(POWER_ANALYSIS)/top_start.tsv \
-	    --changes $(TOP_POWER)/9_power_changes.txt > $(POWER_ANALYSIS)/top.txt
+	    --changes $(TOP_POWER)/9_power_changes.txt --changes $(TOP_POWER)/9_power_hold_changes.txt > $(POWER_ANALYSIS)/top.txt
 	@echo "power-analysis: $(POWER_ANALYSIS)/lane.txt and top.txt"
 
 # ------------------------------------------------------------------------------
@@ -190,11 +202,12 @@ power-handoff: power-release-folder
 
 POWER_CLOCK_SLEW_PS ?= 60
 
-power-clock-slew: $(LANE_POWER)/9_power.odb $(TOP_POWER)/9_power.odb
+power-clock-slew: $(LANE_POWER)/9_power.odb $(TOP_POWER)/$(TOP_POWER_STAGE).odb
 	@for level in epm_lane batting_epm; do \
 	    folder=$$( [ $$level = epm_lane ] && echo $(LANE_POWER) || echo $(TOP_POWER) ); \
+	    input=$$( [ $$level = epm_lane ] && echo 9_power || echo $(TOP_POWER_STAGE) ); \
 	    env LEVEL=$$level BUILD_DIR=$$folder BLOCK_DIR=$(RELEASE_POWER) CORNERS=tt THREADS=4 ECO_STEP=clock_slew \
-	        INPUT=9_power LIMIT_PS=0 OUT=$$folder/9_power_clock_slew.txt \
+	        INPUT=$$input LIMIT_PS=0 OUT=$$folder/9_power_clock_slew.txt \
 	        $(OPENROAD) flow/eco.tcl > $$folder/9_power_clock_slew.log 2>&1 \
 	        || { tail -5 $$folder/9_power_clock_slew.log; exit 1; }; \
 	    grep -q '^Clock pins' $$folder/9_power_clock_slew.log || exit 1; \

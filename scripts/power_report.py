@@ -13,7 +13,8 @@ parser.add_argument("--before", required=True, help="power_groups.tcl table of t
 parser.add_argument("--after", help="power_groups.tcl table after the recovery")
 parser.add_argument("--origin", action="append", default=[],
                     help="STAGE=TABLE, cell tables of earlier stages, oldest first")
-parser.add_argument("--changes", help="the recovery's change list")
+parser.add_argument("--changes", action="append", default=[],
+                    help="a change list of the recovery or of its timing rounds")
 args = parser.parse_args()
 
 GROUPS = ["clock network", "registers", "combinational", "macros", "physical"]
@@ -145,18 +146,28 @@ if args.after:
           f"{(start_total - after_total) * 1e3:.3f} mW ({100 * (start_total - after_total) / start_total:.1f}%) less")
     print()
 
+# Lines are Tcl lists: "removed NAME MASTER CLASS", "resized NAME OLD NEW
+# CLASS [ENDPOINT]" and "added NAME MASTER CLASS [ENDPOINT]", a class of
+# several words in braces.
+def tcl_fields(line):
+    return re.findall(r"\{[^}]*\}|\S+", line)
+
+
 if args.changes:
     counts = defaultdict(int)
-    for line in open(args.changes):
-        fields = line.split()
-        if not fields:
-            continue
-        if fields[0] == "removed":
-            counts[f"removed: {' '.join(fields[3:])}"] += 1
-        elif fields[0] == "resized":
-            counts[f"resized {' '.join(fields[4:])}: {fields[2]} to {fields[3]}"] += 1
-        else:
-            sys.exit(f"power_report: unread line in {args.changes}: {line.strip()}")
+    for path in args.changes:
+        for line in open(path):
+            fields = tcl_fields(line)
+            if not fields:
+                continue
+            if fields[0] == "removed" and len(fields) >= 4:
+                counts[f"removed: {' '.join(fields[3:])}"] += 1
+            elif fields[0] == "resized" and len(fields) in (5, 6):
+                counts[f"resized {fields[4]}: {fields[2]} to {fields[3]}"] += 1
+            elif fields[0] == "added" and len(fields) in (4, 5):
+                counts[f"added {fields[3]}: {fields[2]}"] += 1
+            else:
+                sys.exit(f"power_report: unread line in {path}: {line.strip()}")
     print("Changes")
     print()
     for key in sorted(counts):
