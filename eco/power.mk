@@ -86,12 +86,20 @@ $(TOP_POWER)/9_power.odb: $(ECO)/9_1_eco.odb $(LANE_POWER_VIEWS) FORCE
 # extracted afresh, run 46's top missed hold at ring-clock scan-in pins by
 # up to 4.3 ps (SS), so a timing stage brings every endpoint back to the
 # start's lines in routed rounds. The lane's recovery met them as routed.
-TOP_POWER_STAGE := 9_power_hold
+TOP_POWER_STAGE := 9_power_abstract
 
 $(TOP_POWER)/9_power_hold.odb: $(TOP_POWER)/9_power.odb FORCE
 	@$(STAGE) $@ $(TOP_POWER)/9_power_hold.log $(TOP_POWER)/9_power.odb.stamp $(LANE_POWER_VIEWS) \
 	    flow/power_hold.tcl flow/extract.tcl flow/report.tcl flow/fillers.tcl $(call level_inputs,batting_epm) -- \
 	    $(top_power_env) $(OPENROAD) flow/power_hold.tcl
+
+# The top's database then takes the recovered lane's abstract: release 1.2's
+# lane master lacks the RVT implant obstructions, and sign-off's macros
+# check compares the two (run 51).
+$(TOP_POWER)/9_power_abstract.odb: $(TOP_POWER)/9_power_hold.odb $(LANE_POWER_VIEWS) FORCE
+	@$(STAGE) $@ $(TOP_POWER)/9_power_abstract.log $(TOP_POWER)/9_power_hold.odb.stamp $(LANE_POWER)/epm_lane.lef.stamp \
+	    flow/power_abstract.tcl $(call level_inputs,batting_epm) -- \
+	    $(top_power_env) SOURCE=9_power_hold STAGE=9_power_abstract $(OPENROAD) flow/power_abstract.tcl
 
 $(TOP_POWER)/final.v: $(TOP_POWER)/$(TOP_POWER_STAGE).odb FORCE
 	@$(STAGE) $@ $(TOP_POWER)/final.log $(TOP_POWER)/$(TOP_POWER_STAGE).odb.stamp flow/final.tcl $(LANE_POWER_VIEWS) \
