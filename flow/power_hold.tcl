@@ -9,6 +9,12 @@
 # three scan-in pins of u_ring missed hold at SS by up to 4.3 ps. This
 # stage reads the routed recovery with its own extraction and, in rounds,
 # brings every endpoint back to the start's lines:
+#   - electrical: each driver over its capacitance limit, or of a pin within
+#     the start's slew room of the slew limit, goes back to its start master
+#     where the recovery stepped it down, or else one size up (run 51's
+#     sign-off found 20 NAND2 drivers that the recovery had stepped down
+#     from x2 to x1p5 over their 23.04 fF limit, and a lane input pin at
+#     319.8 ps of slew behind an inverter stepped down from x3 to x1);
 #   - hold: each endpoint below the start's worst hold slack plus a guard
 #     gets buffers in front of its pin, on a net of its own;
 #   - setup: each endpoint below the start's worst setup slack plus a guard
@@ -35,6 +41,8 @@ set hold_buffer_max  4
 set setup_room_ps    30.0
 set rounds           3
 set access_attempts  3
+# Release 1.2's worst slew pin had 4.5 ps to spare against the limit
+set slew_room_ps     4.5
 
 # The start's worst slacks, as the recovery's edit step read them on
 # release 1.2's routed database.
@@ -87,6 +95,54 @@ proc short_rows {rows} {
     return [list [lsort -real -index 2 $hold] [lsort -real -index 1 $setup]]
 }
 
+# Drivers short of the electrical limits: over their capacitance limit, or
+# driving a pin within slew_room_ps of the slew limit. The slew limit of the
+# constraints is tightened by the room for the report and set back after.
+# Returns {instance {reason ...}}.
+proc electrical_drivers {} {
+    global level slew_room_ps
+    set stream [open sdc/$level.sdc]
+    set text [read $stream]
+    close $stream
+    if {![regexp {set_max_transition\s+(\S+)\s+\[current_design\]} $text -> limit]} {
+        stage_fail "no design slew limit in sdc/$level.sdc"
+    }
+    set_max_transition [expr {$limit - $slew_room_ps}] [current_design]
+    set slew_count [sta::max_slew_violation_count]
+    set cap_count  [sta::max_capacitance_violation_count]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set_max_transition $limit [current_design]
+    set drivers {}
+    set lines 0
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} continue
+        incr lines
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {![llength $pin]} {
+            stage_fail "electrical miss at [lindex $line 0], no such pin"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set driver {}
+        if {[llength $net]} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        }
+        if {[llength $driver] != 1 || [[sta::sta_to_db_inst [$driver instance]] getMaster] eq "NULL"} {
+            stage_fail "electrical miss at [lindex $line 0] has no single cell driver"
+        }
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {[[$inst getMaster] isBlock]} {
+            stage_fail "electrical miss at [lindex $line 0] is driven by the block [$inst getName]"
+        }
+        dict lappend drivers [$inst getName] [string trim $line]
+    }
+    if {$lines < min(1, $slew_count + $cap_count)} {
+        stage_fail "$slew_count slew and $cap_count capacitance misses counted, none read from the report"
+    }
+    return $drivers
+}
+
 # ------------------------------------------------------------------------------
 # Repair step
 # ------------------------------------------------------------------------------
@@ -101,9 +157,10 @@ if {$step eq "repair"} {
     set block [ord::get_db_block]
 
     lassign [short_rows [endpoint_rows]] short_hold short_setup
-    puts [format "POWER HOLD round %s: lines setup %.1f ps, hold %.1f ps; %d endpoints short of hold, %d of setup" \
-        $round $setup_line $hold_line [llength $short_hold] [llength $short_setup]]
-    if {![llength $short_hold] && ![llength $short_setup]} {
+    set electrical [electrical_drivers]
+    puts [format "POWER HOLD round %s: lines setup %.1f ps, hold %.1f ps; %d endpoints short of hold, %d of setup, %d drivers short of the electrical limits" \
+        $round $setup_line $hold_line [llength $short_hold] [llength $short_setup] [dict size $electrical]]
+    if {![llength $short_hold] && ![llength $short_setup] && ![dict size $electrical]} {
         exit 3
     }
 
@@ -165,7 +222,49 @@ if {$step eq "repair"} {
         }
         sta::find_timing_cmd 1
     }
+    # Electrical: start masters back where the recovery stepped a driver
+    # down, else one size up, in up to three passes with the extraction read
+    # again after each.
+    set start_masters {}
+    set stream [open $build_dir/${source}_changes.txt]
+    foreach line [split [read $stream] \n] {
+        if {[lindex $line 0] eq "resized"} {
+            dict set start_masters [string map {\\ {}} [lindex $line 1]] [lindex $line 2]
+        }
+    }
+    close $stream
     set resized 0
+    for {set pass 1} {$pass <= 3 && [dict size $electrical]} {incr pass} {
+        dict for {name reasons} $electrical {
+            set inst [$block findInst $name]
+            set old [[$inst getMaster] getName]
+            if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne $old} {
+                set new [dict get $start_masters $name]
+                set kind "start master"
+            } else {
+                set new [wider $inst]
+                set kind "one size up"
+            }
+            if {$new eq ""} {
+                stage_fail "no wider master for $name ($old): [lindex $reasons 0]"
+            }
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+            dict set start_masters $name $new
+            incr resized
+            touch $inst
+            puts $changes [list resized $name $old $new electrical [lindex [lindex $reasons 0] 0]]
+            puts [format "POWER HOLD round %s: %s %s to %s (%s), %s" $round $name $old $new $kind [lindex $reasons 0]]
+        }
+        reread
+        set electrical [electrical_drivers]
+    }
+    if {[dict size $electrical]} {
+        stage_fail "[dict size $electrical] drivers still short of the electrical limits after three passes"
+    }
+    if {$resized} {
+        lassign [short_rows [endpoint_rows]] short_hold short_setup
+    }
+
     foreach row $short_setup {
         set name [lindex $row 0]
         set path [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1]
