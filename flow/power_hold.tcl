@@ -100,7 +100,7 @@ proc short_rows {rows} {
 # constraints is tightened by the room for the report and set back after.
 # Returns {instance {reason ...}}.
 proc electrical_drivers {} {
-    global level slew_room_ps
+    global level slew_room_ps corners
     set stream [open sdc/$level.sdc]
     set text [read $stream]
     close $stream
@@ -110,9 +110,14 @@ proc electrical_drivers {} {
     set_max_transition [expr {$limit - $slew_room_ps}] [current_design]
     set slew_count [sta::max_slew_violation_count]
     set cap_count  [sta::max_capacitance_violation_count]
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
+    # Each corner is reported on its own: with both loaded and none named,
+    # the report missed two drivers over their limit at FF alone (run 52).
+    set text ""
+    foreach corner $corners {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators -scenes $corner
+        append text [sta::redirect_string_end]
+    }
     set_max_transition $limit [current_design]
     set drivers {}
     set lines 0

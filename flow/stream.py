@@ -12,7 +12,12 @@ import pya
 level = os.environ["LEVEL"]
 build_dir = os.environ["BUILD_DIR"]
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-block_dir = os.path.dirname(build_dir.rstrip("/"))
+# Blocks come from BLOCK_DIR where it is given (release 1.3's top reads the
+# recovered lane through build/release_1.3), else from the build folder
+# above the level's own. Before BLOCK_DIR was read here, release 1.3's top
+# took release 1.2's lane GDS, and sign-off's lvs and drc found the lane
+# "not drawn as in its library" (run 51).
+block_dir = os.environ.get("BLOCK_DIR") or os.path.dirname(build_dir.rstrip("/"))
 
 # ------------------------------------------------------------------------------
 # Views
@@ -83,6 +88,7 @@ for name, _, gds in blocks:
         if instance.cell_index == stand_in.cell_index():
             instance.cell_index = block.cell_index()
     layout.delete_cell(stand_in.cell_index())
+    print(f"Block {name} from {os.path.realpath(gds)}")
 
 # ------------------------------------------------------------------------------
 # Checks and output
