@@ -98,9 +98,13 @@ proc short_rows {rows} {
 # Drivers short of the electrical limits: over their capacitance limit, or
 # driving a pin within slew_room_ps of the slew limit. The slew limit of the
 # constraints is tightened by the room for the report and set back after.
+# Each corner is reported on its own, as the worst pins by slack with their
+# state; report_check_types -violators and the violation counts saw only
+# SS here, and missed two drivers over their limit at FF alone (run 52).
 # Returns {instance {reason ...}}.
+set electrical_rows 2000
 proc electrical_drivers {} {
-    global level slew_room_ps corners
+    global level slew_room_ps corners electrical_rows
     set stream [open sdc/$level.sdc]
     set text [read $stream]
     close $stream
@@ -108,43 +112,46 @@ proc electrical_drivers {} {
         stage_fail "no design slew limit in sdc/$level.sdc"
     }
     set_max_transition [expr {$limit - $slew_room_ps}] [current_design]
-    set slew_count [sta::max_slew_violation_count]
-    set cap_count  [sta::max_capacitance_violation_count]
-    # Each corner is reported on its own: with both loaded and none named,
-    # the report missed two drivers over their limit at FF alone (run 52).
-    set text ""
+    set drivers {}
     foreach corner $corners {
-        sta::redirect_string_begin
-        report_check_types -max_slew -max_capacitance -violators -scenes $corner
-        append text [sta::redirect_string_end]
+        foreach check {max_slew max_capacitance} {
+            sta::redirect_string_begin
+            report_check_types -$check -max_count $electrical_rows -scenes $corner
+            set text [sta::redirect_string_end]
+            set rows 0
+            set misses 0
+            foreach line [split $text \n] {
+                if {![regexp {^\s*(\S+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+\((VIOLATED|MET)\)\s*$} $line -> name - - - state]} continue
+                incr rows
+                if {$state ne "VIOLATED"} continue
+                incr misses
+                set pin [get_pins -quiet $name]
+                if {![llength $pin]} {
+                    stage_fail "electrical miss at $name, no such pin"
+                }
+                set net [get_nets -quiet -of_objects $pin]
+                set driver {}
+                if {[llength $net]} {
+                    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+                }
+                if {[llength $driver] != 1} {
+                    stage_fail "electrical miss at $name has no single cell driver"
+                }
+                set inst [sta::sta_to_db_inst [$driver instance]]
+                if {[[$inst getMaster] isBlock]} {
+                    stage_fail "electrical miss at $name is driven by the block [$inst getName]"
+                }
+                dict lappend drivers [$inst getName] "$corner [string trim $line]"
+            }
+            if {!$rows} {
+                stage_fail "no $check row read at $corner"
+            }
+            if {$misses >= $electrical_rows} {
+                stage_fail "the $check report at $corner ends inside its misses"
+            }
+        }
     }
     set_max_transition $limit [current_design]
-    set drivers {}
-    set lines 0
-    foreach line [split $text \n] {
-        if {![string match *VIOLATED* $line]} continue
-        incr lines
-        set pin [get_pins -quiet [lindex $line 0]]
-        if {![llength $pin]} {
-            stage_fail "electrical miss at [lindex $line 0], no such pin"
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        set driver {}
-        if {[llength $net]} {
-            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        }
-        if {[llength $driver] != 1 || [[sta::sta_to_db_inst [$driver instance]] getMaster] eq "NULL"} {
-            stage_fail "electrical miss at [lindex $line 0] has no single cell driver"
-        }
-        set inst [sta::sta_to_db_inst [$driver instance]]
-        if {[[$inst getMaster] isBlock]} {
-            stage_fail "electrical miss at [lindex $line 0] is driven by the block [$inst getName]"
-        }
-        dict lappend drivers [$inst getName] [string trim $line]
-    }
-    if {$lines < min(1, $slew_count + $cap_count)} {
-        stage_fail "$slew_count slew and $cap_count capacitance misses counted, none read from the report"
-    }
     return $drivers
 }
 
@@ -257,7 +264,7 @@ if {$step eq "repair"} {
             dict set start_masters $name $new
             incr resized
             touch $inst
-            puts $changes [list resized $name $old $new electrical [lindex [lindex $reasons 0] 0]]
+            puts $changes [list resized $name $old $new electrical [lindex [lindex $reasons 0] 1]]
             puts [format "POWER HOLD round %s: %s %s to %s (%s), %s" $round $name $old $new $kind [lindex $reasons 0]]
         }
         reread
