@@ -640,31 +640,41 @@ the database of each level; ``make handoff-1.1 RUN=NAME`` builds release
 ===============
 
 Release 1.3 recovers power and area on release 1.2's routed databases, at
-both levels, and is not yet signed off: release 1.2 stays the delivered
-design. It changes no port, pin, pin shape, outline, supply pin, function
-or ID. Cells are removed or resized in place and no cell moves (the
-``frozen`` check, 7 of 7 on the lane of run 45). The lane's abstract keeps
-its pins and outline and gains only the RVT implant layers in its
-obstructions, since some of its clock tree buffers become RVT cells.
+both levels, and is signed off: SIGNOFF PASS epm_lane_power (run 47; run 58
+with ``--release``) and SIGNOFF PASS batting_epm_power (run 59; run 60 with
+``--release``). It changes no port, pin, pin shape, pin order, outline,
+supply pin, function or ID, and no start cell moves (``frozen``, 7 of 7 at
+both levels). At the lane, cells are removed or resized in place. At the
+top, cells are removed or resized in place too, and 22 hold buffers are
+added. The lane's abstract keeps its pins and outline and gains only the
+RVT implant layers in its obstructions, since some of its clock tree
+buffers become RVT cells; the top's database carries that abstract.
 
-Every view will change: the GDS, netlists, SPEF and timing views of both
-levels, and the top's abstract and resolved constraints, so the chip must
-take the lane's and the top's views of the same release together. ``make
-handoff RUN=NAME`` builds release 1.3's hand-off set into
-``$(BUILD)/release_1.3/handoff/`` once its databases are built; ``make
-handoff-1.2 RUN=NAME`` builds release 1.2's set into
-``$(BUILD)/release_1.2/handoff/``.
+Every view changes: the GDS, netlists, SPEF and timing views of both
+levels, and the top's abstract and resolved constraints. The chip must
+take the lane's and the top's views of the same release together.
+``make handoff RUN=NAME`` builds release 1.3's hand-off set into
+``$(BUILD)/release_1.3/handoff/``, and ``make handoff-1.2 RUN=NAME``
+builds release 1.2's set into ``$(BUILD)/release_1.2/handoff/``.
 
-The lane's first recovery (run 45) read 9.050 mW at TT on the workload
-against 9.286 mW, and 4,491.3 um2 of cells against 4,653.5 um2. It stepped
-buffers on the lane's port paths down, and the top then missed setup at
-``lane0_scan_out[1]`` by 17.4 ps on its views, so the lane is built again
-with its port paths held (``runs/power_release_1_3.rst``). That lane (run
-46) is signed off on its own (run 47, SIGNOFF PASS, 28 checks; run 48 with
-``--release``, 29 checks): 9.050 mW
-at TT, 4,495.7 um2 of cells, setup +36.0 ps and hold +2.7 ps. Its views
-keep release 1.2's arcs at the ports closely enough that the top starts its
-recovery on them at release 1.2's slack (+10.0 ps setup, +3.7 ps hold).
-The top's recovery on those views (run 46) routed clean but missed hold
-by up to 4.3 ps in the flow's timing, and is not signed off. Power figures
-of the top are given here once it is.
+Power at TT on the workload, as sign-off reads it, is listed below.
+
+=============================== ============= =============
+Figure                          Release 1.2   Release 1.3
+=============================== ============= =============
+Lane (run 42, run 47)           9.286 mW      9.050 mW
+Top's own cells (run 41, 59)    6.186 mW      5.318 mW
+Top, clock network              2.953 mW      2.078 mW
+Top, registers                  3.070 mW      3.091 mW
+Top, combinational              0.163 mW      0.149 mW
+Top in all, SRAMs counted twice 105.19 mW     103.37 mW
+Lane cell area                  4,653.5 um2   4,495.7 um2
+Top cell area                   3,396.0 um2   3,200.4 um2
+=============================== ============= =============
+
+The top in all counts each lane with its own run's power, and the SRAMs'
+power as their views state it and again as ``power.macro_mw``, so it stays
+an estimate as in section 9. Timing is no lower than release 1.2's at any
+level: lane setup +36.0 ps and hold +2.7 ps (run 47), top setup +11.2 ps
+and hold +3.9 ps (shift mode at FF; run 59), flat setup +11.2 ps and hold
++4.4 ps func and +2.4 ps shift at FF (run 55's own checks).

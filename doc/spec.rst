@@ -1174,9 +1174,23 @@ stay 5 ps (setup) and 2 ps (hold) above the start's worst, where clock-pin
 slew stays under 59 ps at SS and each clock's sink arrivals stay within the
 start's window. The 59 ps follow from the SS to TT ratio of the clock-pin
 slew, at least 1.19 on both levels, which keeps the TT figure under 50 ps
-against the 60 ps limit. The lane's registers at its ports, their clocks
+against the 60 ps limit where a change moves a pin; a pin already above
+that in release 1.2 (the top's worst, 56.1 ps at TT at
+``u_ring.delivered[0]``) may not get worse by more than the rerouting
+changes it. The lane's registers at its ports, their clocks
 and the logic between them and the ports keep their cells, so that the
 lane's timing views keep their arcs.
+
+The changes are judged on release 1.2's extraction. After routing, the
+top's recovery is followed by a timing stage on its own extraction, in
+routed rounds: every driver over its capacitance limit, or of a pin within
+4.5 ps of the 320 ps slew limit (the room of release 1.2's worst pin), goes
+back to its start master where the recovery stepped it down, or one size
+up; every endpoint below the start's worst setup (+10.0 ps) plus 0.5 ps has
+the cells of its worst path sized up; and every endpoint below the start's
+worst hold (+3.7 ps) plus 2 ps gets a BUFx2 hold buffer in front of its pin.
+The top's database then takes the recovered lane's abstract, which
+obstructs the RVT implant layers as well.
 
 The power at TT on the workload lies mostly in the registers' clock pins
 and the clock networks (section 9.2). Leakage is 0.5% of the lane's power
@@ -1186,3 +1200,8 @@ lane's first recovery reached 2.5% (run 45), limited by the registers'
 4.36 mW, which the smallest scan flop already sets, by the clock wires' and
 pins' switching power, and by the hold slack that register and logic
 flavour changes would spend.
+
+The top's recovery took its own cells from 6.186 mW to 5.318 mW at TT on
+the workload (14.0% less, run 59), mostly in its clock network (2.953 to
+2.078 mW), and its cell area from 3,396.0 to 3,200.4 um2. The lane's took
+9.286 mW to 9.050 mW (2.5% less, run 47) and 4,653.5 to 4,495.7 um2.

@@ -52,7 +52,13 @@ and final DEFs equal to runs 38 and 41. Run 45 is release 1.3's first recovery o
 the lane's recovery again with its port paths held, then the top's, run 47
 the recovered lane's sign-off with ``--record`` and run 48 its
 ``--release`` run (``power_release_1_3.rst``). The power rows give the flow's own timing of
-the recovery stage.
+the recovery stage. Runs 51, 52, 54 and 55 are the top's timing stage after
+its recovery (``9_power_hold``), each with its sign-off or part of one; run
+53 is the lane's ``--release`` run again at e849991, and run 58 once more on
+its GDS as streamed for run 55; runs 56 and 59 are the recovered top's
+sign-off with ``--record``, and run 60 its ``--release`` run. Run 50 is
+``make signoff`` in run 44's folder, brought to each commit of its session
+while it ran; its rows give its sign-off verdicts' figures.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record                     Wall
@@ -129,4 +135,18 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 47        1d4467a   lane     sign-off     +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:19
 48        e374fb5   lane     release      +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:22
 46        c8d1e18   top      9_power      +9.9    0      -4.3   n/a      0     3,198    ``power_release_1_3.rst``  1:00
+51        65ad540   top      9_power_hold +11.2   0      +5.8   n/a      0     n/a      ``power_release_1_3.rst``  0:18
+51        65ad540   top      sign-off     +11.2   0      +3.9   n/a      0     3,200    ``power_release_1_3.rst``  0:37
+52        a9a2280   top      9_power_hold +11.2   0      +5.9   n/a      0     n/a      ``power_release_1_3.rst``  0:22
+53        e849991   lane     release      +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:29
+54        0b69704   top      9_power_hold +11.2   0      +5.9   n/a      0     n/a      ``power_release_1_3.rst``  0:23
+55        2f58a6e   top      9_power_hold +11.2   0      +5.9   n/a      0     n/a      ``power_release_1_3.rst``  0:20
+56        b2d14a2   top      sign-off     +11.2   0      +3.9   n/a      0     3,200    ``power_release_1_3.rst``  0:34
+50        b2d14a2   lane     sign-off     +33.8   0      +2.0   0        0     4,654    ``power_release_1_3.rst``  0:25
+50        b2d14a2   top      sign-off     +12.9   0      +4.6   0        0     3,342    ``power_release_1_3.rst``  n/a
+50        b2d14a2   ECO      sign-off     +10.0   0      +3.7   n/a      0     3,396    ``power_release_1_3.rst``  n/a
+50        b2d14a2   lane     sign-off     +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  n/a
+58        b2d14a2   lane     release      +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:23
+59        b2d14a2   top      sign-off     +11.2   0      +3.9   n/a      0     3,200    ``power_release_1_3.rst``  0:32
+60        b2d14a2   top      release      +11.2   0      +3.9   n/a      0     3,200    ``power_release_1_3.rst``  0:34
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

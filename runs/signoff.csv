@@ -31,6 +31,22 @@ batting_epm_eco,setup_slack_ns,0.010047
 batting_epm_eco,synth_cells,17348
 batting_epm_eco,timed_endpoints,17480
 batting_epm_eco,wire_length_um,300175
+batting_epm_power,bench_lane_checked_per_cycle,2.66667
+batting_epm_power,bench_traffic_end_ns,15355
+batting_epm_power,bench_traffic_start_ns,6675
+batting_epm_power,cell_area_um2,3200.43
+batting_epm_power,core_area_um2,52928
+batting_epm_power,die_area_um2,53137.2
+batting_epm_power,excepted_endpoints,1264
+batting_epm_power,exceptions,32
+batting_epm_power,hold_slack_ns,0.003934
+batting_epm_power,max_delays_ns,11.903
+batting_epm_power,period_ns,0.90334
+batting_epm_power,power_mw,103.374
+batting_epm_power,setup_slack_ns,0.011205
+batting_epm_power,synth_cells,17348
+batting_epm_power,timed_endpoints,17480
+batting_epm_power,wire_length_um,298851
 epm_lane,bench_lane_checked_per_cycle,2.66667
 epm_lane,bench_traffic_end_ns,15355
 epm_lane,bench_traffic_start_ns,6675

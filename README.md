@@ -36,47 +36,67 @@ Each cell is drawn a third of a row short, so that the rows stay apart.
 
 ## Status
 
-### Release 1.3: power and area recovery, in progress
+### Release 1.3: power and area recovery, signed off (runs 58 to 60)
 
 Release 1.3 recovers power and area on release 1.2's routed databases at
 both levels, with one ECO stage a level (`flow/power_recovery.tcl`, `make
-power-lane power-top`), sign-off configurations of their own
-(`signoff/epm_lane_power.toml`, `signoff/batting_epm_power.toml`) and the
-analysis of `make power-analysis` (`runs/power_release_1_3.rst`). **The
-recovered lane is signed off; the recovered top is not**, so release 1.2
-below stays the released design.
+power-lane power-top`). The top has a timing stage after its recovery that
+restores the electrical limits and the start's slack in routed rounds
+(`flow/power_hold.tcl`), and a stage that gives its database the recovered
+lane's abstract (`flow/power_abstract.tcl`). Each level has a sign-off
+configuration of its own (`signoff/epm_lane_power.toml`,
+`signoff/batting_epm_power.toml`), with release 1.2's limits and a
+`[frozen]` table whose start is release 1.2's final database. The analysis
+and the record are in `runs/power_release_1_3.rst` (`make power-analysis`).
+The function, RTL, bench, ports, pins and outline are release 1.2's.
 
-- **Run 47, SIGNOFF PASS epm_lane_power (28 checks, goals 8 of 8)** at
-  1d4467a on run 46's lane, and **run 48 SIGNOFF PASS with `--release` (29
-  checks, record included)** at e374fb5: 9.050 mW against 9.286 mW (2.5% less), 4,495.7
-  um2 of cells against 4,653.5 um2 (3.4% less), 1,402 cells removed (295
-  dummy loads, 1,107 hold buffers), 468 resized, 0 added or moved, 4,412
-  nets rerouted; setup +36.0 ps (release 1.2: +33.8), hold +2.7 ps shift and
-  +4.7 ps func at FF (+2.0 and +4.0), clock-pin slew 39.9 ps at TT, IR
-  0.28%. The top's recovery starts on these views at release 1.2's +10.0 ps
-  setup and +3.7 ps hold.
-- The analysis at TT on the workload puts most of what can go in the clock
-  networks: dummy loads of the tree builder (0.158 mW lane, 0.230 mW top),
-  oversized tree buffers, and their flavour. Leakage is 0.5% of the lane's
-  9.286 mW and 0.6% of the top's 6.173 mW of own cells. The lane's 5% aim is
-  not reached: its registers' 4.36 mW and its clock wires' switching are
-  fixed, and register and logic flavour changes broke hold.
-- Run 45, the lane's first recovery, stepped port-path buffers down, and the
-  top read -17.7 ps of setup at `lane0_scan_out[1]` on its views; the stage
-  now holds the lane's port paths (run 46).
-- The top's recovery on run 46's lane views (run 46) routed with 0
-  violations and read 5.306 mW for its own cells against 6.173 mW (14.0%
-  less) and 3,198 um2 against 3,396 um2, but **missed hold in the flow's
-  timing** (-4.3 ps at SS on an RCLK path, -1.3 ps at FF on a CCLK scan
-  path): the bypassed hold buffers were judged on the start's extraction.
-  It needs a hold round on its routed database before its sign-off.
-- Open: that hold round, the top's sign-off and `--release` run, the own
-  checks on the recovered top, release 1.2's configurations on the same
-  build, and a `make signoff` from an empty folder with release 1.3. Run
-  44, `make signoff` of 908c099 from an empty folder, rebuilt both frozen
-  levels and release 1.2's ECO equal to runs 38 and 41, with SIGNOFF PASS on
-  all three configurations and every own check on both tops
-  (`runs/power_release_1_3.rst`).
+- **Lane: SIGNOFF PASS epm_lane_power**, run 47 (`--record`, 28 checks,
+  goals 8 of 8) at 1d4467a and **run 58 with `--release` (29 checks,
+  record included)** at b2d14a2, on run 46's lane.
+- **Top: SIGNOFF PASS batting_epm_power**, run 59 (`--record`, 30
+  checks, goals 9 of 9) at b2d14a2 and **run 60 with `--release`
+  (31 checks, record included)** at b2d14a2, on run 55's top. Every
+  own check on the recovered top passed (`make power-checks`, run 55).
+- Power at TT on the workload: the lane 9.050 mW against 9.286 mW (2.5%
+  less); the top's own cells 5.318 mW against 6.186 mW (14.0% less),
+  103.37 mW in all against 105.19 mW with the SRAMs counted twice. The 5%
+  aim is met at the top and missed at the lane: its registers' 4.36 mW
+  (already at the smallest scan flop), its clock wires' switching, and the
+  hold that register and logic flavour changes would spend limit it.
+- Release 1.2's configurations were signed off again by run 50, `make
+  signoff` in run 44's folder (built from an empty folder at 908c099),
+  at 6c3c519 to b2d14a2; see section Building for its steps.
+- `make handoff RUN=<name>` builds release 1.3's hand-off set into
+  `build/release_1.3/handoff/` (run 55's set: @HANDOFF@); `make handoff-1.2`
+  builds release 1.2's.
+- Open: the lane's 5% aim (2.5% reached). The top's worst clock pin at TT
+  reads 56.4 ps against 56.1 ps in release 1.2 (limit 60 ps). The lane's
+  FIFO backlog fault (design review M13, integration notes known issue 2)
+  is release 1.2's and stays for a functional ECO.
+
+| Release 1.3 target | Limit | Release 1.2 | Release 1.3 | Run | State |
+|---|---|---|---|---|---|
+| Lane power at TT, workload | 5% less than 9.286 mW (aim) | 9.286 mW | 9.050 mW (2.5% less) | 47 | aim missed, limits in the record |
+| Top own-cell power at TT | 5% less than 6.186 mW (aim) | 6.186 mW | 5.318 mW (14.0% less) | 59 | met |
+| Power goals (`power_mw`) | lane <= 9.1 mW, top <= 104.4 mW | 9.286, 105.19 mW | 9.050, 103.37 mW | 47, 59 | met |
+| Cell area | lane <= 4,500 um2 goal, top <= 3,200.5 um2 goal | 4,653.5, 3,396.0 um2 | 4,495.7, 3,200.4 um2 | 47, 59 | met |
+| Cells moved | 0 | | lane 0, top 0 | 47, 59 | met |
+| Cells removed, resized, added | within the estimates | | lane 1,402, 468, 0; top 1,667, 1,404, 22 | 47, 59 | met |
+| Nets rerouted | lane <= 5,000, top <= 8,000 | | 4,412, 5,158 | 47, 59 | met |
+| Lane setup, SS, 5% OCV | >= +33.8 ps | +33.8 ps | +36.0 ps | 47 | met |
+| Lane hold, FF | >= +2.0 ps | +2.0 ps shift, +4.0 ps func | +2.7 ps shift, +4.7 ps func | 47 | met |
+| Top setup, SS | >= +10.0 ps | +10.0 ps | +11.2 ps | 59 | met |
+| Top hold, FF, both modes | >= +3.7 ps | +3.7 ps | +5.9 func, +3.9 shift ps | 59 | met |
+| Flat setup SS, hold FF | >= +10.0, +3.7 func, +2.0 shift | +10.0, +3.7, +2.0 ps | +11.2 ps setup; +4.4 ps func, +2.4 ps shift hold | 55 own checks | met |
+| Clock-pin slew at TT | <= 60 ps | lane 31.2, top 56.1 ps | lane 39.9, top 56.4 ps | 47, 55 | met |
+| Slew, capacitance | 320 ps, Liberty | 0 over (315.5 ps worst) | 0 over (worst slew 307.9 ps at `eco_252/A1`, worst load 20.4 of 23.0 fF at SS) | 59 | met |
+| Flat clock trees at SS | CCLK 80/350, lanes and RCLK 100/595 ps | CCLK 67/332, RCLK 95/367, lanes 26/233 ps | CCLK 73/335, RCLK 52/344, lanes 26/233 ps | 55 own checks | met |
+| Capture spread | <= 40 ps | 4.4 / 4.6 ps | 4.3 / 4.5 ps | 55 own checks | met |
+| Static IR drop | lane 0.5%, top 2.5% | 0.30%, 1.706% | 0.28%, 1.705% | 47, 59 | met |
+| Equivalence, gate simulation, DRC, LVS | pass | pass | pass at both levels | 47, 59 | met |
+| Mutants, coverage | 85% and 70%; 90% | lane 26/30, 16/20; top 29/30, 19/20 | the same; coverage 100% and 99.6% | 47, 59 | met |
+| Scan shift, four-state check | every chain intact, no X | 24 chains | 24 chains, 25,654 flops; pass | 55 own checks | met |
+
 
 ### Release 1.2 and earlier
 
@@ -221,10 +241,10 @@ and runs it.
 | `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels and on release 1.2's ECO configuration, lock, design and bench on release 1.3's two configurations, the patched model's tests, the ring bridge unit bench, the lane FIFO balance bench (a listed miss, design review M13), lane through global placement with its floorplan check, early sign-off of both levels | about 17 min (1,009 s at 427b6e1 on a machine shared with runs 44 and 45) |
 | `make lane` | the lane from RTL to GDS, with its abstract and timing views | 1 h 59 min from an empty folder (25 min to fill, 1 h 25 min ECO) |
 | `make top` | the top from RTL to GDS on the lane's views | 1 h 44 min on the lane's views (34 min to fill, 53 min ECO, 15 min clock ECO); the clock ECO stage of 3cd1280 took 21 min in run 36 |
-| `make signoff` | both frozen levels from a clean checkout to GDS and views, release 1.2's ECO stage, release 1.3's recovery of both levels, `signoff run` on `epm_lane`, `batting_epm`, `batting_epm_eco`, `epm_lane_power` and `batting_epm_power`, and every own check on each top | 4 h 52 min from an empty folder up to release 1.2 (run 38); run 44 (908c099, empty folder): lane 1 h 50 min, lane sign-off 25 min, top and its sign-off 2 h 9 min, then the ECO, unfinished in the session; not yet run with release 1.3 |
-| `make power-lane`, `make power-top`, `make power-analysis`, `make power-clock-slew` | release 1.3 alone: each level's recovery stage on release 1.2's routed database with its views, the power and area tables by group and origin before and after, and the clock-pin slew at TT | lane stage 1 h 14 min (run 45) |
+| `make signoff` | both frozen levels from a clean checkout to GDS and views, release 1.2's ECO stage, release 1.3's recovery of both levels with the top's timing and abstract stages, `signoff run` on `epm_lane`, `batting_epm`, `batting_epm_eco`, `epm_lane_power` and `batting_epm_power`, and every own check on each top | run 44 (908c099, empty folder): lane 1 h 50 min, lane sign-off 25 min, top and its sign-off 2 h 9 min, ECO and its sign-off 1 h 40 min (6 h 4 min); run 50 (same folder, 6c3c519 to b2d14a2, release 1.2 up to date): lane sign-off 25 min, top sign-off beside the lane's recovery 1 h 18 min, ECO and lane sign-offs beside the top's recovery 1 h 33 min, then the recovered top's sign-off (see `runs/power_release_1_3.rst`); from an empty folder the whole run takes more than one 8-hour session |
+| `make power-lane`, `make power-top`, `make power-analysis`, `make power-clock-slew`, `make power-checks` | release 1.3 alone: each level's recovery stage on release 1.2's routed database with its views, the top's timing stage and abstract stage, the power and area tables by group and origin before and after, the clock-pin slew at TT, and the own checks on the recovered top | lane stage 53 min (run 46); top stage about 1 h (run 46), timing stage 20 min (run 55); power-checks 20 min (run 55); analysis 3 min |
 | `make floorplan-pictures` | the floorplan pictures of `runs/` from the routed DEFs (`PICTURE_LANE`, `PICTURE_TOP` name the release's folders) | 14 s |
-| `make handoff RUN=<name>` | the newest release's hand-off set, release 1.3's in `build/release_1.3/handoff/` once its databases are built; `make handoff-1.2 RUN=<name>` builds release 1.2's in `build/release_1.2/handoff/` (the ECO's top, the frozen lane) and `make handoff-1.1 RUN=<name>` release 1.1's in `build/handoff/` | 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
+| `make handoff RUN=<name>` | the newest release's hand-off set, release 1.3's in `build/release_1.3/handoff/`; `make handoff-1.2 RUN=<name>` builds release 1.2's in `build/release_1.2/handoff/` (the ECO's top, the frozen lane) and `make handoff-1.1 RUN=<name>` release 1.1's in `build/handoff/` | @HANDOFFTIME@ for release 1.3 (run 55's databases); 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
 | `make eco-layout`, `make signoff-eco`, `make eco-checks`, `make eco-unit-test` | release 1.2 alone: the ECO stage on the top's final database, its sign-off, the own checks on the ECO'd top, the patched ring bridge unit bench | ECO stage 31 min (run 38), slew round 17 min (run 41); its sign-off 38 min beside the own checks (run 41) |
 | `make checks` | the project's own measurements alone (flat timing, capture spread, clock trees, macro pin slew, SLVT, utilization, channels, M7 reservation, scan shift) | part of `make signoff` |
 | `make -f model/model.mk model-test` | the reference model's own tests | under a minute |
