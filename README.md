@@ -67,7 +67,7 @@ The function, RTL, bench, ports, pins and outline are release 1.2's.
   signoff` in run 44's folder (built from an empty folder at 908c099),
   at 6c3c519 to b2d14a2; see section Building for its steps.
 - `make handoff RUN=<name>` builds release 1.3's hand-off set into
-  `build/release_1.3/handoff/` (run 55's set: @HANDOFF@); `make handoff-1.2`
+  `build/release_1.3/handoff/` (run 55's databases: 24 files, 14 checks, every one PASS, manifest at 0b6267b); `make handoff-1.2`
   builds release 1.2's.
 - Open: the lane's 5% aim (2.5% reached). The top's worst clock pin at TT
   reads 56.4 ps against 56.1 ps in release 1.2 (limit 60 ps). The lane's
@@ -244,7 +244,7 @@ and runs it.
 | `make signoff` | both frozen levels from a clean checkout to GDS and views, release 1.2's ECO stage, release 1.3's recovery of both levels with the top's timing and abstract stages, `signoff run` on `epm_lane`, `batting_epm`, `batting_epm_eco`, `epm_lane_power` and `batting_epm_power`, and every own check on each top | run 44 (908c099, empty folder): lane 1 h 50 min, lane sign-off 25 min, top and its sign-off 2 h 9 min, ECO and its sign-off 1 h 40 min (6 h 4 min); run 50 (same folder, 6c3c519 to b2d14a2, release 1.2 up to date): lane sign-off 25 min, top sign-off beside the lane's recovery 1 h 18 min, ECO and lane sign-offs beside the top's recovery 1 h 33 min, then the recovered top's sign-off (see `runs/power_release_1_3.rst`); from an empty folder the whole run takes more than one 8-hour session |
 | `make power-lane`, `make power-top`, `make power-analysis`, `make power-clock-slew`, `make power-checks` | release 1.3 alone: each level's recovery stage on release 1.2's routed database with its views, the top's timing stage and abstract stage, the power and area tables by group and origin before and after, the clock-pin slew at TT, and the own checks on the recovered top | lane stage 53 min (run 46); top stage about 1 h (run 46), timing stage 20 min (run 55); power-checks 20 min (run 55); analysis 3 min |
 | `make floorplan-pictures` | the floorplan pictures of `runs/` from the routed DEFs (`PICTURE_LANE`, `PICTURE_TOP` name the release's folders) | 14 s |
-| `make handoff RUN=<name>` | the newest release's hand-off set, release 1.3's in `build/release_1.3/handoff/`; `make handoff-1.2 RUN=<name>` builds release 1.2's in `build/release_1.2/handoff/` (the ECO's top, the frozen lane) and `make handoff-1.1 RUN=<name>` release 1.1's in `build/handoff/` | @HANDOFFTIME@ for release 1.3 (run 55's databases); 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
+| `make handoff RUN=<name>` | the newest release's hand-off set, release 1.3's in `build/release_1.3/handoff/`; `make handoff-1.2 RUN=<name>` builds release 1.2's in `build/release_1.2/handoff/` (the ECO's top, the frozen lane) and `make handoff-1.1 RUN=<name>` release 1.1's in `build/handoff/` | 3 min 55 s for release 1.3 (run 55's databases); 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
 | `make eco-layout`, `make signoff-eco`, `make eco-checks`, `make eco-unit-test` | release 1.2 alone: the ECO stage on the top's final database, its sign-off, the own checks on the ECO'd top, the patched ring bridge unit bench | ECO stage 31 min (run 38), slew round 17 min (run 41); its sign-off 38 min beside the own checks (run 41) |
 | `make checks` | the project's own measurements alone (flat timing, capture spread, clock trees, macro pin slew, SLVT, utilization, channels, M7 reservation, scan shift) | part of `make signoff` |
 | `make -f model/model.mk model-test` | the reference model's own tests | under a minute |
