@@ -70,9 +70,13 @@ The function, RTL, bench, ports, pins and outline are release 1.2's.
   `build/release_1.3/handoff/` (run 55's databases: 24 files, 14 checks, every one PASS, manifest at 0b6267b); `make handoff-1.2`
   builds release 1.2's.
 - Open: the lane's 5% aim (2.5% reached). The top's worst clock pin at TT
-  reads 56.4 ps against 56.1 ps in release 1.2 (limit 60 ps). The lane's
-  FIFO backlog fault (design review M13, integration notes known issue 2)
-  is release 1.2's and stays for a functional ECO.
+  reads 56.4 ps against 56.1 ps in release 1.2 (limit 60 ps). No `make
+  signoff` from an empty folder with release 1.3 has run in one piece (run
+  44 and run 50 together took 9 h 47 min on a shared machine). The GDS
+  stream is not byte for byte repeatable, so a lane streamed again needs
+  its own sign-off again before the top's. The lane's FIFO backlog fault
+  (design review M13, integration notes known issue 2) is release 1.2's
+  and stays for a functional ECO.
 
 | Release 1.3 target | Limit | Release 1.2 | Release 1.3 | Run | State |
 |---|---|---|---|---|---|
