@@ -58,7 +58,8 @@ its recovery (``9_power_hold``), each with its sign-off or part of one; run
 its GDS as streamed for run 55; runs 56 and 59 are the recovered top's
 sign-off with ``--record``, and run 60 its ``--release`` run. Run 50 is
 ``make signoff`` in run 44's folder, brought to each commit of its session
-while it ran; its rows give its sign-off verdicts' figures.
+while it ran; its rows give its sign-off verdicts' figures, and run 61
+finished its last step in the same folder.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record                     Wall
@@ -149,4 +150,6 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 58        b2d14a2   lane     release      +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:23
 59        b2d14a2   top      sign-off     +11.2   0      +3.9   n/a      0     3,200    ``power_release_1_3.rst``  0:32
 60        b2d14a2   top      release      +11.2   0      +3.9   n/a      0     3,200    ``power_release_1_3.rst``  0:34
+61        579a3cc   lane     sign-off     +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:26
+61        579a3cc   top      sign-off     +11.2   0      +3.9   n/a      0     3,200    ``power_release_1_3.rst``  0:34
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

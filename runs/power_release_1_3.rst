@@ -510,7 +510,12 @@ locked copy. Its last step could not pass: the lane's GDS was streamed
 again after its sign-off, when the clone took the stream's change in the
 middle of the run, and the top's ``levels`` check then has no judged lane.
 That sign-off was stopped; the verdicts of record are runs 58 to 60 on the
-working folder's equal databases.
+working folder's equal databases. Run 61 finished the folder's last step at
+579a3cc: ``make signoff-power-lane`` on the GDS as now streamed, SIGNOFF PASS
+epm_lane_power (28 checks, 26 minutes), then ``make signoff-power-top``,
+SIGNOFF PASS batting_epm_power (30 checks, the lock N/A in the clone, 34
+minutes). Every configuration of both releases has thus passed on that one
+build folder.
 
 
 3.9 Run 44, make signoff from an empty folder

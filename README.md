@@ -65,7 +65,9 @@ The function, RTL, bench, ports, pins and outline are release 1.2's.
   hold that register and logic flavour changes would spend limit it.
 - Release 1.2's configurations were signed off again by run 50, `make
   signoff` in run 44's folder (built from an empty folder at 908c099),
-  at 6c3c519 to b2d14a2; see section Building for its steps.
+  at 6c3c519 to b2d14a2, and run 61 finished its last step there: SIGNOFF
+  PASS epm_lane_power and batting_epm_power on the same build (see section
+  Building for its steps).
 - `make handoff RUN=<name>` builds release 1.3's hand-off set into
   `build/release_1.3/handoff/` (run 55's databases: 24 files, 14 checks, every one PASS, manifest at 0b6267b); `make handoff-1.2`
   builds release 1.2's.
