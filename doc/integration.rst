@@ -515,9 +515,10 @@ Pin low           Effect at the ports
                   with an abort. After release the active sets and thresholds are
                   sent again from the ring.
 ``ring_rst_n``    ``ring_out_data`` and ``ring_out_frame`` drop the bytes in flight,
-                  and packets are dropped until 4 RCLK cycles after the pin rises.
-                  The registers return to their reset values, and the reset active
-                  sets are sent to the lanes.
+                  and a packet is taken only if its frame byte arrives at the fifth
+                  rising RCLK edge after the pin rises or later. The registers
+                  return to their reset values, and the reset active sets are sent
+                  to the lanes.
 ================= ===================================================================
 
 Table contents are unknown after power-up until firmware clears them.

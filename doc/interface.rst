@@ -119,11 +119,13 @@ clock side never holds a mix of two sets.
 
 A ``stat_req`` pulse reads status word ``stat_addr``. The top sends a new
 request only after the previous one has completed. The lane completes every
-request with one ``stat_valid`` pulse, within 64 core cycles. If the lane clock
-domain is in reset when the request arrives, enters reset before answering
-it, or has not answered after 64 core cycles (a stopped lane clock), the
-completion has ``stat_abort`` set and ``stat_data`` is 0. An answer that comes
-after its request was aborted is discarded.
+request with one ``stat_valid`` pulse, within 64 core cycles counted from the
+cycle in which ``stat_req`` is high to the cycle in which ``stat_valid`` is
+high, an abort included. If the lane clock domain is in reset when the
+request arrives, enters reset before answering it, or has not answered in
+that time (a stopped lane clock), the completion has ``stat_abort`` set and
+``stat_data`` is 0. An answer that comes after its request was aborted is
+discarded.
 
 ========= ================================================================
 Address   Content (lane counters wrap at 2\ :sup:`32`)
@@ -138,6 +140,8 @@ Address   Content (lane counters wrap at 2\ :sup:`32`)
 7         decision errors (reference and live decisions differ)
 8         event records lost (full FIFO or per-window limit)
 9         bit 0 sticky lane reset, bit 1 lane configured, bit 2 lane enabled
+          (the lane clock side's copy, 1 from a lane reset until the set
+          arrives)
 10 to 15  0
 ========= ================================================================
 
@@ -146,7 +150,7 @@ the lane clock domain is reset, and after a core reset, and is cleared by a
 completed read of status word 9, which returns it set. The
 lane-configured bit is the lane clock side's copy of the active-set valid flag.
 The counters at addresses 0 to 8 live in the lane clock domain and are reset
-with it.
+with it. Records lost to a lane or core reset may or may not be counted.
 
 3. Lane beat format
 ===================
@@ -192,6 +196,7 @@ missing beat        one of beats 1 to 11 has ``valid`` clear
 early start         one of beats 1 to 11 has ``start`` set
 =================== ========================================================
 
+Where one beat has more than one fault, the first in the table counts.
 A beat with ``valid`` and ``start`` set always begins a new window and belongs
 to it. If a window is in progress, that window is dropped as an early start,
 and the new window is judged from its own beat 0. A beat with ``valid`` set and
@@ -251,8 +256,8 @@ more than 127 and candidate sums by no more than 254.
 
 The 16 levels ``L[p][c]`` are 7-bit two's-complement numbers. Level index
 ``i = 4p + c``. Configuration word ``w`` (0 to 3) carries levels ``4w`` to
-``4w + 3`` in bits 6:0, 14:8, 22:16 and 30:24. Other bits are ignored and read
-as 0. The reset value of every copy of the levels is
+``4w + 3`` in bits 6:0, 14:8, 22:16 and 30:24. Other bits are ignored. The
+reset value of every copy of the levels is
 
 .. code-block:: text
 
@@ -449,7 +454,8 @@ passed on unchanged. A read replaces bytes 3 to 6 with the register's value,
 and a write stores them. An address that is not in the register map reads
 0 and ignores writes, and still sets done. A packet that starts while another
 is still in flight through the quad (a ``frame`` byte less than 7 cycles after
-the last) ends the first, which is passed on as received from that byte.
+the last) ends the first at that byte. The bytes before the cut are passed on
+as for a whole packet, and a cut write stores nothing.
 
 7.2 Registers
 -------------
@@ -482,10 +488,12 @@ Address    Name       Type  Content
 0x61       ACT_LEN    RO    active alarm length threshold
 ========== ========== ===== ===================================================
 
-ID reads 0x4550_4D01 in release 1.1, so firmware can tell the two releases
-apart. The shadow and active sets reset to the values of section 4.2, enable 1,
-G = 2 and both thresholds 0. Configuration delivered bit N is cleared when
-lane N's set is sent and set when the lane's core-clock side has received it.
+Bits outside a register's fields are ignored and read as 0. APPLY and REQUEST
+read as 0. ID reads 0x4550_4D01 in release 1.1, so firmware can tell the two
+releases apart. The shadow and active sets reset to the values of section 4.2,
+enable 1, G = 2 and both thresholds 0. Configuration delivered bit N is cleared
+when lane N's set is sent and set when the lane's core-clock side has received
+it.
 
 The active set is sent to every lane, and the thresholds to the merge unit,
 whenever the ring or core domain leaves reset, without firmware action. The
@@ -529,25 +537,32 @@ Result bits   Content
 In release 1.1, index 0x87 completes at once with result 0.
 
 A table write stores WDATA_LO (and WDATA_HI in the pattern table's high
-word) in the entry, in one slot, and completes with result 0. It serves tests
-and repair of single entries, for example to preset a counter close to
-saturation. A table write with table 3 writes nothing and completes at once.
+word) in the entry, as they stand when REQUEST is written. It takes one slot
+and completes with result 0. It serves tests and repair of single entries,
+for example to preset a counter close to saturation.
 
 On a write to REQUEST, busy is set and ready, abort and the result are cleared.
 A request completes by clearing busy and setting either ready, with the result
 in RESULT_LO and RESULT_HI, or abort. A table read returns the entry (the
-pattern table's high word in RESULT_HI, otherwise 0). A clear completes after
-its last entry is written, with result 0. A counter read of a lane whose lane
-clock domain is in reset completes with abort when its index is 0 to 15.
-No other counter read aborts for a lane reset. A write to REQUEST while busy
-is ignored and sets rejected, which is cleared by the next accepted request.
+pattern table's high word in RESULT_HI, otherwise 0). A table read or write
+with table 3 completes at once with result 0, and the write stores nothing. A
+clear completes after its last entry is written, with result 0. A counter read
+of a lane whose lane clock domain is in reset completes with abort when its
+index is 0 to 15. No other counter read aborts for a lane reset. A write to
+REQUEST while busy, including one in the ring cycle in which the open request
+completes, is ignored and sets rejected, which is cleared by the next accepted
+request.
 
-Every request completes. If the core domain is in reset when a request is open
-or issued, the request completes with abort within 64 RCLK cycles. After a
-ring reset, a table operation that was still running in the core domain runs
-to its end and its result is discarded, so a request is answered only by its
-own result. A request written in that time is accepted and shows busy, and it
-is issued to the core domain once the earlier operation has ended.
+Every request completes. An issued request completes with abort if the core
+domain enters reset. A request that the core domain cannot take because it is
+in reset completes with abort at its 60th RCLK cycle, unless that domain has
+left reset and its crossing has been flushed by then, in which case it is
+issued. Either abort comes within 64 RCLK cycles of the later of the write to
+REQUEST and the fall of ``core_rst_n``. After a ring reset, a
+table operation that was still running in the core domain runs to its end and
+its result is discarded, so a request is answered only by its own result. A
+request written in that time is accepted and shows busy, and it is issued to
+the core domain once the earlier operation has ended.
 
 8. Summary counters, snapshot and alarm
 =======================================
@@ -555,7 +570,8 @@ is issued to the core domain once the earlier operation has ended.
 The merge unit counts every record taken by the four table engines. The
 counters wrap at 2\ :sup:`32` except the longest burst. On a ``snapshot``
 pulse all seven are copied to holding registers, and then the interval
-counters (5 and 6) restart from 0 in the cycle after.
+counters (5 and 6) restart from 0 in the cycle after. Pulses may follow each
+other at any spacing, and each takes a snapshot.
 
 ====== ==================================================================
 Index  Counter
@@ -568,23 +584,25 @@ Index  Counter
 
 ``alarm`` is 1 while counter 5 is above the active error threshold (when that
 is not 0) or counter 6 is at least the active length threshold (when that is
-not 0). Both counters restart at a snapshot, so the alarm falls within two cycles
-after the ``snapshot`` pulse, because ``snapshot`` and ``alarm`` are both
-registered at the pins. A record taken in or before the cycle of the
-``snapshot`` pulse belongs to the interval that the snapshot closes.
+not 0). Both counters restart at a snapshot, and the alarm falls within two
+cycles of the rising CCLK edge that samples the pulse. ``snapshot`` and
+``alarm`` are both registered at the pins. A record taken in or before the
+cycle of the ``snapshot`` pulse belongs to the interval that the snapshot
+closes.
 
 9. Resets
 =========
 
 Each domain has its own reset pin. The reset is asserted asynchronously and
-reaches the logic through a ``reset_sync`` and two more flops on the
-destination clock, so that both its assertion and its release are synchronous
-to that clock. A reset must be held low for at least two cycles of its domain's
-clock while that clock runs. The domain's logic is then in reset for at least
-three of its clock cycles. At power-up every reset pin must be low together
-for at least four RCLK cycles (40 ns) with every clock running, so that the
-flush logic at each crossing starts from a known state. A reset of one domain alone has
-the effects listed below.
+reaches the logic through a ``reset_sync`` (two asynchronously cleared flops,
+then two plain flops), so the logic leaves reset at the fifth rising edge of
+its clock after the pin rises. Both the assertion and the release are
+synchronous to that clock. A reset must be held low for at least two cycles of
+its domain's clock while that clock runs. The domain's logic is then in reset
+for at least three of its clock cycles. At power-up every reset pin must be low
+together for at least four RCLK cycles (40 ns) with every clock running, so
+that the flush logic at each crossing starts from a known state. A reset of one
+domain alone has the effects listed below.
 
 ============ ===================================================================
 Reset        Effect
@@ -604,9 +622,10 @@ Reset        Effect
              and thresholds.
 ``ring``     The register file, the shadow and active sets and any open request
              return to reset. The reset active sets are sent again to the lanes.
-             Bytes in flight through the quad are dropped, and packets are
-             dropped until the ring logic leaves reset, 4 RCLK cycles after
-             the pin rises. The saturation flags are kept.
+             Bytes in flight through the quad are dropped, and a packet is
+             taken only if its frame byte arrives at the fifth rising RCLK
+             edge after the pin rises or later. The saturation flags are
+             kept.
 ============ ===================================================================
 
 A core reset keeps the table contents and sets all twelve flags, so the

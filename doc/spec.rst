@@ -225,9 +225,8 @@ both ends) takes four cycles, in which the engine takes two records. The
 queue of four therefore keeps credits from throttling the table rate.
 The testbench run ``table_rate`` offers its traffic just below the table
 rate (16 records per 36 lane cycles, 98% of it) for the 1.107 GHz lane clock.
-In a scratch run of the release 1.2 bench on 2026-12-25 with shorter lane
-periods, records were lost from a lane period of 0.88 ns down and none at
-0.885 ns, a margin of about 2% of the lane rate.
+The traffic reaches the table rate at a lane period of 0.889 ns, 1.6% below
+the rated 903.3 ps.
 
 In release 1.2 the engine also keeps one saturation flag for each table. In
 the write cycle of a record's slot, each flag whose table's write word is
