@@ -236,7 +236,9 @@ signoff:
 	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-lane top-views,lane sign-off beside top build) || status=1; \
 	$(call timed,$(MAKE) --no-print-directory -k -j 4 signoff-top signoff-checks signoff-eco-layout power-lane,top sign-off beside own checks$(comma) the ECO and the lane's recovery) || status=1; \
 	$(call timed,$(MAKE) --no-print-directory -k -j 4 signoff-eco eco-checks signoff-power-lane power-top,ECO and recovered lane sign-off beside the ECO's checks and the top's recovery) || status=1; \
-	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-power-top power-checks,recovered top sign-off beside its own checks) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 3 signoff-power-top power-checks fix-lane,recovered top sign-off beside its own checks and the lane's functional ECO) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-fix-lane fix-top,mended lane sign-off beside the top's functional ECO) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory -k -j 2 signoff-fix-top fix-checks,mended top sign-off beside its own checks) || status=1; \
 	exit $$status
 
 top-views: $(TOP_FINAL) $(TOP_VIEW_FILES)
@@ -296,3 +298,4 @@ include eco/eco.mk
 include tests/unit/unit.mk
 include scripts/pictures.mk
 include eco/power.mk
+include eco/fix.mk

@@ -5,7 +5,8 @@
 CI_DIR  := $(BUILD)/ci
 CI_JOBS ?= 5
 
-.PHONY: ci ci-model ci-function ci-function-top ci-function-lane ci-function-eco ci-function-power ci-layout
+.PHONY: ci ci-model ci-function ci-function-top ci-function-lane ci-function-eco ci-function-power ci-function-fix \
+        ci-layout
 
 # Function checks of both levels and the placed lane run side by side.
 ci:
@@ -15,7 +16,9 @@ ci:
 	$(MAKE) --no-print-directory eco-model-test
 	$(MAKE) --no-print-directory eco-unit-test
 	$(MAKE) --no-print-directory fifo-balance-test-known-miss
-	$(MAKE) --no-print-directory -j 5 ci-function-top ci-function-lane ci-function-eco ci-function-power ci-layout
+	$(MAKE) --no-print-directory fix-unit-test
+	$(MAKE) --no-print-directory -j 6 ci-function-top ci-function-lane ci-function-eco ci-function-power ci-function-fix \
+	    ci-layout
 	@echo "ci: every landing check passed"
 
 # ------------------------------------------------------------------------------
@@ -57,6 +60,19 @@ ci-function-power:
 	    --out $(CI_DIR)/function_power_top > $(CI_DIR)/function_power_top.log 2>&1 \
 	    || { cat $(CI_DIR)/function_power_top.log; exit 1; }
 	@cat $(CI_DIR)/function_power_top.log
+
+# Release 1.4's ECO of both levels: the mended RTL, bench and model
+ci-function-fix:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory fix-sources
+	signoff run signoff/epm_lane_fix.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	    --out $(CI_DIR)/function_fix_lane > $(CI_DIR)/function_fix_lane.log 2>&1 \
+	    || { cat $(CI_DIR)/function_fix_lane.log; exit 1; }
+	@cat $(CI_DIR)/function_fix_lane.log
+	signoff run signoff/batting_epm_fix.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	    --out $(CI_DIR)/function_fix_top > $(CI_DIR)/function_fix_top.log 2>&1 \
+	    || { cat $(CI_DIR)/function_fix_top.log; exit 1; }
+	@cat $(CI_DIR)/function_fix_top.log
 
 # ------------------------------------------------------------------------------
 # Lane through global placement, floorplan check, early sign-off

@@ -501,6 +501,13 @@ lane's core-clock side sends its active set on to the lane clock side whenever
 the lane clock domain leaves reset. Until the set arrives, the lane drops its
 windows and counts them as unconfigured.
 
+Sends to the five targets (lanes 0 to 3, then the thresholds) are queued
+and go one at a time. An APPLY that meets a send to its own target,
+queued or after a reset, is never lost. The target stays pending, its
+delivered bit stays clear, and the new set is sent after the earlier one,
+in release 1.4. In releases 1.1 to 1.3 an APPLY in the ring cycle in which
+its target's queued send starts is lost.
+
 7.3 Indirect requests
 ---------------------
 
