@@ -630,17 +630,37 @@ proc cone_prefix {flop} {
 set endpoints [concat $rewired $closed_hops]
 
 # Leaf nets of each clock port's tree that a buffer drives, each with its
-# driver's position. Leaves behind clock gates are left out.
+# driver's position. Leaves behind a clock gate are left out: the tree
+# builder buffers a gate's output too, and a first trial hung new flops on
+# two such leaves.
+proc gated {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 0 }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return 0 }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
 set leaves {}
+set gated_leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
-    if {$leaf eq "NULL"} continue
+    if {$leaf eq "NULL" || [dict exists $gated_leaves [$leaf getName]]} continue
     set root [clock_root $clock_pin]
     if {[dict exists $leaves $root [$leaf getName]]} continue
     set driver [driver_of $leaf]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {[gated $leaf]} {
+        dict set gated_leaves [$leaf getName] 1
+        continue
+    }
     lassign [$driver getAvgXY] found x y
     dict set leaves $root [$leaf getName] [list $x $y]
 }
