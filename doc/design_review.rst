@@ -22,7 +22,11 @@ release 1.2's change (interface document sections 6.2, 7.2, 7.3, 9 and 10,
 specification sections 1, 4, 5.2, 6 and 16) against its change request,
 worked case by case on the patched RTL with a short bench of the table
 engine alone. Their covering runs are the bench runs of the release 1.2
-sign-off configuration, on the patched RTL and bench.
+sign-off configuration, on the patched RTL and bench. Row S7 comes from a
+check of release 1.3's function against the interface document (sections
+5.1 and 7.2), and row M13 from the unit bench of the event path. Both are
+fixed in release 1.4, and their covering runs are the bench runs of its
+sign-off configurations.
 
 Covering runs name the testbench run, the check or the flow report that
 shows the fix. All twelve testbench runs pass on the RTL under the sign-off
@@ -230,6 +234,27 @@ below.
      - bench run tables (presets of 2\ :sup:`32` - 1 and of one below
        saturation set no flag; each of the twelve flags set alone by a
        preset one below saturation and one record)
+   * - S7
+     - An APPLY whose write meets the start of its own target's queued
+       send is lost. ``ring_bridge`` captures the set in the cycle of
+       ``push_start`` but drives ``push_take`` from a register, so
+       ``ring_node`` clears the target's pending bit a cycle late, after
+       the APPLY had set it, and the earlier send's completion then sets
+       the delivered bit. ACT_LEVELS and delivered read the new set while
+       the lane or the merge unit keeps the old one until the next APPLY.
+       Found on release 1.3 after a core reset (lane 2, APPLY 103 to 109 ns
+       after the rise), after a ring reset, and behind APPLY 0x1F.
+     - serious
+     - Release 1.4: ``push_take`` is driven from ``push_start``, so the
+       pending bit is cleared in the capture cycle and an APPLY in that
+       cycle stays pending for the next send (interface document, section
+       7.2).
+     - bench runs level_change and core_ring_reset of release 1.4: APPLY
+       swept over 9 ring cycles across the queued send of the thresholds
+       and of lane 2, and across the resend to lane 2 and the thresholds
+       after a core reset and to lane 3 and the thresholds after a ring
+       reset, judged by the lane's decode and the alarm. Release 1.3's RTL
+       fails at one offset of each sweep.
 
 2. Minor faults
 ===============
@@ -420,25 +445,16 @@ below.
        every fourth CCLK cycle, 2.7 a window, so with such windows back to
        back the backlog grows by 1.3 a window and stops after about 50
        windows. At a 904 ps lane period the unit bench finds 62 of 1,600
-       records neither taken nor counted lost. The testbench run fifo_full
-       clears lane 0 during its 80 windows, and lane 0's backlog peaks at 62
-       at 0.90334 ns. The run misses 1, 2 and 2 of lane 0's records at lane
-       periods of 0.88, 0.86 and 0.85333 ns, and 51 at 0.90334 ns when it
-       sends 120 windows (scratch runs of the release 1.2 bench,
-       2026-12-25).
+       records neither taken nor counted lost.
      - minor
-     - None in release 1.2. The fix belongs to a later functional ECO, in
-       which ``error_event`` passes the count of records lost in a cycle (0
-       to 5) and ``lane_ctrl`` adds it to word 8, so that nothing waits. A
-       wider backlog alone would still stop under a long core reset, during
-       which every record meets a full FIFO.
-     - listed miss ``make fifo-balance-test-known-miss`` (in ``make
-       ci``): the unit bench fifo_balance_tb on
-       release 1.2's ``error_event``, ``event_fifo`` and ``table_engine``
-       balances a table-rate case and fails the clear case with 62 records
-       unaccounted. The target prints FAIL and exits 0 only when exactly
-       these FAIL lines return, so that CI can run it, and exits 1 on a
-       pass or any other outcome. It exits 1 on an 8-bit backlog (the bench
-       passes), on a mutant that counts one burst beyond the twelfth too few
-       (100 records short in both cases of the bench) and on an expected
-       figure of 61.
+     - Release 1.4: ``error_event`` passes the count of records lost in a
+       cycle (0 to 5) and ``lane_ctrl`` adds it to word 8, so that nothing
+       waits. A wider backlog alone would still stop under a long core
+       reset, during which every record meets a full FIFO.
+     - bench run fifo_full of release 1.4 (640 windows of 16 bursts on
+       every lane with each spacing table cleared in the traffic: records
+       reached plus word 8 equal records formed; release 1.3's RTL is 62
+       short on lane 0); ``make fix-unit-test`` (in ``make ci``), the unit
+       bench fifo_balance_tb on release 1.4's units, which balances both
+       cases and fails with the full-FIFO count dropped. On releases 1.2
+       and 1.3 ``make fifo-balance-test-known-miss`` reproduces the miss.

@@ -1204,3 +1204,35 @@ The top's recovery took its own cells from 6.186 mW to 5.318 mW at TT on
 the workload (14.0% less, run 59), mostly in its clock network (2.953 to
 2.078 mW), and its cell area from 3,396.0 to 3,200.4 um2. The lane's took
 9.286 mW to 9.050 mW (2.5% less, run 47) and 4,653.5 to 4,495.7 um2.
+
+18. Release 1.4
+===============
+
+Release 1.4 mends two faults of the function on release 1.3's routed
+databases, as a functional ECO of both levels. The ports, pins, pin order
+and outline are release 1.3's. The RTL change is a patch on release 1.2's
+patched copy (``eco/release_1_4/rtl.patch``), so that the RTL and scripts of
+every earlier release still rebuild it.
+
+The ring bridge drives ``push_take`` from ``push_start`` instead of from a
+register. The ring node therefore clears a target's pending bit in the
+cycle in which the bridge captures that target's set. An APPLY in that
+cycle sets the bit again, and the earlier send's completion, which finds
+the bit set, leaves the delivered bit clear. The new set then goes out in a
+send of its own (interface document, section 7.2). ``push_take`` is formed
+from registers of the ring clock alone, so no loop or crossing is added.
+
+``error_event`` passes the number of records lost in a lane cycle (0 to 5:
+at most four bursts beyond the twelfth, and one record that meets a full
+FIFO) to ``lane_ctrl`` on a 3-bit count, which adds it to status word 8.
+Nothing waits to be counted, so word 8 counts every lost record however
+long the overload lasts. The 6-bit backlog and its register go.
+
+Each level's ECO copies the changed registers' fan-in cones from the
+patched RTL's synthesis into the routed database, adds the new registers
+as scan flops on a chain and clock leaf of their own clock, takes the
+registers that the patched design no longer has out of their chains, and
+removes the logic that fed only them. No start cell moves. The routing
+rounds and the electrical round of release 1.2's ECO then route the
+changed nets and repair the new paths. The top's ECO reads the mended
+lane's views, and its lane master takes the mended lane's abstract.
