@@ -111,7 +111,7 @@
 +                      after release with no record lost afterwards, flags kept by every
 +                      lane reset, index 0x87 answered while the named lane is in reset
 +                      and as its reset ends
-+``core_ring_reset``   3 ns core reset during a clear aborts it, reads across a core reset 49 us     3.0 s
++``core_ring_reset``   3 ns core reset during a clear aborts it, reads across a core reset 133 us    9.9 s
 +                      return their own result, set restored after a core reset, ring
 +                      reset during a clear, first request after it answered by its own
 +                      result, ring registers and lane sets back to reset values, every
@@ -124,7 +124,7 @@
 +                      cycles across the resend to lane 3 and to the thresholds after a
 +                      ring reset, each judged by the alarm after one record of length 1
 +                      and by the errors of two windows clean with the new set
-+``level_change``      shadow writes and APPLY during back-to-back windows, every window   45 us     2.7 s
++``level_change``      shadow writes and APPLY during back-to-back windows, every window   90 us     5.4 s
 +                      decoded wholly with set A or set B, no set B before APPLY, two
 +                      sets pushed back to back with a 20 ns core clock, no flag; then
 +                      APPLY 0x10 swept over 9 ring cycles across the queued send of the
@@ -134,7 +134,7 @@
 +                      stray beats, a detector freed and taken in one cycle, unconfigured
 +                      and disabled lanes, every counter of section 3.1, every flag set
 +                      by a core reset
-+``fifo_full``         16 bursts a window while clears hold three table engines, records   22 us     1.3 s
++``fifo_full``         16 bursts a window while clears hold three table engines, records   61 us     3.5 s
 +                      taken plus lost equal records formed, none doubled, flags of the
 +                      three lanes cleared in traffic clear and a pattern flag kept; then
 +                      640 windows of 16 bursts back to back on every lane with each
@@ -151,7 +151,7 @@
 +                      them), flags after power-up and after a clear of lane 0
 +``vectors``           nine cases of tests/cases back to back against the vector files,    82 us     4.8 s
 +                      flags of ``saturation_flags`` added to those before it
-+total                                                                                     858 us    53.7 s
++total                                                                                     695 us    42.0 s
 +===================== =================================================================== ========= ======
  
  The workload prints ``FIGURE lane_checked_per_cycle``, the least over the four
