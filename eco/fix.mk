@@ -217,3 +217,13 @@ fix-checks: fix-sources $(FIX_TOP_FINAL) $(FIX_TOP_VIEWS) $(FIX_LANE_FINAL)
 	$(MAKE) --no-print-directory -f tb/tb.mk TB_BUILD=$(FIX_TOP)/tb TB_RTL="$(FIX_TOP_RTL)" \
 	    XCHECK_TB=$(FIX_SRC)/tb/x_check_tb.sv xcheck || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+.PHONY: fix-handoff
+
+fix-handoff: fix-release-folder
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk BUILD=$(RELEASE_FIX) RUN='$(RUN)' \
+	    RELEASE='1.4: top from the ECO database build/batting_epm_fix/final.odb, lane from build/epm_lane_fix/final.odb' handoff-set
