@@ -21,7 +21,7 @@ FIX_TOP_FINAL  := $(FIX_TOP)/final.v $(FIX_TOP)/final.gds
 
 fix_lane_env = $(call level_env,epm_lane) BUILD_DIR=$(FIX_LANE)
 fix_top_env  = $(call level_env,batting_epm) BUILD_DIR=$(FIX_TOP) BLOCK_DIR=$(RELEASE_FIX)
-fix_rounds   = flow/eco_rounds.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl flow/fillers.tcl
+fix_rounds   = flow/fix_rounds.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl flow/fillers.tcl
 
 .PHONY: fix-sources fix-lane fix-top fix-release-folder signoff-fix-lane signoff-fix-top fix-checks \
         fix-except fix-unit-test
@@ -91,8 +91,9 @@ $(FIX_TOP)/eco_registers.txt: $(FIX_SRC)/design.json $(ECO_SRC)/design.json FORC
 # ------------------------------------------------------------------------------
 
 # Cone copy, dead registers, sweep, scan and placement on release 1.3's lane,
-# with every start cell locked; then the release 1.2 ECO's routing rounds
-# and electrical round, in this folder.
+# with every start cell locked; then release 1.2's routing rounds, which here
+# take every pin without access that a route names, and its electrical
+# round, in this folder.
 $(FIX_LANE)/9_eco_1_edit.odb: $(FIX_LANE)/eco_registers.txt $(FIX_LANE)/1_synth.v $(LANE_POWER_FINAL) FORCE
 	@$(STAGE) $@ $(FIX_LANE)/eco_patch.log $(FIX_LANE)/eco_registers.txt.stamp $(FIX_LANE)/1_synth.v.stamp \
 	    $(LANE_POWER)/final.odb $(LANE_POWER)/final_ss.spef $(LANE)/scan_chains.rpt \
@@ -103,7 +104,7 @@ $(FIX_LANE)/9_eco_1_edit.odb: $(FIX_LANE)/eco_registers.txt $(FIX_LANE)/1_synth.
 
 $(FIX_LANE)/9_eco.odb: $(FIX_LANE)/9_eco_1_edit.odb FORCE
 	@$(STAGE) $@ $(FIX_LANE)/9_eco.log $(FIX_LANE)/9_eco_1_edit.odb.stamp $(fix_rounds) $(call level_inputs,epm_lane) -- \
-	    $(fix_lane_env) $(OPENROAD) flow/eco_rounds.tcl
+	    $(fix_lane_env) $(OPENROAD) flow/fix_rounds.tcl
 
 $(FIX_LANE)/9_1_eco.odb: $(FIX_LANE)/9_eco.odb FORCE
 	@$(STAGE) $@ $(FIX_LANE)/9_1_eco.log $(FIX_LANE)/9_eco.odb.stamp flow/eco_electrical.tcl $(fix_rounds) \
@@ -163,7 +164,7 @@ $(FIX_TOP)/9_eco_1_edit.odb: $(FIX_TOP)/eco_registers.txt $(FIX_TOP)/1_synth.v $
 
 $(FIX_TOP)/9_eco.odb: $(FIX_TOP)/9_eco_1_edit.odb FORCE
 	@$(STAGE) $@ $(FIX_TOP)/9_eco.log $(FIX_TOP)/9_eco_1_edit.odb.stamp $(FIX_LANE_VIEWS) $(fix_rounds) \
-	    $(call level_inputs,batting_epm) -- $(fix_top_env) $(OPENROAD) flow/eco_rounds.tcl
+	    $(call level_inputs,batting_epm) -- $(fix_top_env) $(OPENROAD) flow/fix_rounds.tcl
 
 $(FIX_TOP)/9_1_eco.odb: $(FIX_TOP)/9_eco.odb FORCE
 	@$(STAGE) $@ $(FIX_TOP)/9_1_eco.log $(FIX_TOP)/9_eco.odb.stamp $(FIX_LANE_VIEWS) flow/eco_electrical.tcl $(fix_rounds) \
