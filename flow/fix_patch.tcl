@@ -531,7 +531,12 @@ puts "ECO: [dict size $critical] anchor nets within $tap_slack_ps ps of setup, [
 # ------------------------------------------------------------------------------
 
 # Each new cell starts at the centre of the pins that it connects to, placed
-# cells first, then new cells already given a place.
+# cells first, then new cells already given a place. A net of more than
+# spread_pins pins (a reset or an enable) is left out of the centre: in the
+# lane's first edit it pulled the last gate of the word 8 counter 30 um from
+# its flop, to the middle of the lane, and the copied carry chain read
+# -646 ps of setup once routed.
+set spread_pins 12
 set core [$block getCoreArea]
 set placed {}
 dict for {name flag} $taps {
@@ -545,6 +550,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $spread_pins} continue
             foreach other [$net getITerms] {
                 set cell [$other getInst]
                 if {$cell eq $inst} continue
@@ -768,6 +774,48 @@ dict for {name state} $before {
 if {[llength $moved]} {
     stage_fail "[llength $moved] start cells moved or changed, first [lindex $moved 0]"
 }
+
+# ------------------------------------------------------------------------------
+# Setup of the new paths
+# ------------------------------------------------------------------------------
+
+# The copied cones keep the patched synthesis's cells, which the frozen flow
+# would have sized and buffered after placement. The new cells are repaired
+# here on placement parasitics, with every start cell untouched, so that the
+# first route starts near timing; the rounds repair again on extraction.
+estimate_parasitics -placement
+set start_names {}
+foreach inst [$block getInsts] {
+    if {[dict exists $added_names [$inst getName]]} continue
+    dict set start_names [$inst getName] 1
+    set_dont_touch [get_cells [$inst getName]]
+}
+set worst_before [sta::worst_slack_cmd max]
+repair_timing -setup -setup_margin 0 -max_utilization 85
+set worst_after [sta::worst_slack_cmd max]
+set repaired 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start_names [$inst getName]]} {
+        unset_dont_touch [get_cells [$inst getName]]
+    } elseif {![dict exists $added_names [$inst getName]]} {
+        lappend added $inst
+        dict set added_names [$inst getName] 1
+        incr repaired
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $added_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name status} $statuses {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+}
+check_placement -verbose
+puts [format "ECO: setup on placement parasitics %.1f ps before repair, %.1f ps after, %d cells added" \
+    [expr {$worst_before * 1e12}] [expr {$worst_after * 1e12}] $repaired]
 
 # ------------------------------------------------------------------------------
 # Hold of the new paths
