@@ -557,8 +557,10 @@ The items below are open.
 No. Item                                                     State
 === ======================================================== ======================================================
 1   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
-2   Status word 8 can under-count lost records (below).      Open in releases 1.1 to 1.3, for a later functional
-                                                             ECO.
+2   Status word 8 can under-count lost records (below).      Open in releases 1.1 to 1.3. Mended in release 1.4
+                                                             (section 14), which is not yet signed off.
+3   An APPLY that meets its own target's queued send can be  Open in releases 1.1 to 1.3. Mended in release 1.4
+    lost (interface document, section 7.2).                  (section 14), which is not yet signed off.
 === ======================================================== ======================================================
 
 Status word 8 can under-count lost event records when a lane carries
@@ -572,6 +574,13 @@ taken nor counted lost (``make fifo-balance-test-known-miss``, design
 review M13). The tables themselves stay correct. Firmware should clear a
 lane's tables while that lane carries no overload traffic, or treat word 8
 as a lower bound when a clear overlapped overload.
+
+In releases 1.1 to 1.3 an APPLY whose write falls in the ring cycle in
+which its own target's queued send starts (behind another APPLY, or in the
+resend after a core or ring reset) is lost. ACT_LEVELS, ACT_CTRL and the
+delivered bit read the new set, while the lane or the merge unit keeps the
+old one until the next APPLY of that target. Firmware on those releases
+should write each APPLY again once STATUS shows every delivered bit set.
 
 Run 41 closed release 1.2's last item, the slew limit of the ECO's new
 nets (7 pins over 320 ps in run 40, none in run 41; section 12).
@@ -679,3 +688,15 @@ an estimate as in section 9. Timing is no lower than release 1.2's at any
 level: lane setup +36.0 ps and hold +2.7 ps (run 47), top setup +11.2 ps
 and hold +3.9 ps (shift mode at FF; run 59), flat setup +11.2 ps and hold
 +4.4 ps func and +2.4 ps shift at FF (run 55's own checks).
+
+14. Release 1.4
+===============
+
+Release 1.4 is a functional ECO of both levels on release 1.3's routed
+databases. It changes no port, pin, pin order, outline, supply pin or ID.
+An APPLY that meets its own target's send is sent after it (interface
+document, section 7.2), and status word 8 counts every lost record. The
+lane's ECO adds six scan flops and removes eight, so lane clock chains
+``lane_scan_in[1]`` and ``[2]`` change length (1,240 and 1,228 flops in run 65
+against 1,235), and the top takes the mended lane's views. Release 1.4 is
+not signed off, and release 1.3 stays the released design.

@@ -24,7 +24,7 @@ fix_top_env  = $(call level_env,batting_epm) BUILD_DIR=$(FIX_TOP) BLOCK_DIR=$(RE
 fix_rounds   = flow/fix_rounds.tcl flow/eco.tcl flow/extract.tcl flow/report.tcl flow/fillers.tcl
 
 .PHONY: fix-sources fix-lane fix-top fix-release-folder signoff-fix-lane signoff-fix-top fix-checks \
-        fix-except fix-unit-test
+        fix-except fix-except-lane fix-except-top fix-unit-test
 
 fix-lane: $(FIX_LANE_FINAL) $(FIX_LANE_VIEWS)
 fix-top: $(FIX_TOP_FINAL) $(FIX_TOP_VIEWS)
@@ -197,10 +197,20 @@ $(FIX_TOP)/batting_epm_%.lib: $(FIX_TOP)/9_2_abstract.odb FORCE
 # ------------------------------------------------------------------------------
 
 # The start cells that each ECO removed stand under [frozen] except in its
-# configuration, written from the edit stage's report.
-fix-except: $(FIX_LANE)/9_eco_1_edit.odb $(FIX_TOP)/9_eco_1_edit.odb
+# configuration, written from the edit stage's report. Names of registers
+# keep the database's backslashes, so those entries become TOML literal
+# strings.
+literal_names = sed -i "s/^    \"\(.*\\\\.*\)\",$$/    '\1',/" $(1)
+
+fix-except: fix-except-lane fix-except-top
+
+fix-except-lane: $(FIX_LANE)/9_eco_1_edit.odb
 	python3 eco/frozen_except.py $(FIX_LANE)/eco_patch_edits.rpt signoff/epm_lane_fix.toml
+	$(call literal_names,signoff/epm_lane_fix.toml)
+
+fix-except-top: $(FIX_TOP)/9_eco_1_edit.odb
 	python3 eco/frozen_except.py $(FIX_TOP)/eco_patch_edits.rpt signoff/batting_epm_fix.toml
+	$(call literal_names,signoff/batting_epm_fix.toml)
 
 FIX_SIGNOFF_ARGS ?=
 

@@ -59,7 +59,12 @@ its GDS as streamed for run 55; runs 56 and 59 are the recovered top's
 sign-off with ``--record``, and run 60 its ``--release`` run. Run 50 is
 ``make signoff`` in run 44's folder, brought to each commit of its session
 while it ran; its rows give its sign-off verdicts' figures, and run 61
-finished its last step in the same folder.
+finished its last step in the same folder. Run 62 rebuilt releases 1.1 to
+1.3 from an empty build folder on a new machine, run 63 was a trial of the
+lane's release 1.4 edit on run 62's frozen lane in a scratch folder, and
+runs 64 and 65 are the lane's release 1.4 ECO on run 62's recovered lane
+(``fix_release_1_4.rst``). Their stage rows give the stage reports' figures,
+and run 64's ECO row the new paths of its first round.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record                     Wall
@@ -152,4 +157,10 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 60        b2d14a2   top      release      +11.2   0      +3.9   n/a      0     3,200    ``power_release_1_3.rst``  0:34
 61        579a3cc   lane     sign-off     +36.0   0      +2.7   n/a      0     4,496    ``power_release_1_3.rst``  0:26
 61        579a3cc   top      sign-off     +11.2   0      +3.9   n/a      0     3,200    ``power_release_1_3.rst``  0:34
+62        1031f79   lane     9_eco        +33.8   0      +4.0   n/a      0     n/a      ``fix_release_1_4.rst``    1:33
+62        1031f79   lane     9_power      +36.0   0      +4.7   n/a      0     n/a      ``fix_release_1_4.rst``    1:31
+62        1031f79   top      9_eco        +10.7   0      +4.1   n/a      0     n/a      ``fix_release_1_4.rst``    1:17
+62        1031f79   top      9_1_clock    +12.9   0      +5.3   n/a      0     n/a      ``fix_release_1_4.rst``    0:25
+64        f06bedf   ECO      9_eco (stop) -646.5  n/a    +19.3  n/a      0     n/a      ``fix_release_1_4.rst``    n/a
+65        488a9fe   ECO      9_1_eco      +12.7   0      -0.7   n/a      0     n/a      ``fix_release_1_4.rst``    1:11
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

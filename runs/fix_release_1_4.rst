@@ -1,0 +1,229 @@
+==========================================
+Release 1.4: functional ECO of both levels
+==========================================
+
+Release 1.4 mends two faults of release 1.3's function, found against the
+interface document, as a functional ECO of both levels on release 1.3's
+routed databases (``eco/fix.mk``, specification section 18). The RTL,
+bench and unit-bench changes are patches in ``eco/release_1_4/``, applied
+after release 1.2's to a copy under ``build/fix_src``.
+
+1. Faults and tests
+===================
+
+An APPLY whose write meets the start of its own target's queued send was
+lost (design review S7). ``ring_bridge`` captured the set in the cycle of
+``push_start`` and drove ``push_take`` from a register, so ``ring_node``
+cleared the pending bit one cycle late, after the APPLY had set it. The
+mend drives ``push_take`` from ``push_start``. Status word 8 missed lost
+records once more than 63 waited in ``error_event``'s backlog (design
+review M13). The mend passes the count of records lost in a lane cycle, 0
+to 5, to ``lane_ctrl``, which adds it to word 8.
+
+The bench runs below were extended. Each fails on release 1.3's RTL (the
+frozen RTL with ``eco/*.patch``) with release 1.4's bench, and passes on
+release 1.4's RTL, in Verilator builds outside the repository at 1d3e59f.
+
+=================== =============================================== ==================================================
+Run                 Added case                                      First failing lines on release 1.3's RTL
+=================== =============================================== ==================================================
+``level_change``    APPLY 0x10 swept over 9 ring cycles across the  ``alarm low after a record of length 1, ALARM_LEN
+                    queued send of the thresholds behind APPLY      1, APPLY 0x10 17 ring cycles after APPLY 0x1F``;
+                    0x1F; lane 2's APPLY across its queued send     ``lane 2, APPLY 20 ring cycles after the APPLY that
+                    behind lane 3 at a 26 ns core clock             queued it: 7 errors in windows clean with the new
+                                                                    set (7 with the old)``
+``core_ring_reset`` APPLY of lane 2 and of the thresholds swept     ``lane 2, APPLY last byte 169.0 ns after core_rst_n
+                    across their resend after a 10 ns core reset,   rises: 6 errors ...``; ``alarm low ... APPLY 0x10
+                    and of lane 3 and the thresholds after a ring   last byte 249.0 ns after core_rst_n rises``;
+                    reset                                           ``lane 3, APPLY executed 228 ns after ring_rst_n
+                                                                    rises: 6 errors ...``; ``alarm low ... executed
+                                                                    268 ns after ring_rst_n rises``
+``fifo_full``       640 windows of 16 one-error bursts back to      ``lane 0 records reached plus status word 8 is
+                    back on every lane, each spacing table          0x27c2, expected 0x2800`` (62 records short; 61,
+                    cleared in the traffic                          62 and 63 on lanes 1 to 3)
+=================== =============================================== ==================================================
+
+Each sweep fails at exactly one offset on release 1.3, and an APPLY one
+cycle earlier or later is kept. On release 1.4 word 8 reads 7,013 on each
+lane, and 3,227 records reached the tables of the 10,240 formed. The unit
+bench ``fifo_balance_tb`` balances both of its cases on release 1.4's units
+(``make fix-unit-test``: the clear case 1,600 records made, 301 taken, 1,299
+lost), and fails with the full-FIFO term of the count dropped (899 records
+neither taken nor counted). The unit benches of ``error_event``, ``epm_lane``,
+``lane_ctrl`` and ``ring_bridge`` pass on release 1.4 with
+``eco/release_1_4/unit.patch``, which makes two of them read the 3-bit count.
+``ring_node_tb`` and the unit ``batting_epm_tb`` still expect release 1.1's
+ID and fail on releases 1.2 to 1.4 alike; neither is in CI.
+
+The function checks of both new configurations passed on a build beside
+the layout runs (``signoff run ... --only lock,design,bench,mutants,coverage
+-j 4``, at 1d3e59f's sources):
+
+================ ====================== ============== ================================
+Configuration    Bench                  Coverage       Mutants
+================ ====================== ============== ================================
+epm_lane_fix     16 of 16 items, 41 s   100%, 100%     26 of 30, 16 of 20
+batting_epm_fix  20 of 20 items, 52 s   100%, 99.8%    29 of 30, 19 of 20
+================ ====================== ============== ================================
+
+The mutant figures equal release 1.2's at both levels. Release 1.4's bench
+first had the new cases as four runs of their own, which the design check
+refused (``bench/runs: 16 runs (at most 12)``), so they were folded into
+the three runs above, with fewer swept targets, and each folded case takes
+the state that the run before it left as its start.
+
+2. Run 62: release 1.3 rebuilt
+==============================
+
+The machine of this session came with an empty build folder, so release
+1.3's databases were rebuilt by ``make -j 2 top power-lane`` and then
+``make -j 2 power-top`` at 1031f79, with eight threads a stage, beside
+this session's other runs. The stages took the times below.
+
+======================================== ===========
+Stage                                    Wall time
+======================================== ===========
+Lane, synthesis to ``7_2_grt``           about 8 min
+Lane ``8_1_route``                       1,558 s
+Lane ``9_eco``                           5,570 s
+Lane's recovery ``9_power``              5,481 s
+Top, synthesis to ``8_2_fill``           about 38 min
+Top ``9_eco``                            4,603 s
+Top ``9_1_clock``                        1,520 s
+======================================== ===========
+
+The recovered lane reads as run 46's: 1,402 cells removed and 509 resized,
+1,694 nets to route, setup +36.0 ps at SS and hold +4.7 ps at FF in the
+stage's report. Release 1.2's ECO of the top and the top's recovery were
+still running when this record was written, so release 1.3's top was not
+there for the top's ECO.
+
+3. Run 63: trial of the lane's edit and rounds
+==============================================
+
+The lane's edit ran first on run 62's ``9_eco_1`` database of the frozen
+lane, in a scratch folder. It copied 104 cells of the new cones, added six
+scan flops, took the eight dead registers out of their chains (the old
+``cnt_lost``, ``lost_in`` and six of ``lost_waiting``) and swept their logic.
+Two findings changed the scripts:
+
+- Two new flops were hung on buffered leaves of gated clocks
+  (``g_detector[2].u_detector.set_clk`` and ``u_ctrl.lane_set_clk``), which
+  trace to ``lane_clk`` through a clock gate. ``flow/fix_patch.tcl`` now
+  leaves out every leaf behind an ICG, and the six flops sit on
+  ``clknet_leaf_56`` and ``_60`` of ``lane_clk``.
+- The first route named three pins without access points
+  (``done_decisions[63]/SE``, the frozen lane's own 9_eco had the same, and
+  the SI pins of two detector level flops). Release 1.2's rounds take the
+  first pin of a failed route alone, so each pin cost a route of about 10
+  minutes. ``flow/fix_rounds.tcl`` takes off the wires around every pin
+  that a route names.
+
+The trial was stopped in its third route, with its folder written by two
+sessions at once, so it gave no timing.
+
+4. Run 64: the lane's ECO
+=========================
+
+Run 64 is ``make fix-lane`` at f06bedf on run 62's recovered lane. The
+edit took 166 s: 121 cells added (104 cone copies, six scan flops, four
+read-tap buffers and seven hold buffers on placement parasitics), 144
+removed (the eight dead registers and 136 cells of their logic and of the
+old counter), 741 nets to route, no start cell moved. The six new flops
+joined chains ``lane_scan_in[1]`` and ``[2]`` (1,238 and 1,230 elements
+against 1,235) on leaves 56 and 60 of ``lane_clk``. Round 1 routed with one
+pin without access (``u_buffer.g_slot[2].g_beat[3].stored[30]/SI``, wires
+within 2 um taken off) and 0 router violations, and then read the new paths
+as below.
+
+======= ============ ==========
+Corner  Setup, ps    Hold, ps
+======= ============ ==========
+SS      -646.5       +51.3
+FF      +96.7        +19.3
+======= ============ ==========
+
+The 14 endpoints short of setup were word 8's counter bits 18 to 31. The
+path from ``u_ctrl.lost_in[0]`` ran through the copied carry chain, three
+OR5x1 and seven OR3x1 gates each driving 9 to 13 fF at about 100 ps of
+slew, to ``fix_82`` (AND3x1) at (37.6, 51.0) um, 30 um from its flop among
+counter 8's flops at x 52 to 88 um, y 77 to 82 um:
+
+.. code-block:: text
+
+     5   10.9  112.2  112.4  689.6 v fix_18/Y (OR5x1_ASAP7_75t_L)
+     4    9.1   98.8  104.2  793.9 v fix_35/Y (OR5x1_ASAP7_75t_L)
+     ...
+     1   13.0  171.6  109.4 1669.6 ^ fix_82/Y (AND3x1_ASAP7_75t_L)
+               173.9   11.7 1681.3 ^ u_ctrl.counters[8][30]$_SDFF_PN0_/D
+                           -646.5   slack (VIOLATED)
+
+The frozen counters have the same depth of OR gates, at 40 to 60 ps a gate
+with 1 to 5 fF, and meet with +75 ps. The copy's cells had been placed at
+the centre of the pins of their nets, and the reset net, whose pins span
+the lane, pulled them to its middle. Round 2's repair resized 68 cells,
+inserted four buffers and stopped at an estimated -136 ps ("Unable to
+repair all setup violations"), so the run was stopped in its second route.
+``flow/fix_patch.tcl`` now leaves nets of more than 12 pins out of a new
+cell's centre, and repairs the new cells for setup on placement parasitics
+before the first route, with every start cell untouched.
+
+5. Run 65: the lane's ECO again
+===============================
+
+Run 65 is ``make fix-lane`` at 488a9fe on the same start. The edit took
+117 s: setup on placement parasitics read -115.4 ps before the repair and
++4.7 ps after it (10 cells resized), and 514 nets were routed afresh.
+Round 1 routed with one pin without access (the same ``stored[30]/SI``,
+wires within 2 um taken off), 0 router violations, and read the new paths
+at +12.9 ps setup at SS and +20.3 ps hold at FF, so no second round ran.
+The electrical round found 44 pins over the 320 ps slew limit at SS, all
+on the lane's synchronized reset net, which the copied cones had given 44
+more loads. It buffered the net (one BUFx4f), routed it with 0 violations
+and left 0 slew and 0 capacitance misses at SS and FF. No start cell moved.
+
+The stage's report of the whole lane (``9_1_eco.rpt``) then read as below,
+against release 1.3's lane (run 62's ``9_power.rpt``).
+
+======================== ============ ============
+Figure                   Release 1.3  Run 65
+======================== ============ ============
+Setup, SS                +36.0 ps     +12.7 ps
+Hold, SS                 +7.6 ps      +8.1 ps
+Hold, FF                 +4.7 ps      -0.7 ps
+Hold TNS, FF             0            -1.1 ps
+Flops                    5,451        5,449
+======================== ============ ============
+
+Two scan hops inside ``g_detector[3]`` miss hold at FF, by -0.7 ps
+(``g_branch_state[2].g_branch_level[3].level[0]`` to
+``g_branch_state[3].g_branch_level[3].level[3]``) and -0.4 ps
+(``g_branch_state[1].g_branch_level[2].level[5]`` to
+``g_branch_state[0].g_branch_level[1].level[6]``). Neither is a new path:
+the router redrew their nets among the neighbours of the changed ones,
+and the rounds time only the new paths. Setup is met, with word 8's counter
+now the worst path. The run was stopped before its final netlist and views,
+and the lane's sign-off has not run.
+
+6. Open items and what went unchecked
+=====================================
+
+Release 1.4 is not signed off at either level.
+
+- The lane: the two hold misses above. The rounds must time every endpoint
+  whose net the router changed, not the new paths alone, and give the
+  short ones hold buffers in a routed round before the lane's views and
+  sign-off (``make signoff-fix-lane``).
+- The top: its ECO (``make fix-top``) has not run, since run 62 had not
+  finished release 1.3's top. Its edit is expected to take the five
+  ``push_take`` registers out of the ring clock's chain and to copy the
+  cones of ``push_pending``; the top's goals and ``[frozen]`` exceptions
+  (``make fix-except-top``) wait for it.
+- Not exercised: the dead-register removal on the top, the top's rounds
+  and ``fix-checks`` on release 1.4, and the ``[[fault]]`` form of the new
+  bench cases in sign-off.
+- The bench cases run at one clock phase each; the APPLY sweeps leave out
+  lanes 0, 1 and 3 without a reset and after a core reset, and the error
+  threshold; the lane sweep without a reset runs a 26 ns core clock. The
+  unit benches ``ring_node_tb`` and ``batting_epm_tb`` expect release 1.1's
+  ID and fail on releases 1.2 to 1.4 alike; neither is in CI.

@@ -36,6 +36,57 @@ Each cell is drawn a third of a row short, so that the rows stay apart.
 
 ## Status
 
+### Release 1.4: functional ECO, not signed off (runs 62 to 65)
+
+Release 1.4 mends two faults of release 1.3's function, as a functional ECO
+of both levels on release 1.3's routed databases (`eco/fix.mk`,
+specification section 18, `runs/fix_release_1_4.rst`). An APPLY whose
+write met the start of its own target's queued send was lost (design
+review S7): `ring_bridge` now drives `push_take` from `push_start`. Status
+word 8 missed lost records under long overload (design review M13):
+`error_event` now passes the records lost in a cycle, 0 to 5, and
+`lane_ctrl` adds them. The RTL, bench and unit-bench changes are patches in
+`eco/release_1_4/`, applied after release 1.2's to a copy
+(`make fix-sources`). Each level's ECO copies the changed cones into the
+routed database, adds the new scan flops on their own clock, takes the dead
+registers out of their chains (`flow/fix_registers.tcl`, `fix_cones.py`,
+`fix_patch.tcl`) and routes in rounds (`flow/fix_rounds.tcl`, release 1.2's
+electrical round). Sign-off configurations `signoff/epm_lane_fix.toml` and
+`signoff/batting_epm_fix.toml` hold the same limits and a `[frozen]` table
+whose start is release 1.3's final database.
+
+- Tests: bench runs `level_change` and `core_ring_reset` sweep APPLY across
+  its target's queued send and across the resends after a core and a ring
+  reset, judged by the lane's decode and the alarm; `fifo_full` holds every
+  FIFO full over 640 windows of 16 bursts and balances records reached plus
+  word 8 against records formed. Each fails on release 1.3's RTL (one
+  offset per sweep; word 8 62 records short on lane 0) and passes on
+  release 1.4's. Function checks of both configurations pass: lane mutants
+  26 of 30 and 16 of 20, top 29 of 30 and 19 of 20, coverage 100% and
+  100%, 100% and 99.8%.
+- Lane: the ECO of run 65 (488a9fe) on release 1.3's lane is routed with 0
+  router violations, no start cell moved, 0 slew and capacitance misses,
+  setup +12.7 ps at SS, and hold -0.7 ps at FF at two scan hops inside
+  `g_detector[3]` whose nets the router redrew (the stage's report). Its
+  views and sign-off (`make signoff-fix-lane`) have not run. Run 64 (the
+  first edit) read -646.5 ps on word 8's copied carry chain, which the edit
+  now places and repairs before routing.
+- Top: open. Its ECO (`make fix-top`) needs release 1.3's top database,
+  which run 62 was still rebuilding from an empty folder when this status
+  was written; it has not run, and `batting_epm_fix` has not been judged.
+- Release 1.3 stays the released design, and `make handoff` builds its set,
+  until both levels of release 1.4 pass.
+
+| Release 1.4 target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Faults of S7 and M13 | bench cases fail on release 1.3, pass on release 1.4 | fail at one offset per sweep and 62 records short on 1.3; pass on 1.4 | bench builds at 1d3e59f | met |
+| Bench, mutants, coverage | pass; 85% of 30 and 70% of 20; 90% | pass; lane 26/30, 16/20, top 29/30, 19/20; lane 100% and 100%, top 100% and 99.8% | function checks at 1d3e59f | met |
+| Lane setup, SS | slack >= 0 | +12.7 ps (stage report, not sign-off) | 65 | met before sign-off |
+| Lane hold, FF | slack >= 0 | -0.7 ps at two scan hops in `g_detector[3]` (stage report) | 65 | open |
+| Lane routing, slew, capacitance | 0 violations, 320 ps, Liberty | 0, 0, 0 | 65 | met before sign-off |
+| Start cells moved | 0 | 0 (lane) | 65 | met |
+| SIGNOFF PASS epm_lane_fix, batting_epm_fix | both | neither run; the top's ECO has not run | | open |
+
 ### Release 1.3: power and area recovery, signed off (runs 58 to 60)
 
 Release 1.3 recovers power and area on release 1.2's routed databases at
@@ -244,10 +295,11 @@ and runs it.
 
 | Command | Result | Wall time (15 cores; varies with the machine) |
 |---|---|---|
-| `make ci` | the test command: lock, model tests, testbench, mutants and coverage at both levels and on release 1.2's ECO configuration, lock, design and bench on release 1.3's two configurations, the patched model's tests, the ring bridge unit bench, the lane FIFO balance bench (a listed miss, design review M13), lane through global placement with its floorplan check, early sign-off of both levels | about 17 min (1,009 s at 427b6e1 on a machine shared with runs 44 and 45) |
+| `make ci` | the test command: lock, model tests, lock, design and bench of every configuration, mutants and coverage of release 1.4's two (the frozen releases' RTL and bench cannot change, and their mutants and coverage stand in their sign-off runs), the patched model's tests, the ring bridge unit bench, the lane FIFO balance bench on release 1.2's units (a listed miss, design review M13) and on release 1.4's (a pass), lane through global placement with its floorplan check, early sign-off of both levels | about 22 min (1,289 s at f06bedf on a machine shared with two layout runs) |
 | `make lane` | the lane from RTL to GDS, with its abstract and timing views | 1 h 59 min from an empty folder (25 min to fill, 1 h 25 min ECO) |
 | `make top` | the top from RTL to GDS on the lane's views | 1 h 44 min on the lane's views (34 min to fill, 53 min ECO, 15 min clock ECO); the clock ECO stage of 3cd1280 took 21 min in run 36 |
-| `make signoff` | both frozen levels from a clean checkout to GDS and views, release 1.2's ECO stage, release 1.3's recovery of both levels with the top's timing and abstract stages, `signoff run` on `epm_lane`, `batting_epm`, `batting_epm_eco`, `epm_lane_power` and `batting_epm_power`, and every own check on each top | run 44 (908c099, empty folder): lane 1 h 50 min, lane sign-off 25 min, top and its sign-off 2 h 9 min, ECO and its sign-off 1 h 40 min (6 h 4 min); run 50 (same folder, 6c3c519 to b2d14a2, release 1.2 up to date): lane sign-off 25 min, top sign-off beside the lane's recovery 1 h 18 min, ECO and lane sign-offs beside the top's recovery 1 h 33 min, then the recovered top's sign-off (see `runs/power_release_1_3.rst`); from an empty folder the whole run takes more than one 8-hour session |
+| `make signoff` | both frozen levels from a clean checkout to GDS and views, release 1.2's ECO stage, release 1.3's recovery of both levels with the top's timing and abstract stages, release 1.4's ECO of both levels, `signoff run` on `epm_lane`, `batting_epm`, `batting_epm_eco`, `epm_lane_power`, `batting_epm_power`, `epm_lane_fix` and `batting_epm_fix`, and every own check on each top | run 44 (908c099, empty folder): lane 1 h 50 min, lane sign-off 25 min, top and its sign-off 2 h 9 min, ECO and its sign-off 1 h 40 min (6 h 4 min); run 50 (same folder, 6c3c519 to b2d14a2, release 1.2 up to date): lane sign-off 25 min, top sign-off beside the lane's recovery 1 h 18 min, ECO and lane sign-offs beside the top's recovery 1 h 33 min, then the recovered top's sign-off (see `runs/power_release_1_3.rst`); from an empty folder the whole run takes more than one 8-hour session |
+| `make fix-lane`, `make fix-top`, `make signoff-fix-lane`, `make signoff-fix-top`, `make fix-checks`, `make fix-unit-test`, `make fix-handoff RUN=<name>` | release 1.4 alone: each level's functional ECO on release 1.3's routed database with its views, their sign-off, the own checks on the mended top, the record balance of the mended units, and release 1.4's hand-off set | lane edit 2 min and a route round about 20 min (runs 64, 65) |
 | `make power-lane`, `make power-top`, `make power-analysis`, `make power-clock-slew`, `make power-checks` | release 1.3 alone: each level's recovery stage on release 1.2's routed database with its views, the top's timing stage and abstract stage, the power and area tables by group and origin before and after, the clock-pin slew at TT, and the own checks on the recovered top | lane stage 53 min (run 46); top stage about 1 h (run 46), timing stage 20 min (run 55); power-checks 20 min (run 55); analysis 3 min |
 | `make floorplan-pictures` | the floorplan pictures of `runs/` from the routed DEFs (`PICTURE_LANE`, `PICTURE_TOP` name the release's folders) | 14 s |
 | `make handoff RUN=<name>` | the newest release's hand-off set, release 1.3's in `build/release_1.3/handoff/`; `make handoff-1.2 RUN=<name>` builds release 1.2's in `build/release_1.2/handoff/` (the ECO's top, the frozen lane) and `make handoff-1.1 RUN=<name>` release 1.1's in `build/handoff/` | 3 min 55 s for release 1.3 (run 55's databases); 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
