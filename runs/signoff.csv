@@ -63,6 +63,22 @@ epm_lane,setup_slack_ns,0.033831
 epm_lane,synth_cells,25540
 epm_lane,timed_endpoints,22107
 epm_lane,wire_length_um,117070
+epm_lane_fix,bench_lane_checked_per_cycle,2.66667
+epm_lane_fix,bench_traffic_end_ns,15355
+epm_lane_fix,bench_traffic_start_ns,6675
+epm_lane_fix,cell_area_um2,4492.8
+epm_lane_fix,core_area_um2,7221.18
+epm_lane_fix,die_area_um2,7593.26
+epm_lane_fix,excepted_endpoints,932
+epm_lane_fix,exceptions,34
+epm_lane_fix,hold_slack_ns,0.003002
+epm_lane_fix,max_delays_ns,2.803
+epm_lane_fix,period_ns,0.90334
+epm_lane_fix,power_mw,9.04045
+epm_lane_fix,setup_slack_ns,0.012706
+epm_lane_fix,synth_cells,25303
+epm_lane_fix,timed_endpoints,22099
+epm_lane_fix,wire_length_um,116819
 epm_lane_power,bench_lane_checked_per_cycle,2.66667
 epm_lane_power,bench_traffic_end_ns,15355
 epm_lane_power,bench_traffic_start_ns,6675
