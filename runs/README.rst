@@ -64,7 +64,10 @@ finished its last step in the same folder. Run 62 rebuilt releases 1.1 to
 lane's release 1.4 edit on run 62's frozen lane in a scratch folder, and
 runs 64 and 65 are the lane's release 1.4 ECO on run 62's recovered lane
 (``fix_release_1_4.rst``). Their stage rows give the stage reports' figures,
-and run 64's ECO row the new paths of its first round.
+and run 64's ECO row the new paths of its first round; run 65's FF hold is
+that report's reading, whose session timed FF without the extraction (read
+with it, +5.0 ps). Run 66 is the lane's release 1.4 views and its sign-off
+with ``--record``.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record                     Wall
@@ -163,4 +166,5 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 62        1031f79   top      9_1_clock    +12.9   0      +5.3   n/a      0     n/a      ``fix_release_1_4.rst``    0:25
 64        f06bedf   ECO      9_eco (stop) -646.5  n/a    +19.3  n/a      0     n/a      ``fix_release_1_4.rst``    n/a
 65        488a9fe   ECO      9_1_eco      +12.7   0      -0.7   n/a      0     n/a      ``fix_release_1_4.rst``    1:11
+66        9d93c41   lane     sign-off     +12.7   0      +3.0   n/a      0     4,493    ``fix_release_1_4.rst``    0:36
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

@@ -195,25 +195,46 @@ Hold TNS, FF             0            -1.1 ps
 Flops                    5,451        5,449
 ======================== ============ ============
 
-Two scan hops inside ``g_detector[3]`` miss hold at FF, by -0.7 ps
-(``g_branch_state[2].g_branch_level[3].level[0]`` to
-``g_branch_state[3].g_branch_level[3].level[3]``) and -0.4 ps
-(``g_branch_state[1].g_branch_level[2].level[5]`` to
-``g_branch_state[0].g_branch_level[1].level[6]``). Neither is a new path:
-the router redrew their nets among the neighbours of the changed ones,
-and the rounds time only the new paths. Setup is met, with word 8's counter
-now the worst path. The run was stopped before its final netlist and views,
-and the lane's sign-off has not run.
+The stage's report read two scan hops inside ``g_detector[3]`` as missing
+hold at FF by -0.7 ps and -0.4 ps. That reading is the report's, not the
+layout's: the electrical round's last session (``flow/eco_electrical.tcl``,
+release 1.2's script) loads both corners and reads the extraction once,
+without ``-corner``, so the fast corner is timed without the extraction's
+wires. The same database read again with its extraction given to each
+corner, and at FF alone, reads a worst hold of +5.0 ps at FF and +8.1 ps at
+SS (run 66). Setup is met, with word 8's counter now the worst path. The
+run was stopped before its final netlist and views.
 
-6. Open items and what went unchecked
+6. Run 66: the lane's views and sign-off
+========================================
+
+Run 66 is ``make fix-lane`` and ``make signoff-fix-lane`` at 9d93c41 on
+run 65's routed lane, whose stages were up to date: the final netlist and
+extraction (40 s), the abstract and the three timing views (one corner a
+session, 11 to 24 s each) and the GDS (28 s). ``signoff run
+signoff/epm_lane_fix.toml --record`` then gave SIGNOFF PASS (28 checks
+passed; macros, antenna, rebuilt, levels, faults and record not
+applicable), in 36 min with four cores beside the top's recovery.
+
+======================== ============ ============
+Figure (sign-off)        Release 1.3  Run 66
+======================== ============ ============
+Setup slack              +36.0 ps     +12.7 ps
+Hold slack               +2.7 ps      +3.0 ps
+Power                    9.050 mW     9.040 mW
+Cell area                4,495.7 um2  4,492.8 um2
+Timed endpoints          22,107       22,099
+Synthesized cells        25,540       25,303
+Goals (frozen ECO)       n/a          8 of 8
+======================== ============ ============
+
+The record's figures are in ``signoff.csv`` (rows ``epm_lane_fix``).
+
+8. Open items and what went unchecked
 =====================================
 
 Release 1.4 is not signed off at either level.
 
-- The lane: the two hold misses above. The rounds must time every endpoint
-  whose net the router changed, not the new paths alone, and give the
-  short ones hold buffers in a routed round before the lane's views and
-  sign-off (``make signoff-fix-lane``).
 - The top: its ECO (``make fix-top``) has not run, since run 62 had not
   finished release 1.3's top. Its edit is expected to take the five
   ``push_take`` registers out of the ring clock's chain and to copy the

@@ -36,7 +36,7 @@ Each cell is drawn a third of a row short, so that the rows stay apart.
 
 ## Status
 
-### Release 1.4: functional ECO, not signed off (runs 62 to 65)
+### Release 1.4: functional ECO, lane signed off, top open (runs 62 to 66)
 
 Release 1.4 mends two faults of release 1.3's function, as a functional ECO
 of both levels on release 1.3's routed databases (`eco/fix.mk`,
@@ -64,13 +64,15 @@ whose start is release 1.3's final database.
   release 1.4's. Function checks of both configurations pass: lane mutants
   26 of 30 and 16 of 20, top 29 of 30 and 19 of 20, coverage 100% and
   100%, 100% and 99.8%.
-- Lane: the ECO of run 65 (488a9fe) on release 1.3's lane is routed with 0
-  router violations, no start cell moved, 0 slew and capacitance misses,
-  setup +12.7 ps at SS, and hold -0.7 ps at FF at two scan hops inside
-  `g_detector[3]` whose nets the router redrew (the stage's report). Its
-  views and sign-off (`make signoff-fix-lane`) have not run. Run 64 (the
-  first edit) read -646.5 ps on word 8's copied carry chain, which the edit
-  now places and repairs before routing.
+- Lane: signed off. The ECO of run 65 (488a9fe) on release 1.3's lane is
+  routed with 0 router violations, no start cell moved and 0 slew and
+  capacitance misses. Run 66 (9d93c41) wrote its views and gave SIGNOFF
+  PASS epm_lane_fix with `--record` (28 checks; setup +12.7 ps, hold
+  +3.0 ps, 9.040 mW, 4,492.8 um2, goals 8 of 8). The -0.7 ps of hold that
+  run 65's stage report gave was a reading of that report's session, which
+  times FF without the extraction; read with it, the lane holds +5.0 ps at
+  FF. Run 64 (the first edit) read -646.5 ps on word 8's copied carry
+  chain, which the edit now places and repairs before routing.
 - Top: open. Its ECO (`make fix-top`) needs release 1.3's top database,
   which run 62 was still rebuilding from an empty folder when this status
   was written; it has not run, and `batting_epm_fix` has not been judged.
@@ -81,11 +83,12 @@ whose start is release 1.3's final database.
 |---|---|---|---|---|
 | Faults of S7 and M13 | bench cases fail on release 1.3, pass on release 1.4 | fail at one offset per sweep and 62 records short on 1.3; pass on 1.4 | bench builds at 1d3e59f | met |
 | Bench, mutants, coverage | pass; 85% of 30 and 70% of 20; 90% | pass; lane 26/30, 16/20, top 29/30, 19/20; lane 100% and 100%, top 100% and 99.8% | function checks at 1d3e59f | met |
-| Lane setup, SS | slack >= 0 | +12.7 ps (stage report, not sign-off) | 65 | met before sign-off |
-| Lane hold, FF | slack >= 0 | -0.7 ps at two scan hops in `g_detector[3]` (stage report) | 65 | open |
-| Lane routing, slew, capacitance | 0 violations, 320 ps, Liberty | 0, 0, 0 | 65 | met before sign-off |
-| Start cells moved | 0 | 0 (lane) | 65 | met |
-| SIGNOFF PASS epm_lane_fix, batting_epm_fix | both | neither run; the top's ECO has not run | | open |
+| Lane setup, hold (sign-off) | slack >= 0 | +12.7 ps, +3.0 ps | 66 at 9d93c41 | met |
+| Lane power, area | <= 9.10 mW, <= 4,510 um2 | 9.040 mW, 4,492.8 um2 | 66 at 9d93c41 | met |
+| Lane routing, slew, capacitance | 0 violations, 320 ps, Liberty | 0, 0, 0 | 65, 66 | met |
+| Start cells moved | 0 | 0 (lane) | 66 | met |
+| SIGNOFF PASS epm_lane_fix | pass | SIGNOFF PASS, 28 checks (`--record`) | 66 at 9d93c41 | met |
+| SIGNOFF PASS batting_epm_fix | pass | not run; the top's ECO has not run | | open |
 
 ### Release 1.3: power and area recovery, signed off (runs 58 to 60)
 
