@@ -158,7 +158,7 @@ $(FIX_TOP)/9_eco_1_edit.odb: $(FIX_TOP)/eco_registers.txt $(FIX_TOP)/1_synth.v $
 	@$(STAGE) $@ $(FIX_TOP)/eco_patch.log $(FIX_TOP)/eco_registers.txt.stamp $(FIX_TOP)/1_synth.v.stamp \
 	    $(TOP_POWER)/final.odb $(TOP_POWER)/final_ss.spef $(ECO)/scan_chains.rpt $(FIX_LANE_VIEWS) \
 	    flow/fix_patch.tcl flow/fix_cones.py flow/fillers.tcl $(call level_inputs,batting_epm) -- \
-	    $(fix_top_env) START=$(TOP_POWER)/final.odb START_SPEF=$(TOP_POWER)/final_ss.spef \
+	    $(fix_top_env) DEFER_NET_REMOVAL=1 START=$(TOP_POWER)/final.odb START_SPEF=$(TOP_POWER)/final_ss.spef \
 	    START_CHAINS=$(ECO)/scan_chains.rpt PATCHED=$(FIX_TOP)/1_synth.v REGISTERS=$(FIX_TOP)/eco_registers.txt \
 	    $(OPENROAD) flow/fix_patch.tcl
 

@@ -193,6 +193,22 @@ dict for {name state} $before {
     puts $stream [list $name {*}$state]
 }
 close $stream
+# Nets that the edit empties are destroyed at once, or, with
+# DEFER_NET_REMOVAL=1, once the incremental global route has ended. The
+# top's edit on release 1.3's database stopped with a segmentation fault in
+# global_route -end_incremental (grt::GlobalRouter::updateDirtyRoutes)
+# where its emptied nets had been destroyed inside the incremental session,
+# and ran through with their removal deferred. The lane keeps the removal
+# at once, with which its release 1.4 layout was built.
+set defer_net_removal [expr {[info exists ::env(DEFER_NET_REMOVAL)] && $::env(DEFER_NET_REMOVAL) eq "1"}]
+set deferred_nets {}
+proc remove_net {net} {
+    if {$::defer_net_removal} {
+        lappend ::deferred_nets $net
+    } else {
+        odb::dbNet_destroy $net
+    }
+}
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -441,12 +457,20 @@ foreach inst $dead {
     foreach net $nets {
         if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
             dict unset touched [$net getName]
-            odb::dbNet_destroy $net
+            remove_net $net
         }
     }
     puts "ECO: dead register [lindex $removed end 0] taken out of $scan_in"
 }
-set closed_hops [lsearch -all -inline -not -exact $closed_hops {}]
+# Dead registers next to each other on a chain (the top's push_take flops)
+# each close a hop, and a hop whose flop a later removal took is no
+# endpoint: it is dropped here, as the hop after the last of them stands.
+set kept_hops {}
+foreach hop $closed_hops {
+    set name [string range $hop 0 [expr {[string last / $hop] - 1}]]
+    if {$hop ne "" && [$block findInst $name] ne "NULL"} { lappend kept_hops $hop }
+}
+set closed_hops $kept_hops
 
 # ------------------------------------------------------------------------------
 # Sweep
@@ -493,7 +517,7 @@ while 1 {
         }
         foreach net $outputs {
             dict unset touched [$net getName]
-            odb::dbNet_destroy $net
+            remove_net $net
         }
     }
 }
@@ -832,6 +856,9 @@ set hold_buffer     BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 set hold_buffers {}
 foreach name [lsort -unique $endpoints] {
+    if {![llength [get_pins -quiet $name]]} {
+        stage_fail "endpoint $name of a new path is not in the netlist"
+    }
     for {set count 0} {$count < 4} {incr count} {
         set slack [get_property [get_pins $name] slack_min]
         if {$slack eq "" || $slack >= $hold_margin_ps} break
@@ -915,6 +942,15 @@ dict for {name flag} $touched {
     lappend rerouted $name
 }
 global_route -end_incremental
+if {$defer_net_removal} {
+    foreach net $deferred_nets {
+        if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+            stage_fail "emptied net [$net getName] has pins again"
+        }
+        odb::dbNet_destroy $net
+    }
+    puts "ECO: [llength $deferred_nets] emptied nets destroyed after the incremental global route"
+}
 global_connect
 
 set stream [open $build_dir/9_eco_1_changed.txt w]

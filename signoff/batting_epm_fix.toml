@@ -166,6 +166,23 @@ except = [
 reason = "release 1.4 is a functional ECO of the top; the removed start cells are the push-take registers and their logic, which the mended ring bridge no longer has"
 
 # ------------------------------------------------------------------------------
+# Faults of release 1.3
+# ------------------------------------------------------------------------------
+
+# Release 1.4's RTL with one of its two mends left out, which is release
+# 1.3's function for that fault: the bench run that was added for the fault
+# must fail on it (interface document sections 7.2 and 5.1).
+[[fault]]
+patch = "tests/cases/faults/release_1_3_push_take.patch"
+build = "make fix-sources"
+fails = "bench:run/test=level_change"
+
+[[fault]]
+patch = "tests/cases/faults/release_1_3_lost_count.patch"
+build = "make fix-sources"
+fails = "bench:run/test=fifo_full"
+
+# ------------------------------------------------------------------------------
 # ECO targets
 # ------------------------------------------------------------------------------
 

@@ -338,6 +338,18 @@ except = [
 reason = "release 1.4 is a functional ECO of the lane; the removed start cells are the registers and logic of the lost-record backlog, which the mended counter no longer has"
 
 # ------------------------------------------------------------------------------
+# Fault of release 1.3
+# ------------------------------------------------------------------------------
+
+# Release 1.4's RTL without its mend of status word 8, which is release
+# 1.3's lane function: the bench run added for it must fail on it
+# (interface document section 5.1).
+[[fault]]
+patch = "tests/cases/faults/release_1_3_lost_count.patch"
+build = "make fix-sources"
+fails = "bench:run/test=fifo_full"
+
+# ------------------------------------------------------------------------------
 # ECO targets
 # ------------------------------------------------------------------------------
 
