@@ -221,7 +221,7 @@ signoff-fix-top: fix-sources $(FIX_TOP_FINAL) $(FIX_TOP_VIEWS)
 	signoff run signoff/batting_epm_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(FIX_SIGNOFF_ARGS)
 
 # The four-state check runs on the mended RTL and bench.
-fix-checks: fix-sources $(FIX_TOP_FINAL) $(FIX_TOP_VIEWS) $(FIX_LANE_FINAL)
+fix-checks: fix-sources $(FIX_TOP_FINAL) $(FIX_TOP_VIEWS) $(FIX_LANE_FINAL) $(ECO)/$(ECO_SCAN_STAGE).odb
 	@$(MAKE) --no-print-directory fix-release-folder
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 -f scripts/checks.mk BUILD=$(RELEASE_FIX) checks || status=1; \
