@@ -170,10 +170,18 @@ $(FIX_TOP)/9_1_eco.odb: $(FIX_TOP)/9_eco.odb FORCE
 	@$(STAGE) $@ $(FIX_TOP)/9_1_eco.log $(FIX_TOP)/9_eco.odb.stamp $(FIX_LANE_VIEWS) flow/eco_electrical.tcl $(fix_rounds) \
 	    $(call level_inputs,batting_epm) -- $(fix_top_env) $(OPENROAD) flow/eco_electrical.tcl
 
-$(FIX_TOP)/9_2_abstract.odb: $(FIX_TOP)/9_1_eco.odb $(FIX_LANE_VIEWS) FORCE
-	@$(STAGE) $@ $(FIX_TOP)/9_2_abstract.log $(FIX_TOP)/9_1_eco.odb.stamp $(FIX_LANE)/epm_lane.lef.stamp \
+# The edit's route draws the leaves that lost a push_take flop afresh; a
+# register clock pin that the new route leaves near the clock slew limit at
+# TT moves to its nearest ungated leaf of the same clock (flow/fix_clock.tcl).
+$(FIX_TOP)/9_1_clock.odb: $(FIX_TOP)/9_1_eco.odb FORCE
+	@$(STAGE) $@ $(FIX_TOP)/9_1_clock.log $(FIX_TOP)/9_1_eco.odb.stamp $(FIX_LANE_VIEWS) flow/fix_clock.tcl flow/eco.tcl \
+	    flow/extract.tcl flow/report.tcl flow/fillers.tcl $(call level_inputs,batting_epm) -- \
+	    $(fix_top_env) $(OPENROAD) flow/fix_clock.tcl
+
+$(FIX_TOP)/9_2_abstract.odb: $(FIX_TOP)/9_1_clock.odb $(FIX_LANE_VIEWS) FORCE
+	@$(STAGE) $@ $(FIX_TOP)/9_2_abstract.log $(FIX_TOP)/9_1_clock.odb.stamp $(FIX_LANE)/epm_lane.lef.stamp \
 	    flow/power_abstract.tcl $(call level_inputs,batting_epm) -- \
-	    $(fix_top_env) SOURCE=9_1_eco STAGE=9_2_abstract $(OPENROAD) flow/power_abstract.tcl
+	    $(fix_top_env) SOURCE=9_1_clock STAGE=9_2_abstract $(OPENROAD) flow/power_abstract.tcl
 
 $(FIX_TOP)/final.v: $(FIX_TOP)/9_2_abstract.odb FORCE
 	@$(STAGE) $@ $(FIX_TOP)/final.log $(FIX_TOP)/9_2_abstract.odb.stamp flow/final.tcl $(FIX_LANE_VIEWS) \
