@@ -241,7 +241,10 @@ fix-checks: fix-sources $(FIX_TOP_FINAL) $(FIX_TOP_VIEWS) $(FIX_LANE_FINAL) $(EC
 # Hand-off
 # ------------------------------------------------------------------------------
 
+# Release 1.4's set is the released one, so make handoff builds it.
 .PHONY: fix-handoff
+
+handoff: fix-handoff
 
 fix-handoff: fix-release-folder
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk BUILD=$(RELEASE_FIX) RUN='$(RUN)' \

@@ -189,10 +189,11 @@ power-analysis: $(LANE_POWER)/9_power.odb $(TOP_POWER)/$(TOP_POWER_STAGE).odb
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# Release 1.3's set is the released one, so make handoff builds it.
-.PHONY: power-handoff
+# Release 1.3's set (make handoff-1.3); make handoff builds the newest
+# release's (eco/fix.mk).
+.PHONY: power-handoff handoff-1.3
 
-handoff: power-handoff
+handoff-1.3: power-handoff
 
 power-handoff: power-release-folder
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk BUILD=$(RELEASE_POWER) RUN='$(RUN)' \

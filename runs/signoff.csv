@@ -31,6 +31,22 @@ batting_epm_eco,setup_slack_ns,0.010047
 batting_epm_eco,synth_cells,17348
 batting_epm_eco,timed_endpoints,17480
 batting_epm_eco,wire_length_um,300175
+batting_epm_fix,bench_lane_checked_per_cycle,2.66667
+batting_epm_fix,bench_traffic_end_ns,15355
+batting_epm_fix,bench_traffic_start_ns,6675
+batting_epm_fix,cell_area_um2,3201.46
+batting_epm_fix,core_area_um2,52928
+batting_epm_fix,die_area_um2,53137.2
+batting_epm_fix,excepted_endpoints,1264
+batting_epm_fix,exceptions,32
+batting_epm_fix,hold_slack_ns,0.003565
+batting_epm_fix,max_delays_ns,11.903
+batting_epm_fix,period_ns,0.90334
+batting_epm_fix,power_mw,103.335
+batting_epm_fix,setup_slack_ns,0.010632
+batting_epm_fix,synth_cells,17111
+batting_epm_fix,timed_endpoints,17460
+batting_epm_fix,wire_length_um,300167
 batting_epm_power,bench_lane_checked_per_cycle,2.66667
 batting_epm_power,bench_traffic_end_ns,15355
 batting_epm_power,bench_traffic_start_ns,6675
