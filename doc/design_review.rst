@@ -254,7 +254,10 @@ below.
        and of lane 2, and across the resend to lane 2 and the thresholds
        after a core reset and to lane 3 and the thresholds after a ring
        reset, judged by the lane's decode and the alarm. Release 1.3's RTL
-       fails at one offset of each sweep.
+       fails at one offset of each sweep. Sign-off's faults check of the
+       top's release 1.4 configuration plants release 1.4's RTL without
+       this mend (``tests/cases/faults/release_1_3_push_take.patch``) and
+       requires level_change to fail on it (passed in run 67).
 
 2. Minor faults
 ===============
@@ -458,3 +461,7 @@ below.
        bench fifo_balance_tb on release 1.4's units, which balances both
        cases and fails with the full-FIFO count dropped. On releases 1.2
        and 1.3 ``make fifo-balance-test-known-miss`` reproduces the miss.
+       Sign-off's faults check of both release 1.4 configurations plants
+       release 1.4's RTL without this mend
+       (``tests/cases/faults/release_1_3_lost_count.patch``) and requires
+       fifo_full to fail on it (passed in runs 66 and 67).

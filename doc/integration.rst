@@ -557,30 +557,7 @@ The items below are open.
 No. Item                                                     State
 === ======================================================== ======================================================
 1   The SRAMs have no layout in the GDS.                     The chip merges the memory layout (section 10).
-2   Status word 8 can under-count lost records (below).      Open in releases 1.1 to 1.3. Mended in release 1.4
-                                                             (section 14), which is not yet signed off.
-3   An APPLY that meets its own target's queued send can be  Open in releases 1.1 to 1.3. Mended in release 1.4
-    lost (interface document, section 7.2).                  (section 14), which is not yet signed off.
 === ======================================================== ======================================================
-
-Status word 8 can under-count lost event records when a lane carries
-windows of 15 or 16 error bursts back to back while its event FIFO cannot
-drain at the table rate. ``error_event`` passes lost records to the counter
-one per lane cycle and holds at most 63 waiting, and any excess is never
-counted. A clear of the lane's tables during such traffic is enough,
-because it halves the lane's drain rate for 1,024 ns. At a 904 ps lane
-clock the unit bench ``fifo_balance_tb`` finds 62 of 1,600 records neither
-taken nor counted lost (``make fifo-balance-test-known-miss``, design
-review M13). The tables themselves stay correct. Firmware should clear a
-lane's tables while that lane carries no overload traffic, or treat word 8
-as a lower bound when a clear overlapped overload.
-
-In releases 1.1 to 1.3 an APPLY whose write falls in the ring cycle in
-which its own target's queued send starts (behind another APPLY, or in the
-resend after a core or ring reset) is lost. ACT_LEVELS, ACT_CTRL and the
-delivered bit read the new set, while the lane or the merge unit keeps the
-old one until the next APPLY of that target. Firmware on those releases
-should write each APPLY again once STATUS shows every delivered bit set.
 
 Run 41 closed release 1.2's last item, the slew limit of the ECO's new
 nets (7 pins over 320 ps in run 40, none in run 41; section 12).
@@ -698,5 +675,21 @@ An APPLY that meets its own target's send is sent after it (interface
 document, section 7.2), and status word 8 counts every lost record. The
 lane's ECO adds six scan flops and removes eight, so lane clock chains
 ``lane_scan_in[1]`` and ``[2]`` change length (1,240 and 1,228 flops in run 65
-against 1,235), and the top takes the mended lane's views. Release 1.4 is
-not signed off, and release 1.3 stays the released design.
+against 1,235), and the top takes the mended lane's views. The top's ECO
+takes the five ``push_take`` flops out of ring clock chain ``scan_in[6]``
+(784 to 779 flops). Both levels are signed off (runs 66 and 67), and
+release 1.4 is the released design: lane setup +12.7 ps and hold +3.0 ps,
+top setup +10.6 ps and hold +3.6 ps, flat setup +10.6 ps and hold +3.7 ps
+func and +2.7 ps shift at FF (run 67's own checks), top power 103.33 mW.
+``make handoff RUN=run67`` built release 1.4's set in
+``build/release_1.4/handoff/`` (24 files, 14 checks, every one PASS).
+
+Releases 1.1 to 1.3 carry both faults. There, an APPLY whose write falls in
+the ring cycle in which its own target's queued send starts (behind another
+APPLY, or in the resend after a core or ring reset) is lost while
+ACT_LEVELS, ACT_CTRL and the delivered bit read the new set; firmware should
+write each APPLY again once STATUS shows every delivered bit set. Status
+word 8 can under-count lost records when a lane carries windows of 15 or 16
+bursts back to back while its event FIFO cannot drain, as during a clear of
+its tables; firmware should clear a lane's tables while it carries no
+overload traffic, or treat word 8 as a lower bound.

@@ -1236,3 +1236,10 @@ removes the logic that fed only them. No start cell moves. The routing
 rounds and the electrical round of release 1.2's ECO then route the
 changed nets and repair the new paths. The top's ECO reads the mended
 lane's views, and its lane master takes the mended lane's abstract.
+The top's ECO then moves each register clock pin that its route leaves
+above 57 ps of clock slew at TT to the nearest ungated leaf of the same
+clock, and routes the two leaves again (one pin in run 67:
+``u_ring.delivered[0]``, 75.1 ps before and 49.7 ps worst after, against
+the 60 ps limit). Both levels are signed off: lane setup +12.7 ps and hold
++3.0 ps at 9.040 mW (run 66), top setup +10.6 ps and hold +3.6 ps at
+103.33 mW (run 67).

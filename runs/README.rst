@@ -67,7 +67,11 @@ runs 64 and 65 are the lane's release 1.4 ECO on run 62's recovered lane
 and run 64's ECO row the new paths of its first round; run 65's FF hold is
 that report's reading, whose session timed FF without the extraction (read
 with it, +5.0 ps). Run 66 is the lane's release 1.4 views and its sign-off
-with ``--record``.
+with ``--record``, then with ``--release`` at 9221928 and again at 2a1a4ca
+with a planted fault. Run 67 is the top's release 1.4 ECO on release 1.3's
+top, rebuilt in run 62's folder: its edit, round and electrical round, a
+first sign-off that failed one clock pin's slew at TT, the clock round, and
+sign-off with ``--record`` and ``--release``.
 
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========
 Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   Area um2 Record                     Wall
@@ -167,4 +171,10 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 64        f06bedf   ECO      9_eco (stop) -646.5  n/a    +19.3  n/a      0     n/a      ``fix_release_1_4.rst``    n/a
 65        488a9fe   ECO      9_1_eco      +12.7   0      -0.7   n/a      0     n/a      ``fix_release_1_4.rst``    1:11
 66        9d93c41   lane     sign-off     +12.7   0      +3.0   n/a      0     4,493    ``fix_release_1_4.rst``    0:36
+66        9221928   lane     release      +12.7   0      +3.0   n/a      0     4,493    ``fix_release_1_4.rst``    0:36
+66        2a1a4ca   lane     release      +12.7   0      +3.0   n/a      0     4,493    ``fix_release_1_4.rst``    0:47
+67        2a1a4ca   top      9_eco        +10.3   0      +5.4   n/a      0     n/a      ``fix_release_1_4.rst``    0:17
+67        5580482   top      sign-off     +10.3   0      +3.9   n/a      0     3,202    ``fix_release_1_4.rst``    0:48
+67        d2351a8   top      9_1_clock    +10.6   0      +3.6   n/a      0     n/a      ``fix_release_1_4.rst``    0:20
+67        d2351a8   top      sign-off     +10.6   0      +3.6   n/a      0     3,202    ``fix_release_1_4.rst``    0:52
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

@@ -4,9 +4,9 @@
 
 BUILD          ?= build
 PICTURE_PYTHON ?= python3
-PICTURE_LABEL  ?= release 1.3
-PICTURE_LANE   ?= $(BUILD)/epm_lane_power
-PICTURE_TOP    ?= $(BUILD)/batting_epm_power
+PICTURE_LABEL  ?= release 1.4
+PICTURE_LANE   ?= $(BUILD)/epm_lane_fix
+PICTURE_TOP    ?= $(BUILD)/batting_epm_fix
 PICTURE_KIT    := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS    = $(foreach tag,L R SL,$(PICTURE_KIT)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
                   $(PICTURE_KIT)/fakeram7_256x32.lef $(PICTURE_KIT)/fakeram_256x64.lef \

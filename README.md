@@ -13,13 +13,13 @@ The design has two levels: the lane partition `epm_lane` (90.72 x 83.7 um,
 hardened once, placed four times) and the top `batting_epm`
 (384.384 x 138.24 um: tables, lane merge, ring).
 
-![Floorplan of release 1.2's top batting_epm](runs/batting_epm_floorplan.png)
+![Floorplan of release 1.4's top batting_epm](runs/batting_epm_floorplan.png)
 
-The floorplan of release 1.2's top (run 41's database), drawn by
+The floorplan of release 1.4's top (run 67's database), drawn by
 `scripts/floorplan_picture.py` (`make floorplan-pictures
-PICTURE_LANE=build/epm_lane PICTURE_TOP=build/batting_epm_eco PICTURE_LABEL='release 1.2'`)
-from `build/batting_epm_eco/final.def`, with the lanes' cells from
-`build/epm_lane/final.def`. The four lane partitions `u_lane0` to `u_lane3`
+PICTURE_LANE=build/epm_lane_fix PICTURE_TOP=build/batting_epm_fix PICTURE_LABEL='release 1.4'`)
+from `build/batting_epm_fix/final.def`, with the lanes' cells from
+`build/epm_lane_fix/final.def`. The four lane partitions `u_lane0` to `u_lane3`
 sit along the south edge with 6.912 um channels between them, and the
 twelve SRAMs (`u_engine0` to `u_engine3`, each with `u_pattern`, `u_burst`
 and `u_spacing`) along the north edge. The white band between them has no
@@ -28,32 +28,35 @@ and capture delay buffers, and other logic. Fillers, taps, decaps, pins,
 routing, the M7 reservation blockages and power straps are not drawn, and a
 single row is less than one pixel at this scale.
 
-![Floorplan of the lane partition epm_lane, release 1.2](runs/epm_lane_floorplan.png)
+![Floorplan of the lane partition epm_lane, release 1.4](runs/epm_lane_floorplan.png)
 
-The lane partition of release 1.2 (run 38's database), drawn by the same
-script from `build/epm_lane/final.def`, with its cells coloured as above.
+The lane partition of release 1.4 (runs 65 and 66's database), drawn by the
+same script from `build/epm_lane_fix/final.def`, with its cells coloured as above.
 Each cell is drawn a third of a row short, so that the rows stay apart.
 
 ## Status
 
-### Release 1.4: functional ECO, lane signed off, top open (runs 62 to 66)
+### Release 1.4: functional ECO, signed off (runs 62 to 67)
 
-Release 1.4 mends two faults of release 1.3's function, as a functional ECO
-of both levels on release 1.3's routed databases (`eco/fix.mk`,
-specification section 18, `runs/fix_release_1_4.rst`). An APPLY whose
-write met the start of its own target's queued send was lost (design
-review S7): `ring_bridge` now drives `push_take` from `push_start`. Status
-word 8 missed lost records under long overload (design review M13):
-`error_event` now passes the records lost in a cycle, 0 to 5, and
-`lane_ctrl` adds them. The RTL, bench and unit-bench changes are patches in
-`eco/release_1_4/`, applied after release 1.2's to a copy
-(`make fix-sources`). Each level's ECO copies the changed cones into the
-routed database, adds the new scan flops on their own clock, takes the dead
-registers out of their chains (`flow/fix_registers.tcl`, `fix_cones.py`,
-`fix_patch.tcl`) and routes in rounds (`flow/fix_rounds.tcl`, release 1.2's
-electrical round). Sign-off configurations `signoff/epm_lane_fix.toml` and
-`signoff/batting_epm_fix.toml` hold the same limits and a `[frozen]` table
-whose start is release 1.3's final database.
+Release 1.4 is the released design. It mends two faults of release 1.3's
+function, as a functional ECO of both levels on release 1.3's routed
+databases (`eco/fix.mk`, specification section 18,
+`runs/fix_release_1_4.rst`). An APPLY whose write met the start of its own
+target's queued send was lost (design review S7): `ring_bridge` now drives
+`push_take` from `push_start`. Status word 8 missed lost records under long
+overload (design review M13): `error_event` now passes the records lost in
+a cycle, 0 to 5, and `lane_ctrl` adds them. The RTL, bench and unit-bench
+changes are patches in `eco/release_1_4/`, applied after release 1.2's to a
+copy (`make fix-sources`). Each level's ECO copies the changed cones into
+the routed database, adds the new scan flops on their own clock, takes the
+dead registers out of their chains (`flow/fix_registers.tcl`,
+`fix_cones.py`, `fix_patch.tcl`) and routes in rounds
+(`flow/fix_rounds.tcl`, release 1.2's electrical round); the top then has a
+clock-pin slew round (`flow/fix_clock.tcl`). Sign-off configurations
+`signoff/epm_lane_fix.toml` and `signoff/batting_epm_fix.toml` hold the same
+limits and a `[frozen]` table whose start is release 1.3's final database.
+`make handoff RUN=<name>` builds release 1.4's hand-off set
+(`make fix-handoff`), and `make handoff-1.3` release 1.3's.
 
 - Tests: bench runs `level_change` and `core_ring_reset` sweep APPLY across
   its target's queued send and across the resends after a core and a ring
@@ -61,36 +64,49 @@ whose start is release 1.3's final database.
   FIFO full over 640 windows of 16 bursts and balances records reached plus
   word 8 against records formed. Each fails on release 1.3's RTL (one
   offset per sweep; word 8 62 records short on lane 0) and passes on
-  release 1.4's. Function checks of both configurations pass: lane mutants
-  26 of 30 and 16 of 20, top 29 of 30 and 19 of 20, coverage 100% and
-  100%, 100% and 99.8%.
-- Lane: signed off. The ECO of run 65 (488a9fe) on release 1.3's lane is
-  routed with 0 router violations, no start cell moved and 0 slew and
-  capacitance misses. Run 66 (9d93c41) wrote its views and gave SIGNOFF
-  PASS epm_lane_fix with `--record` (28 checks; setup +12.7 ps, hold
-  +3.0 ps, 9.040 mW, 4,492.8 um2, goals 8 of 8). The -0.7 ps of hold that
-  run 65's stage report gave was a reading of that report's session, which
-  times FF without the extraction; read with it, the lane holds +5.0 ps at
-  FF. Run 64 (the first edit) read -646.5 ps on word 8's copied carry
-  chain, which the edit now places and repairs before routing.
-- Top: open. Its ECO (`make fix-top`) needs release 1.3's top database,
-  which run 62 was still rebuilding from an empty folder when this status
-  was written; it has not run, and `batting_epm_fix` has not been judged.
-- Release 1.3 stays the released design, and `make handoff` builds its set,
-  until both levels of release 1.4 pass.
+  release 1.4's. Sign-off's faults check plants each fault again in a copy
+  (`tests/cases/faults/`, release 1.4's RTL without one mend) and requires
+  `level_change` or `fifo_full` to fail: 2 of 2 at the top, 1 of 1 at the
+  lane.
+- Lane (runs 65, 66): routed with 0 router violations, no start cell moved,
+  0 slew and capacitance misses. SIGNOFF PASS epm_lane_fix with `--record`
+  at 9d93c41 and with `--release` at 2a1a4ca (30 checks). The -0.7 ps of
+  hold that run 65's stage report gave was that report session's reading,
+  which times FF without the extraction; read with it, +5.0 ps.
+- Top (run 67): the edit copies 54 cells and removes the five `push_take`
+  flops and 18 cells of their logic; round 1 routed with 0 violations and
+  no electrical miss. The first sign-off failed one clock pin's slew at TT
+  (`u_ring.delivered[0]/CLK`, 75.1 ps against 60, on a ring leaf that the
+  route had drawn afresh); the clock round moved it to the nearest ungated
+  ring leaf (sign-off's worst register clock pin then 49.7 ps). SIGNOFF
+  PASS batting_epm_fix with `--record` at d2351a8 (31 checks); its
+  `--release` run at 0ef3395 had not ended when this status was written. The own checks on the mended top
+  (`make fix-checks`) all passed at d2351a8: flat timing, capture spread,
+  clock tree, macro pin slew, SLVT share, utilization, channels, M7
+  reservation, scan shift of both levels and the four-state check.
+  `make handoff RUN=run67` built the set (24 files, 14 checks, every one
+  PASS) on uncommitted changes over d2351a8.
+
+![Routed top of release 1.4, M1 to M7, run 67](runs/batting_epm_fix.png)
 
 | Release 1.4 target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Faults of S7 and M13 | bench cases fail on release 1.3, pass on release 1.4 | fail at one offset per sweep and 62 records short on 1.3; pass on 1.4 | bench builds at 1d3e59f | met |
-| Bench, mutants, coverage | pass; 85% of 30 and 70% of 20; 90% | pass; lane 26/30, 16/20, top 29/30, 19/20; lane 100% and 100%, top 100% and 99.8% | function checks at 1d3e59f | met |
-| Lane setup, hold (sign-off) | slack >= 0 | +12.7 ps, +3.0 ps | 66 at 9d93c41 | met |
-| Lane power, area | <= 9.10 mW, <= 4,510 um2 | 9.040 mW, 4,492.8 um2 | 66 at 9d93c41 | met |
-| Lane routing, slew, capacitance | 0 violations, 320 ps, Liberty | 0, 0, 0 | 65, 66 | met |
-| Start cells moved | 0 | 0 (lane) | 66 | met |
-| SIGNOFF PASS epm_lane_fix | pass | SIGNOFF PASS, 28 checks (`--record`) | 66 at 9d93c41 | met |
-| SIGNOFF PASS batting_epm_fix | pass | not run; the top's ECO has not run | | open |
+| Faults of S7 and M13 | bench cases fail on release 1.3, pass on release 1.4 | fail at one offset per sweep and 62 records short on 1.3; pass on 1.4; faults check 2 of 2 (top), 1 of 1 (lane) | bench builds at 1d3e59f; 66, 67 | met |
+| Bench, mutants, coverage | pass; 85% of 30 and 70% of 20; 90% | pass; lane 26/30, 16/20, top 29/30, 19/20; lane 100% and 100%, top 100% and 99.8% | 66, 67 | met |
+| Lane setup, hold | slack >= 0 | +12.7 ps, +3.0 ps | 66 | met |
+| Top setup, hold | slack >= 0 | +10.6 ps, +3.6 ps | 67 | met |
+| Top flat timing (own check) | slack >= 0 | setup +10.6 ps; hold +5.9 ps func SS, +3.7 ps func FF, +2.7 ps shift FF | 67 | met |
+| Clock-pin slew at TT | <= 60 ps | top worst register pin 49.7 ps | 67 | met |
+| Power | lane <= 9.10 mW, top <= 104.4 mW | 9.040 mW, 103.33 mW | 66, 67 | met |
+| Cell area | lane <= 4,510 um2, top <= 3,202.0 um2 | 4,492.8, 3,201.5 um2 | 66, 67 | met |
+| Start cells moved | 0 | 0, 0 | 66, 67 | met |
+| Cells added, removed, resized | lane <= 123, 144, 0; top <= 54, 23, 0 | lane 123, 144, 0; top 54, 23, 0 | 66, 67 | met |
+| SIGNOFF PASS epm_lane_fix | pass | SIGNOFF PASS, 30 checks (`--release`) | 66 at 2a1a4ca | met |
+| SIGNOFF PASS batting_epm_fix | pass | SIGNOFF PASS, 31 checks (`--record`); `--release` at 0ef3395 not ended | 67 at d2351a8 | met |
 
 ### Release 1.3: power and area recovery, signed off (runs 58 to 60)
+
+Release 1.4 supersedes it; `make handoff-1.3 RUN=<name>` builds its set.
 
 Release 1.3 recovers power and area on release 1.2's routed databases at
 both levels, with one ECO stage a level (`flow/power_recovery.tcl`, `make
@@ -122,7 +138,7 @@ The function, RTL, bench, ports, pins and outline are release 1.2's.
   at 6c3c519 to b2d14a2, and run 61 finished its last step there: SIGNOFF
   PASS epm_lane_power and batting_epm_power on the same build (see section
   Building for its steps).
-- `make handoff RUN=<name>` builds release 1.3's hand-off set into
+- `make handoff-1.3 RUN=<name>` (`make handoff` before release 1.4) builds release 1.3's hand-off set into
   `build/release_1.3/handoff/` (run 55's databases: 24 files, 14 checks, every one PASS, manifest at 0b6267b); `make handoff-1.2`
   builds release 1.2's.
 - Open: the lane's 5% aim (2.5% reached). The top's worst clock pin at TT
@@ -131,8 +147,8 @@ The function, RTL, bench, ports, pins and outline are release 1.2's.
   44 and run 50 together took 9 h 47 min on a shared machine). The GDS
   stream is not byte for byte repeatable, so a lane streamed again needs
   its own sign-off again before the top's. The lane's FIFO backlog fault
-  (design review M13, integration notes known issue 2) is release 1.2's
-  and stays for a functional ECO.
+  (design review M13) is release 1.2's and 1.3's, and release 1.4 mends
+  it.
 
 | Release 1.3 target | Limit | Release 1.2 | Release 1.3 | Run | State |
 |---|---|---|---|---|---|
@@ -298,14 +314,14 @@ and runs it.
 
 | Command | Result | Wall time (15 cores; varies with the machine) |
 |---|---|---|
-| `make ci` | the test command: lock, model tests, lock, design and bench of every configuration, mutants and coverage of release 1.4's two (the frozen releases' RTL and bench cannot change, and their mutants and coverage stand in their sign-off runs), the patched model's tests, the ring bridge unit bench, the lane FIFO balance bench on release 1.2's units (a listed miss, design review M13) and on release 1.4's (a pass), lane through global placement with its floorplan check, early sign-off of both levels | about 22 min (1,289 s at f06bedf on a machine shared with two layout runs) |
+| `make ci` | the test command: lock, model tests, lock, design and bench of every configuration, mutants and coverage of release 1.4's two (the frozen releases' RTL and bench cannot change, and their mutants and coverage stand in their sign-off runs), the patched model's tests, the ring bridge unit bench, the lane FIFO balance bench on release 1.2's units (a listed miss, design review M13) and on release 1.4's (a pass), lane through global placement with its floorplan check, early sign-off of both levels | about 17 to 28 min (1,028 s at d2351a8 beside one layout run, 1,289 s at f06bedf beside two) |
 | `make lane` | the lane from RTL to GDS, with its abstract and timing views | 1 h 59 min from an empty folder (25 min to fill, 1 h 25 min ECO) |
 | `make top` | the top from RTL to GDS on the lane's views | 1 h 44 min on the lane's views (34 min to fill, 53 min ECO, 15 min clock ECO); the clock ECO stage of 3cd1280 took 21 min in run 36 |
 | `make signoff` | both frozen levels from a clean checkout to GDS and views, release 1.2's ECO stage, release 1.3's recovery of both levels with the top's timing and abstract stages, release 1.4's ECO of both levels, `signoff run` on `epm_lane`, `batting_epm`, `batting_epm_eco`, `epm_lane_power`, `batting_epm_power`, `epm_lane_fix` and `batting_epm_fix`, and every own check on each top | run 44 (908c099, empty folder): lane 1 h 50 min, lane sign-off 25 min, top and its sign-off 2 h 9 min, ECO and its sign-off 1 h 40 min (6 h 4 min); run 50 (same folder, 6c3c519 to b2d14a2, release 1.2 up to date): lane sign-off 25 min, top sign-off beside the lane's recovery 1 h 18 min, ECO and lane sign-offs beside the top's recovery 1 h 33 min, then the recovered top's sign-off (see `runs/power_release_1_3.rst`); from an empty folder the whole run takes more than one 8-hour session |
-| `make fix-lane`, `make fix-top`, `make signoff-fix-lane`, `make signoff-fix-top`, `make fix-checks`, `make fix-unit-test`, `make fix-handoff RUN=<name>` | release 1.4 alone: each level's functional ECO on release 1.3's routed database with its views, their sign-off, the own checks on the mended top, the record balance of the mended units, and release 1.4's hand-off set | lane edit 2 min and a route round about 20 min (runs 64, 65) |
+| `make fix-lane`, `make fix-top`, `make signoff-fix-lane`, `make signoff-fix-top`, `make fix-checks`, `make fix-unit-test`, `make fix-handoff RUN=<name>` | release 1.4 alone: each level's functional ECO on release 1.3's routed database with its views, their sign-off, the own checks on the mended top, the record balance of the mended units, and release 1.4's hand-off set | lane edit 2 min and a route round about 20 min (runs 64, 65); top edit 75 s, its round 17 min, electrical round 15 min, clock round 20 min, views and GDS 4 min (run 67); sign-off 36 to 47 min a level, own checks 30 min |
 | `make power-lane`, `make power-top`, `make power-analysis`, `make power-clock-slew`, `make power-checks` | release 1.3 alone: each level's recovery stage on release 1.2's routed database with its views, the top's timing stage and abstract stage, the power and area tables by group and origin before and after, the clock-pin slew at TT, and the own checks on the recovered top | lane stage 53 min (run 46); top stage about 1 h (run 46), timing stage 20 min (run 55); power-checks 20 min (run 55); analysis 3 min |
 | `make floorplan-pictures` | the floorplan pictures of `runs/` from the routed DEFs (`PICTURE_LANE`, `PICTURE_TOP` name the release's folders) | 14 s |
-| `make handoff RUN=<name>` | the newest release's hand-off set, release 1.3's in `build/release_1.3/handoff/`; `make handoff-1.2 RUN=<name>` builds release 1.2's in `build/release_1.2/handoff/` (the ECO's top, the frozen lane) and `make handoff-1.1 RUN=<name>` release 1.1's in `build/handoff/` | 3 min 55 s for release 1.3 (run 55's databases); 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
+| `make handoff RUN=<name>` | the newest release's hand-off set, release 1.4's in `build/release_1.4/handoff/`; `make handoff-1.3 RUN=<name>` builds release 1.3's in `build/release_1.3/handoff/`, `make handoff-1.2 RUN=<name>` builds release 1.2's in `build/release_1.2/handoff/` (the ECO's top, the frozen lane) and `make handoff-1.1 RUN=<name>` release 1.1's in `build/handoff/` | under 9 min for release 1.4 beside a sign-off run (run 67's databases); 3 min 55 s for release 1.3 (run 55's databases); 3 min 57 s for release 1.2 (run 43); 3 min 48 s for release 1.1 (run 31) |
 | `make eco-layout`, `make signoff-eco`, `make eco-checks`, `make eco-unit-test` | release 1.2 alone: the ECO stage on the top's final database, its sign-off, the own checks on the ECO'd top, the patched ring bridge unit bench | ECO stage 31 min (run 38), slew round 17 min (run 41); its sign-off 38 min beside the own checks (run 41) |
 | `make checks` | the project's own measurements alone (flat timing, capture spread, clock trees, macro pin slew, SLVT, utilization, channels, M7 reservation, scan shift) | part of `make signoff` |
 | `make -f model/model.mk model-test` | the reference model's own tests | under a minute |
