@@ -177,4 +177,5 @@ Run       Commit    Level    Stage        WNS     TNS    Hold   Overflow DRC   A
 67        5580482   top      sign-off     +10.3   0      +3.9   n/a      0     3,202    ``fix_release_1_4.rst``    0:48
 67        d2351a8   top      9_1_clock    +10.6   0      +3.6   n/a      0     n/a      ``fix_release_1_4.rst``    0:20
 67        d2351a8   top      sign-off     +10.6   0      +3.6   n/a      0     3,202    ``fix_release_1_4.rst``    0:52
+67        0ef3395   top      release      +10.6   0      +3.6   n/a      0     3,202    ``fix_release_1_4.rst``    1:00
 ========= ========= ======== ============ ======= ====== ====== ======== ===== ======== ========================== ========

@@ -297,7 +297,7 @@ hold buffers and 24 drivers sized up, as in run 59).
   budgets.
 - Sign-off with ``--record`` at d2351a8 gave SIGNOFF PASS batting_epm_fix
   (31 checks; antenna, rebuilt and record not applicable) in 52 min, and
-  ``--release`` at 0ef3395 had not ended when this record was written. ``make fix-checks`` (30
+  ``--release`` at 0ef3395 gave SIGNOFF PASS (32 checks, the record's figures within 2%) in 60 min. ``make fix-checks`` (30
   min) passed every own check, and ``make handoff RUN=run67`` built the
   hand-off set (24 files, 14 checks, every one PASS).
 

@@ -79,8 +79,8 @@ limits and a `[frozen]` table whose start is release 1.3's final database.
   (`u_ring.delivered[0]/CLK`, 75.1 ps against 60, on a ring leaf that the
   route had drawn afresh); the clock round moved it to the nearest ungated
   ring leaf (sign-off's worst register clock pin then 49.7 ps). SIGNOFF
-  PASS batting_epm_fix with `--record` at d2351a8 (31 checks); its
-  `--release` run at 0ef3395 had not ended when this status was written. The own checks on the mended top
+  PASS batting_epm_fix with `--record` at d2351a8 (31 checks) and with
+  `--release` at 0ef3395 (32 checks, record included). The own checks on the mended top
   (`make fix-checks`) all passed at d2351a8: flat timing, capture spread,
   clock tree, macro pin slew, SLVT share, utilization, channels, M7
   reservation, scan shift of both levels and the four-state check.
@@ -102,7 +102,7 @@ limits and a `[frozen]` table whose start is release 1.3's final database.
 | Start cells moved | 0 | 0, 0 | 66, 67 | met |
 | Cells added, removed, resized | lane <= 123, 144, 0; top <= 54, 23, 0 | lane 123, 144, 0; top 54, 23, 0 | 66, 67 | met |
 | SIGNOFF PASS epm_lane_fix | pass | SIGNOFF PASS, 30 checks (`--release`) | 66 at 2a1a4ca | met |
-| SIGNOFF PASS batting_epm_fix | pass | SIGNOFF PASS, 31 checks (`--record`); `--release` at 0ef3395 not ended | 67 at d2351a8 | met |
+| SIGNOFF PASS batting_epm_fix | pass | SIGNOFF PASS, 32 checks (`--release`) | 67 at 0ef3395 | met |
 
 ### Release 1.3: power and area recovery, signed off (runs 58 to 60)
 
